@@ -1,0 +1,314 @@
+Texel conversion stage: specification
+======================================
+
+The texel conversion stage sits in each texture unit between the texture cache and the bilinear lerp trees.
+Cache line returns are written into a staging buffer of 128 lines held in eight SRAMs.
+A request names the sixteen texels of one quad's bilinear footprint by line, byte offset and format descriptor.
+The block reads the words that hold them, routes each word to a lane, unpacks the texel, converts every channel to FP16, linearizes sRGB colour channels and applies the descriptor's swizzle.
+The sixteen RGBA FP16 texels leave together as one 1,024-bit beat.
+
+The block is one ASAP7 hard macro clocked at 1.06 GHz (943 ps) by ``clk``.
+It is built as eight identical hardened tiles (``tfu_tile``), each with two lanes, and a top level (``tfu``) that holds the staging SRAMs, the request queue, the descriptor table, the pass scheduler and the crossbar.
+Ports and their timing are in :doc:`interface`.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - staged lines
+     - 128 lines of 64 bytes, in eight 128x64 SRAMs
+   * - texels a request
+     - 16
+   * - lanes
+     - 16, two in each of eight tiles (``LANES_PER_TILE`` = 2)
+   * - descriptors
+     - 32, held in flip-flops
+   * - output buffer
+     - 2 beats in each tile
+   * - latency, request accepted to texels taken
+     - 10 cycles plus the edge of the request's last pass (11 for a lone single-pass request)
+
+Staging buffer
+--------------
+
+Byte ``j`` of a cache line travels in ``fill_data[8j+7:8j]``.
+SRAM ``m`` holds bytes ``8m`` to ``8m+7`` of every staged line at address ``line``, so one fill writes all eight SRAMs at the same address.
+A fill accepted at edge 0 is written at edge 1, and a request accepted at edge 0 reads at edge 2 at the earliest.
+A request therefore sees every fill accepted in the same cycle or earlier.
+
+The cache must not refill a line that an accepted request names until that request's beat has been taken.
+If it does, the texels read from that line are undefined, and nothing else is affected.
+The staging SRAMs are not cleared by reset.
+
+Requests and descriptors
+------------------------
+
+A request carries sixteen 18-bit texel fields, texel ``i`` in ``req_data[18i+17:18i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the field
+     - name
+     - meaning
+   * - 6:0
+     - line
+     - staged line that holds the texel
+   * - 12:7
+     - offset
+     - byte offset of the texel in the line
+   * - 17:13
+     - descriptor
+     - index into the descriptor table
+
+A texel of 8, 16, 32 or 64 bits is aligned to its own size, so the offset bits below that size are ignored.
+The texel then lies in word ``offset[5:3]`` of the line, that is in SRAM ``offset[5:3]``, starting at byte ``offset[2:0]`` with the ignored bits cleared.
+Bytes are little-endian: the texel's bit 0 is bit 0 of its lowest byte.
+
+With ``req_config`` high the packet writes one descriptor instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``req_data``
+     - name
+   * - 4:0
+     - descriptor index
+   * - 8:5
+     - format
+   * - 20:9
+     - swizzle: select of R in 11:9, G in 14:12, B in 17:15, A in 20:18
+   * - 21
+     - sRGB
+   * - 287:22
+     - ignored
+
+A descriptor is stored as 17 bits, ``{srgb, swizzle[11:0], format[3:0]}``.
+All 32 descriptors reset to zero, which reads as format R8 UNORM with every output channel taken from R and no sRGB.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - format
+     - bits
+     - channels (bit fields of the texel)
+   * - 0
+     - R8 UNORM
+     - 8
+     - R 7:0
+   * - 1
+     - RG8 UNORM
+     - 16
+     - R 7:0, G 15:8
+   * - 2
+     - RGBA8 UNORM
+     - 32
+     - R 7:0, G 15:8, B 23:16, A 31:24
+   * - 3
+     - RGBA8 SNORM
+     - 32
+     - R 7:0, G 15:8, B 23:16, A 31:24
+   * - 4
+     - B5G6R5 UNORM
+     - 16
+     - B 4:0, G 10:5, R 15:11
+   * - 5
+     - RGB5A1 UNORM
+     - 16
+     - R 4:0, G 9:5, B 14:10, A 15
+   * - 6
+     - RGB10A2 UNORM
+     - 32
+     - R 9:0, G 19:10, B 29:20, A 31:30
+   * - 7
+     - RG16 UNORM
+     - 32
+     - R 15:0, G 31:16
+   * - 8
+     - RGBA16 SNORM
+     - 64
+     - R 15:0, G 31:16, B 47:32, A 63:48
+   * - 9
+     - RGBA16 FLOAT
+     - 64
+     - R 15:0, G 31:16, B 47:32, A 63:48
+   * - 10
+     - R32 FLOAT
+     - 32
+     - R 31:0
+   * - 11
+     - RG32 FLOAT
+     - 64
+     - R 31:0, G 63:32
+   * - 12
+     - RGB9E5 FLOAT
+     - 32
+     - R mantissa 8:0, G mantissa 17:9, B mantissa 26:18, shared exponent 31:27
+   * - 13
+     - RG11B10 FLOAT
+     - 32
+     - R 10:0, G 21:11, B 31:22
+   * - 14, 15
+     - reserved
+     - 8
+     - none: the output texel is zero in all 64 bits, whatever the swizzle
+
+A channel that the format lacks reads 0.0 (``16'h0000``) for R, G and B and 1.0 (``16'h3c00``) for A.
+
+Conversion to FP16
+------------------
+
+Every channel is converted to IEEE binary16 with round to nearest, ties to even (RNE).
+
+* UNORM of ``k`` bits maps code ``n`` to ``n / (2^k - 1)``.
+  The quotient is never a tie, so RNE is round to nearest.
+  Code 0 gives ``+0.0`` and the largest code gives exactly 1.0.
+  Small 16-bit codes give subnormals (code 1 of RG16 gives ``16'h0001``).
+* SNORM of ``k`` bits maps the two's complement code ``n`` to ``n / (2^(k-1) - 1)``, and the lowest code ``-2^(k-1)`` to -1.0 (``16'hbc00``).
+  Code 0 gives ``+0.0``.
+* RGBA16 FLOAT channels pass unchanged, NaN payloads and signalling NaNs included.
+* R32 and RG32 FLOAT channels narrow by RNE.
+  A finite result whose magnitude rounds to ``2^16`` or more becomes infinity of its sign.
+  Results below ``2^-14`` become FP16 subnormals, rounded at ``2^-25``, or a zero of the input's sign.
+  FP32 subnormals therefore give signed zeros.
+  Infinities stay infinities.
+  A NaN becomes a quiet NaN of the same sign with mantissa ``{1'b1, m32[21:13]}``.
+* The 11-bit and 10-bit floats of RG11B10 have no sign, a 5-bit exponent with the FP16 bias of 15, and 6 or 5 mantissa bits.
+  They extend to ``{1'b0, e, m, 4'b0000}`` and ``{1'b0, e, m, 5'b00000}``, so infinities and NaNs keep their class.
+* RGB9E5 gives each channel the value ``m * 2^(e - 24)`` for its 9-bit mantissa ``m`` and the shared exponent ``e``.
+  Every such value is exact in FP16 (normal or subnormal), and ``e = 31`` is an ordinary exponent.
+
+sRGB linearization
+------------------
+
+With the descriptor's sRGB bit set, the R, G and B channels of the UNORM formats (codes 0, 1, 2, 4, 5, 6 and 7) are linearized after their conversion to FP16.
+The bit is ignored for every other format and never touches A.
+The input ``x`` is the channel's FP16 value, which lies in [0, 1].
+The result approximates the sRGB transfer function, ``x / 12.92`` for ``x <= 0.04045`` and ``((x + 0.055) / 1.055)^2.4`` above.
+It is computed exactly as follows, with integer arithmetic and ``>>`` truncating.
+
+1. For ``x = 1.0`` (``16'h3c00``) the result is ``16'h3c00``.
+2. Otherwise ``X = x * 2^24``, a 25-bit integer that is exact for every FP16 value in [0, 1).
+3. If ``X <= 678638`` (the threshold ``floor(0.04045 * 2^24)``), ``Y = (X * 81159) >> 16``, where 81159 is ``round(2^20 / 12.92)``.
+4. Otherwise the segment is ``s = X[23:19]`` (1 to 31) and the offset in it is ``d = X[18:9]``.
+   Bits 8:0 of ``X`` are zero here.
+   With the segment's coefficients ``A``, ``B`` and ``C`` from the table below,
+   ``Y = A + ((d * (B + ((C * d) >> 10))) >> 10)``.
+5. ``Y`` is a fixed-point value with 28 fraction bits.
+   The result is ``Y * 2^-28`` rounded to FP16 by RNE, where the bits of ``Y`` below the rounding position alone decide the sticky bit.
+
+The coefficients were fitted by least squares over each segment's offsets, and ``A`` was then moved by the mean error of the integer evaluation.
+``model/srgb_coeffs.py`` computes them and writes both the table and the ROM (``rtl/tfu_srgb_rom.sv``).
+Over all 15,361 FP16 inputs in [0, 1], the largest error against the exact sRGB function is 0.723 units in the last place of the result (the script prints it).
+
+.. include:: srgb_segments.rst
+
+Swizzle
+-------
+
+The swizzle is applied last.
+Each output channel takes the select in its own 3-bit field of the descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - select
+     - output channel
+   * - 0, 1, 2, 3
+     - converted R, G, B, A
+   * - 4
+     - 0.0 (``16'h0000``)
+   * - 5
+     - 1.0 (``16'h3c00``)
+   * - 6, 7
+     - 0.0
+
+The output texel is ``{A, B, G, R}``, with R in bits 15:0.
+
+Passes
+------
+
+Each SRAM reads one 64-bit word a cycle, so a request is issued as one or more passes.
+Texel ``i`` goes to lane ``i`` (tile ``i / 2``).
+A pass is formed from the request's unserved texels in index order: texel ``i`` joins the pass unless its lane already holds a texel in this pass, or another texel in the pass already reads a different line from the same SRAM.
+With two lanes a tile the lane rule never binds, so for each SRAM the lowest-numbered unserved texel that needs it chooses the line, and every unserved texel that needs the same SRAM and line is served with it.
+A request takes as many passes as the largest number of distinct lines that it needs from one SRAM.
+A quad of texels of 32 bits or less spread over the eight words of a line takes one pass, and a quad of 64-bit texels at least two.
+
+Pipeline
+--------
+
+Edge 0 is the edge at which a request is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+     - work in the cycle before
+   * - 0
+     - request queue
+     - top
+     - port capture
+   * - 1
+     - pass register
+     - top
+     - pass forming, descriptor lookup, SRAM addresses, lane word selects
+   * - 2
+     - SRAM address, crossbar controls
+     - top
+     - SRAM address and read enable, lane controls to the crossbar slices
+   * - 3
+     - lane input
+     - tile
+     - read data along the spine, 8:1 word select, into the tile
+   * - 4
+     - unpacked
+     - tile
+     - texel extraction by offset and size, channel split
+   * - 5, 6
+     - converted
+     - tile
+     - UNORM, SNORM, float and shared exponent to FP16
+   * - 7, 8, 9
+     - linearized
+     - tile
+     - sRGB segment select and two multiply-adds, rounding to FP16
+   * - 10
+     - output buffer
+     - tile
+     - swizzle, beat assembly, ``texel_valid``
+
+The first pass of the request at the head of the queue issues at the edge after it became the head, and one pass issues at every edge after that until the last.
+A configuration packet at the head takes one such slot and writes the table at that edge.
+The beat of a request whose last pass issues at edge ``e`` is offered from edge ``e + 9`` and taken at edge ``e + 10`` if ``tex_ready`` is high.
+Without backpressure a lone single-pass request is taken 11 cycles after it was accepted, and every request in a steady stream of one-pass or of two-pass requests within 13.
+
+Hold and output buffer
+----------------------
+
+Each tile's output buffer holds up to two beats.
+The pipeline holds when the buffer is full.
+Every partition computes that same condition from its own registers: a tile from its buffer count, the top from a copy of the count one cycle late together with the registered ``tex_ready`` and the beat that entered.
+While the pipeline holds, no stage advances, and each SRAM reads again the line of its last read, so the word waiting for the lane input registers stays valid.
+``tex_ready`` pops the output buffer in its own cycle, so a beat is offered every cycle while ``tex_ready`` stays high.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low.
+At the first edge that samples it low, ``req_ready``, ``fill_ready`` and the output buffers' valid bits clear, and any transfer completed at that edge is discarded along with the work in flight.
+The rest of the logic resets from a registered copy at the next edge.
+While that copy is low, every clock gate is enabled and the hold is forced low.
+``rst_n`` must be held low for at least two cycles.
+If ``rst_n`` is first sampled high at edge ``H``, ``req_ready`` and ``fill_ready`` rise after edge ``H + 1``, and the first transfer on either port is accepted at edge ``H + 2``.
+The descriptor table resets to zero and the staging SRAMs keep undefined contents.

@@ -1,0 +1,2 @@
+include = "signoff/tfu.limits.toml"
+design = "design.json"
