@@ -312,3 +312,85 @@ While that copy is low, every clock gate is enabled and the hold is forced low.
 ``rst_n`` must be held low for at least two cycles.
 If ``rst_n`` is first sampled high at edge ``H``, ``req_ready`` and ``fill_ready`` rise after edge ``H + 1``, and the first transfer on either port is accepted at edge ``H + 2``.
 The descriptor table resets to zero and the staging SRAMs keep undefined contents.
+
+Output buffer depth
+-------------------
+
+The hold must be a function of registers, so it cannot see ``tex_ready`` in the cycle that it acts on.
+With one entry the pipeline would have to hold whenever a beat waits, even when that beat is taken in the same cycle, and a steady stream would run at half rate.
+With two entries and ``hold = (count == 2)``, a beat can enter at every edge where the count is 0 or 1, so the count never passes 2.
+While ``tex_ready`` stays high, every beat is taken one cycle after it enters, the count stays at 1 or below and the pipeline never holds.
+Two entries is therefore the smallest depth that gives full rate, and the one built.
+
+The top computes the same count one cycle late from three registers: the registered ``tex_ready``, the count at the previous edge and whether a beat entered then.
+``count = count_late + entered - (count_late > 0 and ready_q)`` is a few gates deep, and every tile and the top see the same hold in the same cycle.
+
+Floorplan
+---------
+
+Each tile is one lane pair with its output buffer.
+Data flows north: the lane inputs enter on the south edge (lane 0 west, lane 1 east), the texel outputs and ``texel_ready`` leave on the north edge, and the clock pin is at the centre of the south edge.
+The tile is 1 wide by 1.5 tall at 62% starting utilization, and routes on M1 to M6 with its supply pins on M6 straps.
+
+The top is a row of eight tiles along the north edge, with 4 um channels between them that hold only wiring.
+Each tile's texel pins face the ``tex_data`` ports directly above it.
+The spine south of the tiles holds the eight SRAMs in a row across its middle, the western four in R0 with their pins facing west and the eastern four in MY facing east.
+Each SRAM has a channel of about 10 um on its pin side for its write registers, address drivers and read-bus repeaters.
+The request queue, descriptor table and pass scheduler sit between the two halves, over the fill and request pins on the south edge, and each crossbar slice sits under its own tile.
+Top-level signals route up to M7, and M8 and M9 carry power.
+
+SRAM read path
+--------------
+
+The longest planned path is an SRAM read from the outermost SRAM's pins to the farthest tile's lane input register, about 335 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate at SS (ps)
+   * - SRAM clock to output, with the 10% derate of a typical-only view
+     - 240
+   * - repeated wire along the spine and up into the tile
+     - 220
+   * - 8:1 word select in the crossbar slice
+     - 70
+   * - setup, uncertainty and skew
+     - 90
+   * - 5% OCV on data and clock paths
+     - 55
+   * - total, of 943
+     - 675
+
+The SRAMs need 50 ps of hold on their inputs at the fast corner, which takes about five delay buffers an input in the SRAM channels.
+
+Clocking and scan
+-----------------
+
+The top's clock tree runs from the south-centre port along the spine to the SRAM clock pins, the spine's registers and each tile's clock pin, and it allows for the insertion delay in the tile's timing view.
+The SRAM clock pins hang on the register tree, not on a tree of their own.
+Each SRAM's write clock is gated by fill valid and its read clock by read activity, and the pipeline stages are gated by their valid bit and the hold.
+Every clock gate takes ``scan_en`` as its test enable.
+
+Full scan uses the kit's scan flip-flops, whose QN output inverts the chain at every flip-flop.
+Each tile has two chains and the top four of its own, which makes 20 at the ports (tile ``t`` uses ``scan_in[4+2t+1:4+2t]``).
+Chains are stitched by location after global placement, and scan shift runs at 100 MHz with every clock gate open.
+
+Power
+-----
+
+Each level has M1 and M2 rails and M5 and M6 straps, and the top adds M7, M8 and M9 straps over the whole die.
+The chip's grid is assumed to land on the M9 straps every 40 um, and those points are the sources of the top's IR analysis.
+The 3% static drop is split as 1% for the tile, fed at its M6 pins, and 2% for the top, because the two drops add.
+
+The statement of work assumes 2.0 mW for each SRAM.
+The kit's Liberty view of the SRAM charges 1.345 pJ on each edge of each clock pin, which is about 5.7 mW at 1.06 GHz with both clocks running every cycle.
+The IR analysis applies the 2.0 mW as an addition to the Liberty power of each SRAM instance, at the workload's activity, so each SRAM counts up to about 7.7 mW.
+The grid over the SRAM cluster is sized for that larger figure.
+
+Threshold voltages
+------------------
+
+Logic is mapped to LVT and RVT cells, and timing repair may use SLVT on critical paths only.
+Every saved database keeps SLVT at or under 32% of its cells, and the flow stops at 30%.
+Leakage recovery runs after closure as an ECO that swaps cells to RVT by slack, until RVT is at least 33% of the tile's cells and of the top's own cells, with timing met at both corners.
