@@ -1,0 +1,33 @@
+# Tool commands behind the flow's steps
+#
+# The flow's make files use only the variables below, so that another
+# synthesis, layout, simulation or equivalence tool can stand in here.
+
+# Synthesis: a Tcl script run with DESIGN, SOURCES, SDC_FUNC and RESULTS in
+# the environment. TMPDIR is kept short on purpose.
+SYNTHESIZE = TMPDIR=/tmp gatesyn tools/synth.tcl
+SYNTH_INPUTS = tools/synth.tcl
+
+# Layout: OpenROAD commands and Tcl, with the tool's own commands kept in
+# the hook file
+LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOKS := tools/pnr_hooks.tcl
+LAYOUT_INPUTS = $(PNR_HOOKS)
+export PNR_HOOKS
+
+# A layout log that shows a constraint matching nothing fails the step
+CHECK_LAYOUT_LOG = tools/check_log.sh
+
+# Equivalence of a netlist with the RTL: TOP NETLIST STAGES WORK SOURCES..
+PROVE_EQUAL = tools/equiv.sh
+EQUIV_INPUTS = tools/equiv.sh
+
+# Simulation
+SIMULATE = poppy sim
+
+.PHONY: tool-versions
+tool-versions:
+	@gatesyn --version
+	@laypnr -version
+	@poppy --version
+	@eqcheck --version
