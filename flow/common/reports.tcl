@@ -1,0 +1,76 @@
+# Stage reports
+
+proc report_file {name} {
+  return $::results/reports/$name
+}
+
+# Cells by threshold voltage, from the master's name
+proc vt_counts {} {
+  set counts [dict create RVT 0 LVT 0 SLVT 0 other 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} {
+      dict incr counts [dict get {R RVT L LVT SL SLVT} $tag]
+    } else {
+      dict incr counts other
+    }
+  }
+  return $counts
+}
+
+# Stop the flow before a database with too many SLVT cells is saved
+proc check_slvt_share {limit} {
+  set counts [vt_counts]
+  set total 0
+  dict for {vt count} $counts {
+    incr total $count
+  }
+  set share [expr {$total ? double([dict get $counts SLVT]) / $total : 0.0}]
+  puts [format "Vt: RVT %d LVT %d SLVT %d other %d, SLVT %.1f%%" \
+    [dict get $counts RVT] [dict get $counts LVT] [dict get $counts SLVT] \
+    [dict get $counts other] [expr {100.0 * $share}]]
+  if {$share > $limit} {
+    error [format "SLVT is %.1f%% of the cells, over the flow's limit of %.0f%%" \
+      [expr {100.0 * $share}] [expr {100.0 * $limit}]]
+  }
+}
+
+proc core_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {$cell_area / $core_area}]
+}
+
+proc report_stage {name} {
+  set path [report_file $name.rpt]
+  set channel [open $path w]
+  puts $channel [format "utilization %.3f" [core_utilization]]
+  puts $channel "cells [llength [[ord::get_db_block] getInsts]]"
+  dict for {vt count} [vt_counts] {
+    puts $channel "cells_$vt $count"
+  }
+  close $channel
+  report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} \
+    -digits 1 > [report_file $name.max.rpt]
+  report_wns -digits 1 > [report_file $name.wns.rpt]
+  report_tns -digits 1 > [report_file $name.tns.rpt]
+}
+
+# Constraints that leave an endpoint or a port untimed stop the flow
+proc check_constraints {name} {
+  set path [report_file $name.check_setup.rpt]
+  check_setup -verbose > $path
+  set channel [open $path]
+  set found [string trim [read $channel]]
+  close $channel
+  if {$found ne ""} {
+    puts $found
+    error "check_setup found gaps in the constraints, see $path"
+  }
+}

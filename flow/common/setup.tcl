@@ -1,0 +1,42 @@
+# Session set-up shared by the tile and the top level
+#
+# A level's make file passes these in the environment:
+#   DESIGN        top module of the level (tfu_tile, tfu)
+#   RESULTS       the level's build folder, relative to the project root
+#   LEVEL_DIR     the level's own scripts, holding settings.tcl
+#   SDC_FUNC      functional constraints, read by every stage
+#   PLATFORM_DIR  the ASAP7 platform (set by the Makefile)
+#   THREADS       threads for the layout tool (set by the Makefile)
+#
+# settings.tcl in LEVEL_DIR holds the level's numbers, grouped by stage, as
+# plain "set" commands, so the checks in flow/scripts can read it too.
+# A stage script sources this file and then calls load_netlist or
+# load_stage, which read views, design and constraints.
+
+set design $::env(DESIGN)
+set results $::env(RESULTS)
+set level_dir $::env(LEVEL_DIR)
+set sdc_func $::env(SDC_FUNC)
+set common_dir [file dirname [info script]]
+
+source $common_dir/libraries.tcl
+source $common_dir/database.tcl
+source $common_dir/reports.tcl
+source $level_dir/settings.tcl
+
+set_thread_count $::env(THREADS)
+file mkdir $results/reports
+
+# Tool hooks
+#
+# The tool include may name a file of procedures hook_NAME; run_hook calls
+# one if it is there and does nothing otherwise.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc run_hook {name} {
+  if {[llength [info procs ::hook_$name]]} {
+    ::hook_$name
+  }
+}

@@ -1,0 +1,26 @@
+# Tile repair and detailed placement, for the placed timing estimate
+
+source flow/common/setup.tcl
+
+load_stage 3_place SS $all_vts
+
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Buffers at the ports, then slew, load and fanout
+buffer_ports -inputs -outputs
+repair_design
+
+# Timing repair may take SLVT on critical paths only
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup
+detailed_placement
+check_placement
+
+global_connect
+estimate_parasitics -placement
+check_slvt_share $slvt_stop
+
+save_stage 3_repair
+report_stage 3_repair

@@ -1,0 +1,47 @@
+# Tile layout settings, by stage
+
+# Libraries
+set all_vts {LVT RVT SLVT}
+set logic_vts {LVT RVT}
+
+# Floorplan
+set core_utilization 0.62
+set core_aspect 1.5
+set core_margin 1.35
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layer_north_south M5
+set pin_layer_east_west M4
+set pin_sides {
+  clk south
+  rst_n south
+  scan_* south
+  lane_* south
+  texel_* north
+}
+set keepouts {}
+set macro_orientations {}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set supply_pin_layer M6
+
+# Scan
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+}
+set scan_chains 2
+
+# Placement
+set place_density 0.70
+
+# Repair
+set slvt_stop 0.30
