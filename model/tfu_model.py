@@ -4,7 +4,7 @@ import argparse
 import functools
 import sys
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 from decimal import Decimal, getcontext
 from fractions import Fraction
 from pathlib import Path
@@ -14,12 +14,7 @@ import srgb_coeffs  # noqa: E402
 
 # Sizes
 TEXELS = 16
-TILES = 8
-MACROS = 8
-LINES = 128
 DESCRIPTORS = 32
-LINE_BYTES = 64
-BEAT_BITS = 1024
 OUT_BUFFER_DEPTH = 2
 PIPELINE_DEPTH = 9
 
@@ -91,6 +86,7 @@ def half_from_fraction(value, negative=False):
         exponent -= 1
     exponent = max(exponent, -14)
 
+    # Rounding a Fraction takes halves to even
     significand = round(magnitude / Fraction(2) ** (exponent - 10))
     if significand == 2048:
         significand = 1024
@@ -381,6 +377,8 @@ def pass_count(fields, lanes_per_tile=2):
 
 @dataclass
 class Cycle:
+    """Port inputs sampled at one edge. The ready fields, when given, are the block's own outputs
+    as observed, and decide acceptance in place of the model's prediction."""
     rst_n: int = 1
     fill_valid: int = 0
     fill_line: int = 0
@@ -389,12 +387,15 @@ class Cycle:
     req_config: int = 0
     req_data: int = 0
     tex_ready: int = 1
+    req_ready: int | None = None
+    fill_ready: int | None = None
 
 
 @dataclass
 class Beat:
     request: int
     accepted: int
+    fields: list
     passes: int
     data: int = 0
     defined: int = 0
@@ -402,7 +403,6 @@ class Beat:
     last_pass: int | None = None
     taken: int | None = None
     discarded: bool = False
-    lines: tuple = ()
 
 
 @dataclass
@@ -413,6 +413,7 @@ class Packet:
     slots: int
     issued: int = 0
     beat: Beat | None = None
+    lines: dict | None = None
 
 
 @dataclass
@@ -424,152 +425,237 @@ class Prediction:
     backpressure: bool
 
 
-@dataclass
-class _Fill:
-    edge: int
-    line: int
-    data: int
-
-
-@dataclass
-class _State:
-    req_ready: int = 0
-    fill_ready: int = 0
-    queue: deque = field(default_factory=deque)
-    pipeline: list = field(default_factory=list)
-    output: deque = field(default_factory=deque)
-    table: list = field(default_factory=lambda: [0] * DESCRIPTORS)
-    lines: dict = field(default_factory=dict)
-
-
-def _assemble(beat, fields, table, lines):
-    data = 0
-    defined = 0
-    for index, texel in enumerate(fields):
-        desc = table[texel.desc_index]
+def _assemble(beat, table, lines):
+    beat.data = 0
+    beat.defined = 0
+    for index, texel in enumerate(beat.fields):
         line = lines.get(texel.line)
         if line is None:
             continue
+        desc = table[texel.desc_index]
         raw = extract_texel(line, desc & 0xF, texel.offset)
-        data |= convert_texel(desc, raw) << (64 * index)
-        defined |= 1 << index
-    beat.data = data
-    beat.defined = defined
+        beat.data |= convert_texel(desc, raw) << (64 * index)
+        beat.defined |= 1 << index
 
 
-def simulate(cycles, lanes_per_tile=2):
-    """Predict every request's beat from a list of port inputs, one Cycle for each edge.
+class Block:
+    """Edge-by-edge model of the block at its ports.
 
-    Beat timing is exact while tex_ready stays high. With tex_ready low in some
-    cycle the order and content of the beats still hold, and the edges follow
-    the hold rule of the specification.
+    Beat timing is exact while tex_ready stays high. With tex_ready low the
+    order and content of the beats still hold, and the edges follow the model's
+    reading of the hold rule.
     """
-    state = _State()
-    beats = []
-    fills = []
-    req_ready = []
-    fill_ready = []
-    tex_valid = []
-    low_edges = 0
-    release = None
-    in_reset = None
-    backpressure = False
 
-    for edge, cycle in enumerate(cycles):
-        req_ready.append(state.req_ready)
-        fill_ready.append(state.fill_ready)
-        tex_valid.append(int(bool(state.output)))
+    def __init__(self, lanes_per_tile=2):
+        self.lanes_per_tile = lanes_per_tile
+        self.edge = 0
+        self.beats = []
+        self.fills = []
+        self.history = ([], [], [])
+        self.backpressure = False
+        self.in_reset = None
+        self.low_edges = 0
+        self.release = None
+        self._clear()
+
+    def _clear(self):
+        self.req_ready = 0
+        self.fill_ready = 0
+        self.queue = deque()
+        self.pipeline = []
+        self.output = deque()
+        self.table = [0] * DESCRIPTORS
+        self.lines = {}
+
+    @property
+    def tex_valid(self):
+        return int(bool(self.output))
+
+    @property
+    def tex_data(self):
+        return self.output[0].data if self.output else None
+
+    def step(self, cycle):
+        edge = self.edge
+        self.edge += 1
+        for record, value in zip(self.history, (self.req_ready, self.fill_ready, self.tex_valid)):
+            record.append(value)
         if edge == 0 and cycle.rst_n:
             raise ModelError("the first edge must sample rst_n low")
 
         # Reset
         if not cycle.rst_n:
-            if not in_reset:
-                for beat in beats:
+            if not self.in_reset:
+                for beat in self.beats:
                     if beat.taken is None:
                         beat.discarded = True
-                state = _State()
-                low_edges = 0
-            in_reset = True
-            low_edges += 1
-            continue
-        if in_reset:
-            if low_edges < 2:
-                raise ModelError(f"rst_n low for {low_edges} cycle at edge {edge}, two needed")
-            in_reset = False
-            release = edge
-            continue
+                self._clear()
+                self.low_edges = 0
+            self.in_reset = True
+            self.low_edges += 1
+            return
+        if self.in_reset:
+            if self.low_edges < 2:
+                raise ModelError(f"rst_n low for {self.low_edges} cycle before edge {edge}, two needed")
+            self.in_reset = False
+            self.release = edge
+            return
 
         # Beat taken
-        hold = len(state.output) == OUT_BUFFER_DEPTH
+        hold = len(self.output) == OUT_BUFFER_DEPTH
         if not cycle.tex_ready:
-            backpressure = True
-        if state.output and cycle.tex_ready:
-            state.output.popleft().taken = edge
+            self.backpressure = True
+        if self.output and cycle.tex_ready:
+            self.output.popleft().taken = edge
 
         # Pipeline advance and issue
         if not hold:
-            remaining = []
-            for beat, position in state.pipeline:
-                if position == PIPELINE_DEPTH:
-                    state.output.append(beat)
-                else:
-                    remaining.append((beat, position + 1))
-            state.pipeline = remaining
-
-            if state.queue and state.queue[0].accepted < edge:
-                head = state.queue[0]
-                if head.config:
-                    state.table[head.data & 0x1F] = (head.data >> 5) & 0x1FFFF
-                    state.queue.popleft()
-                else:
-                    if head.issued == 0:
-                        head.beat.first_pass = edge
-                        _assemble(head.beat, unpack_request(head.data), state.table, head.beat.lines)
-                    head.issued += 1
-                    if head.issued == head.slots:
-                        head.beat.last_pass = edge
-                        state.pipeline.append((head.beat, 1))
-                        state.queue.popleft()
+            self._advance(edge)
 
         # Transfers
-        if state.fill_ready and cycle.fill_valid:
+        fill_ready = self.fill_ready if cycle.fill_ready is None else cycle.fill_ready
+        if fill_ready and cycle.fill_valid:
             line = cycle.fill_line & 0x7F
-            data = cycle.fill_data & ((1 << 512) - 1)
-            state.lines[line] = data
-            fills.append(_Fill(edge, line, data))
-        if state.req_ready and cycle.req_valid:
-            data = cycle.req_data & ((1 << 288) - 1)
-            if cycle.req_config:
-                state.queue.append(Packet(edge, True, data, 1))
-            else:
-                fields = unpack_request(data)
-                beat = Beat(len(beats), edge, pass_count(fields, lanes_per_tile))
-                beat.lines = dict(state.lines)
-                beats.append(beat)
-                state.queue.append(Packet(edge, False, data, beat.passes, beat=beat))
+            self.lines[line] = cycle.fill_data & ((1 << 512) - 1)
+            self.fills.append((edge, line))
+        req_ready = self.req_ready if cycle.req_ready is None else cycle.req_ready
+        if req_ready and cycle.req_valid:
+            self._accept(edge, cycle)
 
         # Ready registers
-        if edge > release:
-            state.req_ready = int(len(state.queue) <= 1)
-            state.fill_ready = 1
+        if edge > self.release:
+            self.req_ready = int(len(self.queue) <= 1)
+            self.fill_ready = 1
 
-    # Refill rule
-    for beat in beats:
-        fields = unpack_request(cycles[beat.accepted].req_data)
-        end = beat.taken if beat.taken is not None else len(cycles)
-        refilled = {fill.line for fill in fills if beat.accepted < fill.edge < end}
-        for index, texel in enumerate(fields):
-            if texel.line in refilled:
-                beat.defined &= ~(1 << index)
-                beat.data &= ~(((1 << 64) - 1) << (64 * index))
-        beat.lines = ()
+    def _advance(self, edge):
+        remaining = []
+        for beat, position in self.pipeline:
+            if position == PIPELINE_DEPTH:
+                self.output.append(beat)
+            else:
+                remaining.append((beat, position + 1))
+        self.pipeline = remaining
 
-    return Prediction(beats, req_ready, fill_ready, tex_valid, backpressure)
+        if not self.queue or self.queue[0].accepted >= edge:
+            return
+        head = self.queue[0]
+        if head.config:
+            self.table[head.data & 0x1F] = (head.data >> 5) & 0x1FFFF
+            self.queue.popleft()
+            return
+        if head.issued == 0:
+            head.beat.first_pass = edge
+            _assemble(head.beat, self.table, head.lines)
+        head.issued += 1
+        if head.issued == head.slots:
+            head.beat.last_pass = edge
+            self.pipeline.append((head.beat, 1))
+            self.queue.popleft()
+
+    def _accept(self, edge, cycle):
+        data = cycle.req_data & ((1 << 288) - 1)
+        if cycle.req_config:
+            self.queue.append(Packet(edge, True, data, 1))
+            return
+        fields = unpack_request(data)
+        beat = Beat(len(self.beats), edge, fields, pass_count(fields, self.lanes_per_tile))
+        self.beats.append(beat)
+        self.queue.append(Packet(edge, False, data, beat.passes, beat=beat, lines=dict(self.lines)))
+
+    def finish(self):
+        """Apply the refill rule and return the prediction."""
+        for beat in self.beats:
+            end = beat.taken if beat.taken is not None else self.edge
+            refilled = {line for edge, line in self.fills if beat.accepted < edge < end}
+            for index, texel in enumerate(beat.fields):
+                if texel.line in refilled:
+                    beat.defined &= ~(1 << index)
+                    beat.data &= ~(((1 << 64) - 1) << (64 * index))
+        return Prediction(self.beats, *self.history, self.backpressure)
+
+
+def simulate(cycles, lanes_per_tile=2):
+    """Predict every request's beat from a list of port inputs, one Cycle for each edge."""
+    block = Block(lanes_per_tile)
+    for cycle in cycles:
+        block.step(cycle)
+    return block.finish()
 
 
 def reset_cycles(count=2):
-    return [Cycle(rst_n=0, tex_ready=1) for _ in range(count)]
+    return [Cycle(rst_n=0) for _ in range(count)]
+
+
+# Replay of a testbench log
+
+LOG_FIELDS = ("rst_n", "fill_valid", "fill_line", "fill_data", "req_valid", "req_config",
+              "req_data", "tex_ready", "req_ready", "fill_ready", "tex_valid", "tex_data")
+
+
+def read_log_lines(lines, name="log"):
+    """One record a line of the LOG_FIELDS in hex, as sampled at one edge."""
+    records = []
+    for number, text in enumerate(lines, 1):
+        text = text.split("//")[0].strip()
+        if not text:
+            continue
+        try:
+            values = [int(word, 16) for word in text.split()]
+        except ValueError as error:
+            raise ModelError(f"{name}:{number}: {error}") from None
+        if len(values) != len(LOG_FIELDS):
+            raise ModelError(f"{name}:{number}: {len(values)} fields, {len(LOG_FIELDS)} expected")
+        records.append(dict(zip(LOG_FIELDS, values)))
+    if not records:
+        raise ModelError(f"{name}: no records")
+    return records
+
+
+def read_log(path):
+    return read_log_lines(Path(path).read_text().splitlines(), str(path))
+
+
+def replay(records, lanes_per_tile=2, limit=20):
+    """Check a log of the block's ports against the model. Returns a list of mismatches.
+
+    Acceptance follows the ready outputs in the log, so that order and content
+    are checked under backpressure too. Output timing and ready timing are
+    checked only when tex_ready never fell.
+    """
+    inputs = [Cycle(**{name: record[name] for name in LOG_FIELDS[:10]}) for record in records]
+    prediction = simulate(inputs, lanes_per_tile)
+    smooth = not prediction.backpressure
+    errors = []
+
+    in_reset = True
+    observed = []
+    for edge, record in enumerate(records):
+        if not record["rst_n"]:
+            in_reset = True
+            continue
+        if in_reset:
+            in_reset = False
+            continue
+        if smooth:
+            for name, values in (("req_ready", prediction.req_ready), ("tex_valid", prediction.tex_valid)):
+                if record[name] != values[edge]:
+                    errors.append(f"edge {edge}: {name} {record[name]}, model {values[edge]}")
+        if record["fill_ready"] != prediction.fill_ready[edge]:
+            errors.append(f"edge {edge}: fill_ready {record['fill_ready']}")
+        if record["tex_valid"] and record["tex_ready"]:
+            observed.append((edge, record["tex_data"]))
+
+    expected = [beat for beat in prediction.beats if not beat.discarded]
+    if len(observed) != len(expected):
+        errors.append(f"{len(observed)} beats taken, model {len(expected)}")
+    for (edge, data), beat in zip(observed, expected):
+        mask = sum(((1 << 64) - 1) << (64 * index) for index in range(TEXELS) if beat.defined >> index & 1)
+        if (data ^ beat.data) & mask:
+            bad = [index for index in range(TEXELS) if ((data ^ beat.data) & mask) >> (64 * index) & (2**64 - 1)]
+            errors.append(f"edge {edge}: request {beat.request} (accepted at {beat.accepted}) texels {bad}")
+        if smooth and edge != beat.taken:
+            errors.append(f"edge {edge}: request {beat.request} taken, model {beat.taken}")
+    return errors[:limit] if limit else errors
 
 
 # Command line
@@ -580,6 +666,8 @@ def main(argv=None):
                         help="print the largest error of the sRGB procedure in ULPs")
     parser.add_argument("--convert", nargs=2, metavar=("DESC", "RAW"),
                         help="convert one raw texel (hex) under a descriptor (hex)")
+    parser.add_argument("--replay", metavar="LOG", help="check a testbench log of the ports")
+    parser.add_argument("--lanes-per-tile", type=int, default=2, choices=(1, 2))
     args = parser.parse_args(argv)
 
     if args.srgb_error:
@@ -588,6 +676,16 @@ def main(argv=None):
     if args.convert:
         desc, raw = (int(value, 16) for value in args.convert)
         print(f"{convert_texel(desc, raw):016x}")
+    if args.replay:
+        try:
+            errors = replay(read_log(args.replay), args.lanes_per_tile)
+        except (OSError, ModelError) as error:
+            print(f"replay FAILED: {error}")
+            return 1
+        for error in errors:
+            print(error)
+        print(f"replay {'FAILED' if errors else 'passed'}: {args.replay}")
+        return 1 if errors else 0
     if not (args.srgb_error or args.convert):
         parser.print_help()
     return 0
