@@ -280,11 +280,15 @@ The header gives the number of cases.
      - ``{input[15:0], result[15:0]}``
      - the sRGB procedure for every FP16 input from ``16'h0000`` to ``16'h3c00``
 
+A word is written as hex fields joined by underscores (37 digits for ``formats.hex``), which ``$readmemh`` reads as one number.
 In ``formats.hex`` the descriptor is the 17-bit table entry ``{srgb, swizzle[11:0], format[3:0]}``.
 The raw texel is right-aligned at bit 0 with the bits above its format's size at zero, as the lane sees it after extraction.
 The expected texel is ``{A, B, G, R}``.
-Each raw value appears with the identity swizzle and sRGB clear, with sRGB set, and with one other swizzle.
-The special values come first in each format's group and random values follow.
+
+Each format's group starts with its special values and 32 random values.
+Every one of them appears three times: with the identity swizzle and sRGB clear, with sRGB set, and with another swizzle.
+Sweeps of every code follow for R8 UNORM, the R channel of RGBA8 SNORM and every channel of 6 bits or fewer, with the identity swizzle only.
+The UNORM sweeps repeat with sRGB set.
 
 ``srgb.hex`` checks the linearization on its own, since the UNORM formats reach only part of the FP16 inputs.
 A harness can drive the sRGB unit directly, or reach an input ``x`` through RG16 UNORM where some code ``n`` converts to ``x``.
