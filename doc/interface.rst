@@ -109,6 +109,7 @@ Fills are never refused outside reset.
 A packet is accepted at every edge where ``req_valid`` and ``req_ready`` are high.
 Packets are served in the order accepted, requests and configuration packets alike.
 ``req_ready`` is high in a cycle if the queue holds at most one packet after the edge that starts it, so a stream of single-pass requests is accepted at every edge.
+The packet at the head counts in the queue until its last slot issues.
 
 Each request gives exactly one beat, in the order of acceptance.
 A configuration packet gives none.
@@ -137,7 +138,9 @@ Where requests meet
      - outcome
    * - fill of line L accepted at the same edge as a request naming L, or earlier
      - the request reads the new data
-   * - fill of line L accepted after a request naming L, before that request's beat is taken
+   * - fill of line L accepted at the edge at which the beat of a request naming L is taken, or later
+     - allowed: that request is unaffected
+   * - fill of line L accepted after a request naming L, up to and excluding the edge at which that request's beat is taken
      - breaks the refill rule: the texels of that request read from L are undefined, and every other texel and request is unaffected
    * - two fills of one line
      - the later one wins
@@ -161,7 +164,7 @@ Reset
    * - edge
      - outcome
    * - first edge ``R`` that samples ``rst_n`` low
-     - ``req_ready``, ``fill_ready`` and ``tex_valid`` fall after ``R``; transfers completed at ``R`` are discarded, with all queued and in-flight work
+     - ``req_ready``, ``fill_ready`` and ``tex_valid`` fall after ``R``; fills and packets accepted at ``R`` are discarded, with all queued and in-flight work; a beat taken at ``R`` is delivered
    * - edges while ``rst_n`` is low
      - no transfer on any port
    * - first edge ``H`` that samples ``rst_n`` high

@@ -171,7 +171,7 @@ Every channel is converted to IEEE binary16 with round to nearest, ties to even 
 * UNORM of ``k`` bits maps code ``n`` to ``n / (2^k - 1)``.
   The quotient is never a tie, so RNE is round to nearest.
   Code 0 gives ``+0.0`` and the largest code gives exactly 1.0.
-  Small 16-bit codes give subnormals (code 1 of RG16 gives ``16'h0001``).
+  Small 16-bit codes give subnormals (code 1 of RG16 is ``2^-16`` to within 0.002%, so it gives ``16'h0100``).
 * SNORM of ``k`` bits maps the two's complement code ``n`` to ``n / (2^(k-1) - 1)``, and the lowest code ``-2^(k-1)`` to -1.0 (``16'hbc00``).
   Code 0 gives ``+0.0``.
 * RGBA16 FLOAT channels pass unchanged, NaN payloads and signalling NaNs included.
@@ -207,7 +207,7 @@ It is computed exactly as follows, with integer arithmetic and ``>>`` truncating
 
 The coefficients were fitted by least squares over each segment's offsets, and ``A`` was then moved by the mean error of the integer evaluation.
 ``model/srgb_coeffs.py`` computes them and writes both the table and the ROM (``rtl/tfu_srgb_rom.sv``).
-Over all 15,361 FP16 inputs in [0, 1], the largest error against the exact sRGB function is 0.723 units in the last place of the result (the script prints it).
+Over all 15,361 FP16 inputs in [0, 1], the largest error against the exact sRGB function is 0.723 units in the last place of the result, at input ``16'h2c04`` (``python3 model/tfu_model.py --srgb-error`` prints it).
 
 .. include:: srgb_segments.rst
 
@@ -306,7 +306,8 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low.
-At the first edge that samples it low, ``req_ready``, ``fill_ready`` and the output buffers' valid bits clear, and any transfer completed at that edge is discarded along with the work in flight.
+At the first edge that samples it low, ``req_ready``, ``fill_ready`` and the output buffers' valid bits clear, and any fill or packet accepted at that edge is discarded along with the work in flight.
+A beat taken at that edge was offered from registers before it and is delivered.
 The rest of the logic resets from a registered copy at the next edge.
 While that copy is low, every clock gate is enabled and the hold is forced low.
 ``rst_n`` must be held low for at least two cycles.

@@ -1,0 +1,66 @@
+Design review
+=============
+
+The architecture was read against the statement of work for ordinary operation, for limits, errors and mode changes, and for its budgets, with concrete cases worked through step by step.
+Each finding below was fixed in the architecture before design work, and the specification (:doc:`plan`, :doc:`interface`) states the result.
+Bench runs are named as ``signoff run signoff/tfu.toml --only bench`` prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1
+     - Steady 32-bit stream with ``tex_ready`` low for one cycle: the word read for the next stage leaves the SRAM outputs while the pipeline holds, so a texel is converted from the following request's word or from unknown data.
+     - serious
+     - While the pipeline holds, each SRAM reads again the line of its last read from a 7-bit copy; the refill rule protects that line.
+     - bench run ``test=ready_phase``
+   * - R2
+     - A fill and a request naming the same line accepted at the same edge reach the SRAM's write and read ports at the same edge, giving unknown data.
+     - serious
+     - The fill port's registers are the SRAMs' write registers, so the write is at edge 1 and the first read at edge 2.
+     - bench run ``test=fill_race``
+   * - R3
+     - No spare latency cycles: in a steady two-pass stream each request leaves exactly 13 cycles after acceptance, and a single-pass request behind a four-pass one leaves after 14.
+     - serious
+     - Single-pass latency is 11; the 13-cycle limit is stated for streams of one- and two-pass requests, and longer cases follow the stated slot rule.
+     - bench runs ``test=latency`` and ``test=workload`` (``FIGURE latency_cycles``)
+   * - R4
+     - With only a registered ``tex_ready`` a beat is offered twice or the port runs at half rate.
+     - serious
+     - ``tex_ready`` enters each tile on its north edge and pops the output buffer in its own cycle; the hold uses only registers.
+     - bench runs ``test=ready_toggle`` and ``test=workload`` (``FIGURE lane_throughput_pct``)
+   * - R5
+     - The ready registers still read 1 in the cycle where reset is first sampled, so a fill and a request are accepted while the logic is in reset.
+     - serious
+     - The port handshake registers clear at the first edge that samples ``rst_n`` low, straight from the pin; transfers at that edge are discarded.
+     - bench run ``test=reset_traffic``
+   * - R6
+     - A clock gate closed by the hold keeps a synchronous reset out of its registers, and stale beats come out after reset.
+     - serious
+     - While the registered reset is low every clock gate is enabled and the hold is low; reset lasts at least two cycles.
+     - bench run ``test=reset_stall``; four-state reset simulation (open)
+   * - R7
+     - With one lane a tile a pass can serve texels that no lane can take.
+     - serious
+     - A pass serves at most one texel a lane, and each tile assembles texels 2t and 2t+1 in its output buffer.
+     - bench runs ``test=random`` and ``test=workload`` at ``LANES_PER_TILE`` = 2; the one-lane build (open)
+   * - R8
+     - Sign-off adds the stated 2.0 mW to the SRAM's own Liberty power (about 5.7 mW with both clocks running), so each SRAM counts about 7.7 mW.
+     - serious
+     - The specification states how the assumption is applied, the SRAM clocks are gated by activity, and the grid over the SRAMs is sized for the larger figure.
+     - top-level sign-off ``power`` and ``ir`` (open: needs the routed top)
+   * - R9
+     - The top level costs about 24,000 cells rather than 18,000.
+     - minor
+     - The floorplan carries the larger figure and the trial synthesis settles it.
+     - trial synthesis cell count by unit (``runs/``)
+   * - R10
+     - The longest path is about 335 um, not 230.
+     - minor
+     - The budget is restated (about 675 of 943 ps at SS with 5% OCV); no wire stage is planned.
+     - placed timing of that path at SS (``runs/``)
