@@ -1,9 +1,10 @@
 # Synthesis of one level at the slow corner
 #
-# Environment: DESIGN, SOURCES (files in order), SDC_FUNC, RESULTS, THREADS
-# and PLATFORM_DIR, as the level's make file sets them.
+# Environment: DESIGN, SOURCES (files in order), SDC_FUNC, RESULTS, LEVEL_DIR,
+# THREADS and PLATFORM_DIR, as the level's make file sets them.
 
 source flow/common/libraries.tcl
+source $::env(LEVEL_DIR)/settings.tcl
 
 set design $::env(DESIGN)
 set results $::env(RESULTS)
@@ -18,12 +19,7 @@ read_lef -tech [tech_lef]
 read_lef -library {*}[cell_lefs {LVT RVT}]
 flow_source [wire_rc_file]
 
-# Cells kept out of the netlist
-#
-# Flip-flops map to DFFHQN only, whose SDFH twins the floorplan stage swaps
-# in. DFFHQx4 and the falling-edge and asynchronous flops have no scan twin.
-# The thin xp cells crowd the pins of M1 and M2.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set_dont_use [concat $dont_use $synth_dont_use]
 
 # Registers as written
 #
