@@ -4,11 +4,12 @@ TILE := tfu_tile
 TILE_DIR := $(BUILD)/$(TILE)
 TILE_STAMPS := $(TILE_DIR)/stamps
 
-# Sources in design order: package, the tile's own units, the tile
+# Sources in design order: package, the tile's own units, the tile. Only
+# committed files count, so that work in progress in the tree stays out.
 TILE_TOP_ONLY := tfu tfu_request tfu_desc_table tfu_pass_sched tfu_fill \
                  tfu_stage_ram tfu_xbar_slice tfu_hold
 TILE_UNITS = $(filter-out rtl/tfu_pkg.sv rtl/tfu_tile.sv $(TILE_TOP_ONLY:%=rtl/%.sv), \
-               $(sort $(wildcard rtl/*.sv)))
+               $(sort $(shell git ls-files 'rtl/*.sv')))
 TILE_SOURCES ?= rtl/tfu_pkg.sv $(TILE_UNITS) rtl/tfu_tile.sv
 TILE_SDC_FUNC := constraints/tfu_tile_func.sdc
 TILE_SDC_SHIFT := constraints/tfu_tile_shift.sdc
@@ -103,9 +104,9 @@ tile-early: $(TILE_DIR)/3_place.def
 	  --out $(TILE_DIR)/signoff_early
 
 tile-check: $(TILE_DIR)/3_place.def
-	$(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl \
-	  -def $(TILE_DIR)/3_place.def -settings flow/tile/settings.tcl \
-	  -netlist $(TILE_DIR)/3_place.v
+	CHECK_DEF=$(TILE_DIR)/3_place.def CHECK_SETTINGS=flow/tile/settings.tcl \
+	  CHECK_LIMITS=signoff/$(TILE).limits.toml \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 
 tile-vt:
 	tclsh flow/scripts/vt_report.tcl -limit 0.32 $(wildcard $(TILE_DIR)/[0-9]_*.def)

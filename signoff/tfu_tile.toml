@@ -1,2 +1,68 @@
 include = "signoff/tfu_tile.limits.toml"
 design = "designs/tfu_tile.json"
+
+[files]
+synth = "build/tfu_tile/1_synth.v"
+def = "build/tfu_tile/3_repair.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tfu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfu_tile_shift.sdc"]
+
+# Port budgets of the tile, derived from the top level's paths in
+# constraints/tfu_tile_func.sdc
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_word*"
+modes = ["func"]
+input_ns = [0.0, 0.630]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "texel_ready"
+modes = ["func"]
+input_ns = [0.0, 0.540]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "texel_*"
+modes = ["func"]
+output_ns = [0.0, 0.360]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.570]
+load_ff = 4.0
+
+# Reset, scan_in and scan_en
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -20,6 +20,7 @@ proc read_constraints {{sdc ""}} {
   }
   read_sdc $sdc
   source [wire_rc_file]
+  set_dont_use [get_lib_cells $::dont_use]
   run_hook after_constraints
 }
 

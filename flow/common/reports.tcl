@@ -4,12 +4,14 @@ proc report_file {name} {
   return $::results/reports/$name
 }
 
-# Cells by threshold voltage, from the master's name
+# Logic cells by threshold voltage, from the master's name
 proc vt_counts {} {
   set counts [dict create RVT 0 LVT 0 SLVT 0 other 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    } elseif {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} {
       dict incr counts [dict get {R RVT L LVT SL SLVT} $tag]
     } else {
       dict incr counts other

@@ -12,9 +12,13 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-# Timing repair may take SLVT on critical paths only
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# Timing repair in LVT and RVT, then SLVT on the paths that still fail
 repair_timing -setup
+if {[sta::worst_slack -max] < 0} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells $dont_use]
+  repair_timing -setup -few_cells
+}
 detailed_placement
 check_placement
 

@@ -4,8 +4,17 @@
 set all_vts {LVT RVT SLVT}
 set logic_vts {LVT RVT}
 
+# Cells kept out everywhere: the thin xp cells crowd the pins on M1 and M2
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Synthesis maps flip-flops to DFFHQN alone, whose SDFH twins the scan stage
+# swaps in. DFFHQx4 and the falling-edge and asynchronous flip-flops have
+# no scan twin.
+set synth_dont_use {SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
 # Floorplan
 set core_utilization 0.62
+set utilization_tolerance 0.03
 set core_aspect 1.5
 set core_margin 1.35
 set site asap7sc7p5t
@@ -24,8 +33,12 @@ set pin_sides {
   lane_* south
   texel_* north
 }
+set pin_ascending {texel_data}
+set lane_count_bus lane_valid
+set pin_lanes {lane_word lane_desc lane_offset lane_valid lane_slot}
+set pin_centre {clk}
 set keepouts {}
-set macro_orientations {}
+set macro_orientations {R0 MY}
 
 # Routing
 set min_routing_layer M2
