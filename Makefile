@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all ci-flow clean-tile clean-top FORCE
+.PHONY: all ci-flow check-cases FORCE
 all: tile-place
 
 # Content stamps
@@ -37,3 +37,16 @@ include flow/top.mk
 
 # Continuous integration
 ci-flow: tile-ci
+
+# The flow's own checks on inputs that must fail them
+CASES := tests/cases/flow_checks
+check-cases:
+	mkdir -p $(BUILD)/check_cases
+	! tclsh flow/scripts/vt_report.tcl $(CASES)/clock_north.def > $(BUILD)/check_cases/vt.log 2>&1
+	grep -q 'SLVT is 66.7% of the cells' $(BUILD)/check_cases/vt.log
+	! CHECK_DEF=$(CASES)/clock_north.def CHECK_SETTINGS=$(CASES)/high_routing.tcl \
+	  CHECK_LIMITS=signoff/tfu_tile.limits.toml \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl > $(BUILD)/check_cases/floorplan.log 2>&1
+	grep -q 'FAIL  .*clk on the north edge, not south' $(BUILD)/check_cases/floorplan.log
+	grep -q 'FAIL  signal routing up to M7, limit M6' $(BUILD)/check_cases/floorplan.log
+	@echo "check-cases: every check failed where it must"

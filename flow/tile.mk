@@ -112,8 +112,8 @@ tile-vt:
 	tclsh flow/scripts/vt_report.tcl -limit 0.32 $(wildcard $(TILE_DIR)/[0-9]_*.def)
 
 tile-picture: $(TILE_DIR)/3_repair.def
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
-	  flow/scripts/picture.tcl $(TILE_DIR)/3_repair.def runs/tile_place.png
+	PICTURE_DEF=$(TILE_DIR)/3_repair.def PICTURE_PNG=runs/tile_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl
 
 tile-ci: tile-place
 	$(MAKE) tile-equiv

@@ -60,8 +60,9 @@ proc report_stage {name} {
   close $channel
   report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} \
     -digits 1 > [report_file $name.max.rpt]
-  report_wns -digits 1 > [report_file $name.wns.rpt]
+  report_worst_slack -max -digits 1 > [report_file $name.wns.rpt]
   report_tns -digits 1 > [report_file $name.tns.rpt]
+  report_worst_paths $name 20
 }
 
 # Constraints that leave an endpoint or a port untimed stop the flow
@@ -75,4 +76,29 @@ proc check_constraints {name} {
     puts $found
     error "check_setup found gaps in the constraints, see $path"
   }
+}
+
+# Worst setup paths with their logic depth (cells between the ends)
+proc report_worst_paths {name count} {
+  set channel [open [report_file $name.paths.rpt] w]
+  puts $channel [format "%-8s %-5s %-64s %s" slack_ps depth startpoint endpoint]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1] {
+    set pins [lreverse [[$path_end path] pins]]
+    while {[llength $pins] > 1 && [sta::is_clock [lindex $pins 0]]} {
+      set pins [lrange $pins 1 end]
+    }
+    set cells {}
+    foreach pin $pins {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && $inst ne ""} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    set start [lindex $pins 0]
+    set start_name [expr {[llength $cells] ? [lindex $cells 0] : [get_full_name $start]}]
+    set depth [expr {[llength [lsort -unique $cells]] - 2}]
+    puts $channel [format "%-8.1f %-5d %-64s %s" [expr {[$path_end slack] * 1e12}] \
+      $depth $start_name [get_full_name [lindex $pins end]]]
+  }
+  close $channel
 }

@@ -29,8 +29,9 @@ file mkdir $results/reports
 
 # Tool hooks
 #
-# The tool include may name a file of procedures hook_NAME; run_hook calls
-# one if it is there and does nothing otherwise.
+# The tool include may name a file of procedures hook_NAME. run_hook calls
+# one if it is there and returns 1, and returns 0 otherwise, so a stage can
+# fall back on the plain command.
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -38,5 +39,7 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 proc run_hook {name} {
   if {[llength [info procs ::hook_$name]]} {
     ::hook_$name
+    return 1
   }
+  return 0
 }

@@ -9,8 +9,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
 # Buffers at the ports, then slew, load and fanout
+#
+# scan_en is held by case analysis, which keeps plain repair_design off its
+# net. The hook buffers it too, since every scan flip-flop and clock gate
+# hangs on it.
 buffer_ports -inputs -outputs
-repair_design
+if {![run_hook repair_design]} {
+  repair_design
+}
 
 # Timing repair in LVT and RVT, then SLVT on the paths that still fail
 repair_timing -setup
