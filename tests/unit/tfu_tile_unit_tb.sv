@@ -93,10 +93,9 @@ module tfu_tile_unit_tb
   // Beats taken at the port
   logic [127:0] expected [$];
   int           taken = 0;
-  logic         discard = 1'b0;
 
   always @(posedge clk) begin
-    if (texel_valid && texel_ready && !discard) begin
+    if (texel_valid && texel_ready) begin
       if (expected.size() == 0) begin
         errors++;
         $display("%0t: beat with none expected", $time);
@@ -203,8 +202,8 @@ module tfu_tile_unit_tb
   endtask
 
   // Reset for two or three cycles with garbage on the lane inputs, every other
-  // time during a stall. The beat taken at the first reset edge is discarded with
-  // everything in flight.
+  // time during a stall. A beat taken at the first reset edge is still checked,
+  // and everything behind it is dropped.
   task automatic reset_in_traffic(input logic stall);
     if (stall) begin
       ready_mode = 4;
@@ -217,7 +216,6 @@ module tfu_tile_unit_tb
     lane_last = 1'b1;
     lane_valid = '1;
     @(posedge clk);
-    discard = 1'b1;
     #0.5;
     if (texel_valid !== 1'b0) begin
       errors++;
@@ -229,7 +227,6 @@ module tfu_tile_unit_tb
     rst_n = 1'b1;
     idle();
     @(negedge clk);
-    discard = 1'b0;
     ready_mode = 1;
     if (texel_valid !== 1'b0) begin
       errors++;
