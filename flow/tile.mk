@@ -108,8 +108,8 @@ tile-check: $(TILE_DIR)/3_place.def
 	  CHECK_LIMITS=signoff/$(TILE).limits.toml \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 
-tile-vt:
-	tclsh flow/scripts/vt_report.tcl -limit 0.32 $(wildcard $(TILE_DIR)/[0-9]_*.def)
+tile-vt: $(TILE_DIR)/3_place.def
+	tclsh flow/scripts/vt_report.tcl -limit 0.32 $(TILE_DIR)/1_synth.v $(TILE_DIR)/[23]_*.def
 
 tile-picture: $(TILE_DIR)/3_repair.def
 	PICTURE_DEF=$(TILE_DIR)/3_repair.def PICTURE_PNG=runs/tile_place.png QT_QPA_PLATFORM=offscreen \
