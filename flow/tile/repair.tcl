@@ -29,6 +29,9 @@ detailed_placement
 check_placement
 
 global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 estimate_parasitics -placement
 check_slvt_share $slvt_stop
 
