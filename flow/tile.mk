@@ -28,7 +28,8 @@ tile-repair: $(TILE_DIR)/3_repair.def
 tile-views: $(TILE_DIR)/views/$(TILE).lef
 
 # Synthesis
-$(TILE_STAMPS)/synth: $(TILE_SOURCES) $(TILE_SDC_FUNC) $(SYNTH_INPUTS) flow/common/libraries.tcl FORCE
+$(TILE_STAMPS)/synth: $(TILE_SOURCES) $(TILE_SDC_FUNC) $(SYNTH_INPUTS) flow/common/libraries.tcl \
+                      flow/tile/settings.tcl FORCE
 	$(call write_stamp)
 
 $(TILE_DIR)/1_synth.v: $(TILE_STAMPS)/synth

@@ -21,7 +21,6 @@ proc read_constraints {{sdc ""}} {
   read_sdc $sdc
   source [wire_rc_file]
   set_dont_use [get_lib_cells $::dont_use]
-  run_hook after_constraints
 }
 
 # Synthesized netlist into a fresh session

@@ -18,12 +18,12 @@ if {![run_hook repair_design]} {
   repair_design
 }
 
-# Timing repair in LVT and RVT, then SLVT on the paths that still fail
+# Timing repair in LVT and RVT, then with SLVT only if paths still fail
 repair_timing -setup
 if {[sta::worst_slack -max] < 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [get_lib_cells $dont_use]
-  repair_timing -setup -few_cells
+  repair_timing -setup
 }
 detailed_placement
 check_placement
