@@ -1,1 +1,97 @@
 # Top level make rules
+
+include tools/top.mk
+
+TOP := tfu
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_STAMPS := $(TOP_DIR)/stamps
+
+# Sources in design order: package, every unit, the top. Only committed
+# files count. The tile's RTL gives its ports alone, since the tile enters
+# as a hardened block with its own views.
+TOP_UNITS = $(filter-out rtl/tfu_pkg.sv rtl/tfu.sv, $(sort $(shell git ls-files 'rtl/*.sv')))
+TOP_SOURCES ?= rtl/tfu_pkg.sv $(TOP_UNITS) rtl/tfu.sv
+TOP_SDC_FUNC := constraints/tfu_func.sdc
+TOP_SDC_SHIFT := constraints/tfu_shift.sdc
+
+# The tile's views come from its own flow
+TILE_VIEWS := $(TILE_DIR)/views
+TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+$(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_VIEWS)/$(TILE).lef ;
+
+TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) \
+          PNR_HOOKS=$(TOP_PNR_HOOKS)
+TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl flow/top/macros.tcl $(LAYOUT_INPUTS) \
+                    $(TOP_PNR_HOOKS) $(TILE_VIEW_FILES)
+
+.PHONY: top-synth top-floorplan top-place top-repair top-early top-picture top-ir
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_scan.odb
+top-place: $(TOP_DIR)/3_place.def
+top-repair: $(TOP_DIR)/3_repair.def
+
+# Synthesis
+$(TOP_STAMPS)/synth: $(TOP_SOURCES) $(TOP_SDC_FUNC) $(SYNTH_TOP_INPUTS) flow/common/libraries.tcl \
+                     flow/top/settings.tcl $(TILE_VIEW_FILES) FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/synth
+	rm -rf $(TOP_DIR)/synth_stages
+	mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	$(TOP_ENV) SDC_FUNC=$(TOP_SDC_FUNC) SOURCES="$(TOP_SOURCES)" \
+	  $(SYNTHESIZE_TOP) > $(TOP_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1; }
+	cp $(TOP_SDC_FUNC) $(TOP_DIR)/1_synth.sdc
+
+# Floorplan, pins, regions and power grid
+$(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v $(TOP_SDC_FUNC) $(TOP_LAYOUT_INPUTS) flow/top/floorplan.tcl \
+                         flow/top/pins.tcl flow/top/regions.tcl flow/top/pdn.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/floorplan.tcl > $(TOP_DIR)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/2_floorplan.log; exit 1; }
+
+# Scan flip-flops
+$(TOP_STAMPS)/scan: $(TOP_DIR)/2_floorplan.odb $(TOP_LAYOUT_INPUTS) flow/top/scan_swap.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/2_scan.odb: $(TOP_STAMPS)/scan
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/scan_swap.tcl > $(TOP_DIR)/logs/2_scan.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/2_scan.log; exit 1; }
+
+# Global placement
+$(TOP_STAMPS)/place: $(TOP_DIR)/2_scan.odb $(TOP_LAYOUT_INPUTS) flow/top/place.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/3_place.def: $(TOP_STAMPS)/place
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/3_place.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/3_place.log
+
+# Repair and detailed placement, for the placed timing estimate
+$(TOP_STAMPS)/repair: $(TOP_DIR)/3_place.def $(TOP_LAYOUT_INPUTS) flow/top/repair.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/3_repair.def: $(TOP_STAMPS)/repair
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/repair.tcl > $(TOP_DIR)/logs/3_repair.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/3_repair.log; exit 1; }
+
+# Checks and picture
+top-early: $(TOP_DIR)/3_place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def \
+	  --out $(TOP_DIR)/signoff_early
+
+top-picture: $(TOP_DIR)/3_repair.def flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/3_repair.def PICTURE_PNG=runs/top_place.png TILE_VIEWS=$(TILE_VIEWS) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
+
+top-ir: $(TOP_DIR)/3_repair.def flow/top/ir_estimate.tcl
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/ir_estimate.tcl > $(TOP_DIR)/logs/ir_estimate.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/ir_estimate.log; exit 1; }
+	grep 'worst drop' $(TOP_DIR)/logs/ir_estimate.log

@@ -1,0 +1,17 @@
+# Layout picture of the top level: PICTURE_DEF in, PICTURE_PNG out
+
+source flow/common/libraries.tcl
+source flow/top/settings.tcl
+
+read_lef [tech_lef]
+foreach lef [cell_lefs $all_vts] {
+  read_lef $lef
+}
+read_lef $::env(PLATFORM_DIR)/lef/$sram_master.lef
+read_lef $::env(TILE_VIEWS)/$tile_master.lef
+read_def $::env(PICTURE_DEF)
+
+# The supply straps over the whole die would hide the cells
+save_image -width 2400 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

@@ -1,0 +1,86 @@
+# Top level layout settings, by stage
+
+# Libraries
+set all_vts {LVT RVT SLVT}
+set logic_vts {LVT RVT}
+set sram_master fakeregfile_128x64
+set tile_master tfu_tile
+
+# Cells kept out everywhere: the thin xp cells crowd the pins on M1 and M2
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Flip-flops map to DFFHQN alone, which the scan stage swaps for SDFH
+set synth_dont_use {SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_margin 1.08
+set tile_channel 4.0
+set spine_height 48.0
+set control_width 76.0
+set sram_channel 10.0
+set macro_halo 1.08
+set slice_depth 12.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins, and the sides and orientations that the floorplan check holds the layout to
+set pin_layer_north_south M5
+set pin_layer_east_west M4
+set pin_sides {
+  clk south
+  rst_n south
+  fill_* south
+  req_* south
+  scan_* south
+  tex_* north
+}
+set macro_orientations {
+  fakeregfile_128x64 {R0 MY}
+  tfu_tile {R0}
+}
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {0.12 5.4}
+set strap_m6 {0.288 5.4}
+set strap_m7 {0.544 10.8}
+set strap_m8 {1.6 6.0}
+set strap_m9 {1.6 8.0}
+set sram_strap_m5 {0.12 1.08}
+set sram_strap_m6 {0.288 2.7}
+set sram_strap_m7 {0.544 2.7}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Static drop estimate
+#
+# An SRAM counts 7.7 mW: 1.345 pJ on each edge of both clock pins at
+# 1.06 GHz from its view, and the 2.0 mW that sign-off adds. The tiles
+# count 20 mW each until their own power run gives a figure.
+set supply_volts 0.7
+set sram_power_mw 7.7
+set tile_power_mw 20.0
+set source_pitch 40.0
+set ir_drop_pct 2.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# Scan
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+}
+set scan_chains 4
+
+# Placement
+set place_density 0.60
+
+# Repair
+set slvt_stop 0.30
