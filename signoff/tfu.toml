@@ -1,2 +1,43 @@
 include = "signoff/tfu.limits.toml"
 design = "design.json"
+
+[files]
+synth = "build/tfu/1_synth.v"
+def = "build/tfu/3_repair.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tfu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfu_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[vars]
+tile_views = "build/tfu_tile/views"
+
+[[macro]]
+name = "tfu_tile"
+lef = "$tile_views/tfu_tile.lef"
+lib = { slow = "$tile_views/tfu_tile_ss.lib", typical = "$tile_views/tfu_tile_tt.lib", fast = "$tile_views/tfu_tile_ff.lib" }
+
+# The chip's grid lands on the M9 straps every 40 um in x and y, from the
+# first VDD strap and 10 um above the south edge, with each VSS point 20 um
+# east of a VDD point (flow/top/ir_estimate.tcl uses the same points).
+[power]
+sources.VDD = [
+  ["M9", 7.08, 10.0], ["M9", 47.08, 10.0], ["M9", 87.08, 10.0], ["M9", 127.08, 10.0], ["M9", 167.08, 10.0], ["M9", 207.08, 10.0], ["M9", 247.08, 10.0], ["M9", 287.08, 10.0], ["M9", 327.08, 10.0], ["M9", 367.08, 10.0], ["M9", 407.08, 10.0], ["M9", 447.08, 10.0], ["M9", 487.08, 10.0],
+  ["M9", 7.08, 50.0], ["M9", 47.08, 50.0], ["M9", 87.08, 50.0], ["M9", 127.08, 50.0], ["M9", 167.08, 50.0], ["M9", 207.08, 50.0], ["M9", 247.08, 50.0], ["M9", 287.08, 50.0], ["M9", 327.08, 50.0], ["M9", 367.08, 50.0], ["M9", 407.08, 50.0], ["M9", 447.08, 50.0], ["M9", 487.08, 50.0],
+  ["M9", 7.08, 90.0], ["M9", 47.08, 90.0], ["M9", 87.08, 90.0], ["M9", 127.08, 90.0], ["M9", 167.08, 90.0], ["M9", 207.08, 90.0], ["M9", 247.08, 90.0], ["M9", 287.08, 90.0], ["M9", 327.08, 90.0], ["M9", 367.08, 90.0], ["M9", 407.08, 90.0], ["M9", 447.08, 90.0], ["M9", 487.08, 90.0],
+  ["M9", 7.08, 130.0], ["M9", 47.08, 130.0], ["M9", 87.08, 130.0], ["M9", 127.08, 130.0], ["M9", 167.08, 130.0], ["M9", 207.08, 130.0], ["M9", 247.08, 130.0], ["M9", 287.08, 130.0], ["M9", 327.08, 130.0], ["M9", 367.08, 130.0], ["M9", 407.08, 130.0], ["M9", 447.08, 130.0], ["M9", 487.08, 130.0],
+]
+sources.VSS = [
+  ["M9", 27.08, 10.0], ["M9", 67.08, 10.0], ["M9", 107.08, 10.0], ["M9", 147.08, 10.0], ["M9", 187.08, 10.0], ["M9", 227.08, 10.0], ["M9", 267.08, 10.0], ["M9", 307.08, 10.0], ["M9", 347.08, 10.0], ["M9", 387.08, 10.0], ["M9", 427.08, 10.0], ["M9", 467.08, 10.0],
+  ["M9", 27.08, 50.0], ["M9", 67.08, 50.0], ["M9", 107.08, 50.0], ["M9", 147.08, 50.0], ["M9", 187.08, 50.0], ["M9", 227.08, 50.0], ["M9", 267.08, 50.0], ["M9", 307.08, 50.0], ["M9", 347.08, 50.0], ["M9", 387.08, 50.0], ["M9", 427.08, 50.0], ["M9", 467.08, 50.0],
+  ["M9", 27.08, 90.0], ["M9", 67.08, 90.0], ["M9", 107.08, 90.0], ["M9", 147.08, 90.0], ["M9", 187.08, 90.0], ["M9", 227.08, 90.0], ["M9", 267.08, 90.0], ["M9", 307.08, 90.0], ["M9", 347.08, 90.0], ["M9", 387.08, 90.0], ["M9", 427.08, 90.0], ["M9", 467.08, 90.0],
+  ["M9", 27.08, 130.0], ["M9", 67.08, 130.0], ["M9", 107.08, 130.0], ["M9", 147.08, 130.0], ["M9", 187.08, 130.0], ["M9", 227.08, 130.0], ["M9", 267.08, 130.0], ["M9", 307.08, 130.0], ["M9", 347.08, 130.0], ["M9", 387.08, 130.0], ["M9", 427.08, 130.0], ["M9", 467.08, 130.0],
+]
