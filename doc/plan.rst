@@ -332,6 +332,8 @@ Floorplan
 Each tile is one lane pair with its output buffer.
 Data flows north: the lane inputs enter on the south edge (lane 0 west, lane 1 east), the texel outputs and ``texel_ready`` leave on the north edge, and the clock pin is at the centre of the south edge.
 The tile is 1 wide by 1.5 tall at 62% starting utilization, and routes on M1 to M6 with its supply pins on M6 straps.
+The flow sizes the core from the synthesized cell area, with every flip-flop counted at the size of its scan twin.
+The first synthesis gave 2,817 um2 on that count, so the core is 55.08 um by 82.62 um (306 rows) inside a die of 57.78 um by 85.32 um.
 
 The top is a row of eight tiles along the north edge, with 4 um channels between them that hold only wiring.
 Each tile's texel pins face the ``tex_data`` ports directly above it.
@@ -339,6 +341,39 @@ The spine south of the tiles holds the eight SRAMs in a row across its middle, t
 Each SRAM has a channel of about 10 um on its pin side for its write registers, address drivers and read-bus repeaters.
 The request queue, descriptor table and pass scheduler sit between the two halves, over the fill and request pins on the south edge, and each crossbar slice sits under its own tile.
 Top-level signals route up to M7, and M8 and M9 carry power.
+
+Tile port budgets
+-----------------
+
+The tile is timed on its own, so each of its ports gets the part of the cycle that the top's path leaves at the tile's edge.
+Every budget counts from the mean clock arrival at the tile's registers, as the top's do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget (ps)
+     - derivation
+   * - ``lane_word``
+     - 630 in
+     - SRAM clock to output 240, up to 335 um of repeated wire 220, 8:1 word select 70, 5% OCV 27, skew between the SRAM clock pin and the tile's registers 40, and 30 in hand
+   * - other ``lane_*``
+     - 250 in
+     - crossbar slice registers just south of the tile, a buffer and a short wire
+   * - ``texel_ready``
+     - 540 in
+     - the top's 420 plus up to 230 um of repeated wire over the tile row
+   * - ``rst_n``, ``scan_in``
+     - 600 in
+     - the top's 450 plus the spine
+   * - ``texel_valid``, ``texel_data``
+     - 360 out
+     - the top's 330 plus a few micrometres up to the ports
+   * - ``scan_out``
+     - 570 out
+     - the top's 420 plus the spine
+
+The tile keeps 943 - 630 - 30 = 283 ps from its ``lane_word`` pins to the lane input registers, which sit along its south edge.
 
 SRAM read path
 --------------
