@@ -36,7 +36,58 @@ include flow/tile.mk
 include flow/top.mk
 
 # Continuous integration
+#
+# Each step writes PASS or FAIL into build/ci/results; the last step prints
+# the count and fails if any step failed.
+CI_DIR := $(BUILD)/ci
+CI_STEPS := ci-model ci-cases ci-unit ci-bench-top ci-bench-tile ci-flow-tile ci-check-cases ci-top-early
+
 ci-flow: tile-ci
+
+define ci_step
+@mkdir -p $(CI_DIR)
+@if $(1) > $(CI_DIR)/$@.log 2>&1; then echo "PASS $@" | tee -a $(CI_DIR)/results; \
+ else echo "FAIL $@" | tee -a $(CI_DIR)/results; tail -40 $(CI_DIR)/$@.log; fi
+endef
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k $(CI_STEPS) || true
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/results || true); \
+	 failed=$$(grep -c '^FAIL' $(CI_DIR)/results || true); \
+	 missing=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	 failed=$$(( failed + missing )); \
+	 echo "ci: $$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
+
+ci-model:
+	$(call ci_step,python3 model/test_model.py && python3 model/gen_cases.py --check)
+
+ci-cases:
+	$(call ci_step,python3 model/srgb_coeffs.py --check)
+
+ci-unit:
+	$(call ci_step,tests/unit/run.sh)
+
+ci-bench-top:
+	$(call ci_step,$(SIGNOFF) run signoff/tfu.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/signoff_tfu)
+
+ci-bench-tile:
+	$(call ci_step,$(SIGNOFF) run signoff/tfu_tile.toml -j $(THREADS) --only lock$(comma)design$(comma)bench --out $(CI_DIR)/signoff_tfu_tile)
+
+ci-flow-tile:
+	$(call ci_step,$(MAKE) --no-print-directory tile-ci)
+
+ci-check-cases:
+	$(call ci_step,$(MAKE) --no-print-directory check-cases)
+
+ci-top-early:
+	$(call ci_step,$(MAKE) --no-print-directory top-early)
+
+comma := ,
+CI_BENCH_CHECKS := lock$(comma)design$(comma)bench
 
 # The flow's own checks on inputs that must fail them
 CASES := tests/cases/flow_checks
