@@ -56,7 +56,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/tfu/config.mk",
+  "config": "flow/top.mk",
   "sdc": [
    "constraints/tfu_func.sdc"
   ]
