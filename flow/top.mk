@@ -14,11 +14,6 @@ TOP_SOURCES ?= rtl/tfu_pkg.sv $(TOP_UNITS) rtl/tfu.sv
 TOP_SDC_FUNC := constraints/tfu_func.sdc
 TOP_SDC_SHIFT := constraints/tfu_shift.sdc
 
-# The tile's views come from its own flow
-TILE_VIEWS := $(TILE_DIR)/views
-TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
-$(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib: $(TILE_VIEWS)/$(TILE).lef ;
-
 TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) \
           PNR_HOOKS=$(TOP_PNR_HOOKS)
 TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl flow/top/macros.tcl $(LAYOUT_INPUTS) \
