@@ -8,12 +8,20 @@
 SYNTHESIZE = TMPDIR=/tmp gatesyn tools/synth.tcl
 SYNTH_INPUTS = tools/synth.tcl
 
+# Synthesis of the top level, as above, with TILE_VIEWS naming the folder of
+# the tile's abstract and timing views
+SYNTHESIZE_TOP = TMPDIR=/tmp gatesyn tools/synth_top.tcl
+SYNTH_TOP_INPUTS = tools/synth_top.tcl
+
 # Layout: OpenROAD commands and Tcl, with the tool's own commands kept in
 # the hook file
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS := tools/pnr_hooks.tcl
 LAYOUT_INPUTS = $(PNR_HOOKS)
 export PNR_HOOKS
+
+# The top level's hooks load the shared ones too
+TOP_PNR_HOOKS = tools/top_hooks.tcl
 
 # A layout log that shows a constraint matching nothing fails the step
 CHECK_LAYOUT_LOG = tools/check_log.sh
