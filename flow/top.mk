@@ -1,7 +1,5 @@
 # Top level make rules
 
-include tools/top.mk
-
 TOP := tfu
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_STAMPS := $(TOP_DIR)/stamps
