@@ -1,6 +1,11 @@
-# Layout tool hooks, called by run_hook in flow/common/setup.tcl
+# Layout tool hooks, called by the flow's stages through flow/common
 
 # -case_ports gives scan_en, held by case analysis, its buffer tree
 proc hook_repair_design {} {
   repair_design -case_ports
+}
+
+# Lines of what read_sdc printed that show a constraint matching nothing
+proc hook_unmatched_constraints {messages} {
+  return [lsearch -all -inline -regexp [split $messages \n] {\[WARNING STA-(036[3-8]|047[13])\]}]
 }
