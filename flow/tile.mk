@@ -56,12 +56,12 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
 	  || { tail -20 $(TILE_DIR)/logs/2_floorplan.log; exit 1; }
 	$(CHECK_LAYOUT_LOG) $(TILE_DIR)/logs/2_floorplan.log
 
-$(TILE_STAMPS)/scan: $(TILE_DIR)/2_floorplan.odb $(TILE_LAYOUT_INPUTS) flow/tile/scan_swap.tcl FORCE
+$(TILE_STAMPS)/scan: $(TILE_DIR)/2_floorplan.odb $(TILE_LAYOUT_INPUTS) flow/common/scan_swap.tcl FORCE
 	$(call write_stamp)
 
 $(TILE_DIR)/2_scan.odb: $(TILE_STAMPS)/scan
 	$(TILE_ENV) SDC_FUNC=$(TILE_DIR)/1_synth.sdc \
-	  $(LAYOUT) flow/tile/scan_swap.tcl > $(TILE_DIR)/logs/2_scan.log 2>&1 \
+	  $(LAYOUT) flow/common/scan_swap.tcl > $(TILE_DIR)/logs/2_scan.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/logs/2_scan.log; exit 1; }
 
 # Global placement

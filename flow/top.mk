@@ -12,10 +12,9 @@ TOP_SOURCES ?= rtl/tfu_pkg.sv $(TOP_UNITS) rtl/tfu.sv
 TOP_SDC_FUNC := constraints/tfu_func.sdc
 TOP_SDC_SHIFT := constraints/tfu_shift.sdc
 
-TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) \
-          PNR_HOOKS=$(TOP_PNR_HOOKS)
+TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS)
 TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl flow/top/macros.tcl $(LAYOUT_INPUTS) \
-                    $(TOP_PNR_HOOKS) $(TILE_VIEW_FILES)
+                    $(TILE_VIEW_FILES)
 
 .PHONY: top-synth top-floorplan top-place top-repair top-early top-picture top-ir
 
@@ -47,12 +46,12 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	  || { tail -20 $(TOP_DIR)/logs/2_floorplan.log; exit 1; }
 
 # Scan flip-flops
-$(TOP_STAMPS)/scan: $(TOP_DIR)/2_floorplan.odb $(TOP_LAYOUT_INPUTS) flow/top/scan_swap.tcl FORCE
+$(TOP_STAMPS)/scan: $(TOP_DIR)/2_floorplan.odb $(TOP_LAYOUT_INPUTS) flow/common/scan_swap.tcl FORCE
 	$(call write_stamp)
 
 $(TOP_DIR)/2_scan.odb: $(TOP_STAMPS)/scan
 	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
-	  $(LAYOUT) flow/top/scan_swap.tcl > $(TOP_DIR)/logs/2_scan.log 2>&1 \
+	  $(LAYOUT) flow/common/scan_swap.tcl > $(TOP_DIR)/logs/2_scan.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/2_scan.log; exit 1; }
 
 # Global placement

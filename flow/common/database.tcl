@@ -1,26 +1,52 @@
 # Loading and saving the design between stages
 
-# Physical views of every flavour, so that any saved database links
+# Physical views of every flavour, so that any saved database links, and
+# the level's macros
 proc read_physical_views {} {
   read_lef [tech_lef]
   foreach lef [cell_lefs $::all_vts] {
     read_lef $lef
   }
+  foreach lef [macro_files lef] {
+    read_lef $lef
+  }
 }
 
 proc read_timing_views {corner vts} {
-  foreach lib [liberty_files $corner $vts] {
+  foreach lib [concat [liberty_files $corner $vts] [macro_files lib $corner]] {
     read_liberty $lib
   }
 }
 
+# What read_sdc prints is kept for check_constraints
 proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::sdc_func
   }
-  read_sdc $sdc
+  tee -variable ::sdc_messages [list read_sdc $sdc]
   source [wire_rc_file]
   set_dont_use [get_lib_cells $::dont_use]
+  hold_unstitched_scan_outputs
+}
+
+# A hardened block ties its scan outputs low until its own chains are
+# stitched, and its view then gives them no arc. They are held at 0, so
+# that the ports behind them don't read as unconstrained. Once the view
+# times them, nothing is held.
+proc hold_unstitched_scan_outputs {} {
+  if {![dict size $::macro_views]} {
+    return
+  }
+  foreach pin [get_pins -quiet -hierarchical */scan_out*] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] name] ni [dict keys $::macro_views]} {
+      continue
+    }
+    if {![llength [get_timing_edges -to $pin]]} {
+      set_case_analysis 0 $pin
+      puts "held at 0 until the block's chains are stitched: [get_full_name $pin]"
+    }
+  }
 }
 
 # Synthesized netlist into a fresh session

@@ -41,3 +41,21 @@ proc cell_lefs {vts} {
 proc wire_rc_file {} {
   return $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# Views of the level's macros, from the paths in its settings. A path may
+# name environment variables ($TILE_VIEWS) and the corner ($corner, in
+# lower case).
+proc macro_files {kind {corner SS}} {
+  set files {}
+  dict for {master views} $::macro_views {
+    set path [string map [list {$corner} [string tolower $corner]] [dict get $views $kind]]
+    foreach name [regexp -all -inline {\$[A-Z_]+} $path] {
+      set path [string map [list $name $::env([string range $name 1 end])] $path]
+    }
+    if {![file exists $path]} {
+      error "no $kind view of $master: $path"
+    }
+    lappend files $path
+  }
+  return $files
+}

@@ -65,16 +65,45 @@ proc report_stage {name} {
   report_worst_paths $name 20
 }
 
-# Constraints that leave an endpoint or a port untimed stop the flow
+# Gaps in the constraints stop the flow: unconstrained endpoints, unclocked
+# registers, and constraints that match nothing
 proc check_constraints {name} {
-  set path [report_file $name.check_setup.rpt]
-  check_setup -verbose > $path
-  set channel [open $path]
-  set found [string trim [read $channel]]
+  # Time the design first, so that the notes of the timing update go to the
+  # log and not into the reports below
+  report_worst_slack -max -digits 1
+
+  set gaps {}
+  foreach {option kind text} {
+    -unconstrained_endpoints unconstrained "unconstrained endpoints"
+    -no_clock unclocked "unclocked registers"
+  } {
+    set path [report_file $name.$kind.rpt]
+    check_setup -verbose $option > $path
+    set channel [open $path]
+    set found [string trim [read $channel]]
+    close $channel
+    if {$found ne ""} {
+      puts $found
+      lappend gaps "$text, see $path"
+    }
+  }
+
+  # The tool's warnings while reading the constraints tell what matched nothing
+  if {![llength [info procs ::hook_unmatched_constraints]]} {
+    error "the tool hooks cannot tell which constraints match nothing"
+  }
+  set unmatched [::hook_unmatched_constraints $::sdc_messages]
+  set path [report_file $name.unmatched.rpt]
+  set channel [open $path w]
+  puts -nonewline $channel [join $unmatched \n]
   close $channel
-  if {$found ne ""} {
-    puts $found
-    error "check_setup found gaps in the constraints, see $path"
+  if {[llength $unmatched]} {
+    puts [join $unmatched \n]
+    lappend gaps "constraints that match nothing, see $path"
+  }
+
+  if {[llength $gaps]} {
+    error "gaps in the constraints: [join $gaps {; }]"
   }
 }
 

@@ -1,4 +1,4 @@
-# Scan flip-flops in place of the top's plain ones
+# Scan flip-flops in place of the plain ones, at either level
 #
 # Each DFFHQN becomes the SDFH of the same drive and flavour, with SE on
 # scan_en. Until the chains are stitched by location after global
@@ -6,9 +6,8 @@
 # the pin driven. A flip-flop keeps its placement region.
 
 source flow/common/setup.tcl
-source $level_dir/macros.tcl
 
-load_top_stage 2_floorplan SS $logic_vts
+load_stage 2_floorplan SS $logic_vts
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -5,13 +5,15 @@
 #   RESULTS       the level's build folder, relative to the project root
 #   LEVEL_DIR     the level's own scripts, holding settings.tcl
 #   SDC_FUNC      functional constraints, read by every stage
+#   TILE_VIEWS    the tile's abstract and timing views (top level only)
 #   PLATFORM_DIR  the ASAP7 platform (set by the Makefile)
 #   THREADS       threads for the layout tool (set by the Makefile)
 #
 # settings.tcl in LEVEL_DIR holds the level's numbers, grouped by stage, as
-# plain "set" commands, so the checks in flow/scripts can read it too.
-# A stage script sources this file and then calls load_netlist or
-# load_stage, which read views, design and constraints.
+# plain "set" commands, so the checks in flow/scripts can read it too. Its
+# macro_views name the views of the level's macros. A stage script sources
+# this file and then calls load_netlist or load_stage, which read the cell
+# and macro views, the design and the constraints.
 
 set design $::env(DESIGN)
 set results $::env(RESULTS)
@@ -31,7 +33,9 @@ file mkdir $results/reports
 #
 # The tool include may name a file of procedures hook_NAME. run_hook calls
 # one if it is there and returns 1, and returns 0 otherwise, so a stage can
-# fall back on the plain command.
+# fall back on the plain command. Hooks without a plain fallback, such as
+# hook_unmatched_constraints, are called by name, and a missing one fails
+# the stage.
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

@@ -3,6 +3,7 @@
 # Libraries
 set all_vts {LVT RVT SLVT}
 set logic_vts {LVT RVT}
+set macro_views {}
 
 # Cells kept out everywhere: the thin xp cells crowd the pins on M1 and M2
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}

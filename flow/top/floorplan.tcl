@@ -3,7 +3,7 @@
 source flow/common/setup.tcl
 source $level_dir/macros.tcl
 
-load_top_netlist $results/1_synth.v SS $logic_vts
+load_netlist $results/1_synth.v SS $logic_vts
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -3,7 +3,7 @@
 source flow/common/setup.tcl
 source $level_dir/macros.tcl
 
-load_top_stage 3_repair SS $all_vts
+load_stage 3_repair SS $all_vts
 estimate_parasitics -placement
 set block [ord::get_db_block]
 

@@ -7,8 +7,9 @@ read_lef [tech_lef]
 foreach lef [cell_lefs $all_vts] {
   read_lef $lef
 }
-read_lef $::env(PLATFORM_DIR)/lef/$sram_master.lef
-read_lef $::env(TILE_VIEWS)/$tile_master.lef
+foreach lef [macro_files lef] {
+  read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
 
 # The supply straps over the whole die would hide the cells

@@ -1,15 +1,13 @@
 # Top level global placement
 
 source flow/common/setup.tcl
-source $level_dir/macros.tcl
 
-load_top_stage 2_scan SS $all_vts
+load_stage 2_scan SS $all_vts
 
 # SLVT is kept for timing repair on critical paths
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-run_hook before_checks
 check_constraints 3_place
 
 global_placement -timing_driven -density $place_density

@@ -3,7 +3,7 @@
 source flow/common/setup.tcl
 source $level_dir/macros.tcl
 
-load_top_stage 3_place SS $all_vts
+load_stage 3_place SS $all_vts
 
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

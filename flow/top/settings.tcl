@@ -6,6 +6,19 @@ set logic_vts {LVT RVT}
 set sram_master fakeregfile_128x64
 set tile_master tfu_tile
 
+# Macro views by master. The SRAM has a typical view only, which serves
+# every corner.
+set macro_views {
+  fakeregfile_128x64 {
+    lef {$PLATFORM_DIR/lef/fakeregfile_128x64.lef}
+    lib {$PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib}
+  }
+  tfu_tile {
+    lef {$TILE_VIEWS/tfu_tile.lef}
+    lib {$TILE_VIEWS/tfu_tile_$corner.lib}
+  }
+}
+
 # Cells kept out everywhere: the thin xp cells crowd the pins on M1 and M2
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
