@@ -20,9 +20,6 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 LAYOUT_INPUTS = $(PNR_HOOKS)
 export PNR_HOOKS
 
-# The top level's hooks load the shared ones too
-TOP_PNR_HOOKS = tools/top_hooks.tcl
-
 # A layout log that shows a constraint matching nothing fails the step
 CHECK_LAYOUT_LOG = tools/check_log.sh
 
