@@ -100,4 +100,13 @@ check-cases:
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl > $(BUILD)/check_cases/floorplan.log 2>&1
 	grep -q 'FAIL  .*clk on the north edge, not south' $(BUILD)/check_cases/floorplan.log
 	grep -q 'FAIL  signal routing up to M7, limit M6' $(BUILD)/check_cases/floorplan.log
+	! CHECK_DEF=$(CASES)/top_row_south.def CHECK_SETTINGS=$(CASES)/top_stub.tcl \
+	  CHECK_LIMITS=signoff/tfu.limits.toml \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl > $(BUILD)/check_cases/top_floorplan.log 2>&1
+	grep -q "FAIL  row .* below the core's north edge" $(BUILD)/check_cases/top_floorplan.log
+	grep -q 'FAIL  widest channel of the row 22.86 um, limit 10.0' $(BUILD)/check_cases/top_floorplan.log
+	grep -q "FAIL  2 rows in the row's channels ROW_0 ROW_2" $(BUILD)/check_cases/top_floorplan.log
+	grep -q "FAIL  2 fixed cells in the row's channels tap_0" $(BUILD)/check_cases/top_floorplan.log
+	grep -q 'FAIL  macro .* in the east half in R0, expected MY' $(BUILD)/check_cases/top_floorplan.log
+	grep -q 'FAIL  .*tex_valid on the south edge, not north' $(BUILD)/check_cases/top_floorplan.log
 	@echo "check-cases: every check failed where it must"

@@ -16,7 +16,7 @@ TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_
 TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl flow/top/macros.tcl $(LAYOUT_INPUTS) \
                     $(TILE_VIEW_FILES)
 
-.PHONY: top-synth top-floorplan top-place top-repair top-early top-picture top-ir
+.PHONY: top-synth top-floorplan top-place top-repair top-early top-check top-picture top-ir
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_scan.odb
@@ -78,6 +78,11 @@ top-early: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def \
 	  --out $(TOP_DIR)/signoff_early
 
+top-check: $(TOP_DIR)/3_place.def
+	CHECK_DEF=$(or $(CHECK_DEF),$(TOP_DIR)/3_place.def) CHECK_SETTINGS=flow/top/settings.tcl \
+	  CHECK_LIMITS=signoff/$(TOP).limits.toml TILE_VIEWS=$(TILE_VIEWS) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
+
 top-picture: $(TOP_DIR)/3_repair.def flow/top/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/3_repair.def PICTURE_PNG=runs/top_place.png TILE_VIEWS=$(TILE_VIEWS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
@@ -87,3 +92,4 @@ top-ir: $(TOP_DIR)/3_repair.def flow/top/ir_estimate.tcl
 	  $(LAYOUT) flow/top/ir_estimate.tcl > $(TOP_DIR)/logs/ir_estimate.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/ir_estimate.log; exit 1; }
 	grep 'worst drop' $(TOP_DIR)/logs/ir_estimate.log
+

@@ -1,14 +1,17 @@
 # Floorplan and scan targets of a placed DEF, against the flow's settings
 #
 # Run in OpenROAD with CHECK_DEF, CHECK_SETTINGS and CHECK_LIMITS (the
-# level's locked sign-off limits) in the environment. Every failed item is
-# printed and the run exits with 1.
+# level's locked sign-off limits) in the environment, and the variables
+# that the level's macro views name. Items follow the settings that the
+# level has: the tile's utilization and lanes, the top's row of macros
+# along the north edge. Every failed item is printed and the run exits
+# with 1.
 
 source [file dirname [info script]]/../common/libraries.tcl
 source $::env(CHECK_SETTINGS)
 
 read_lef [tech_lef]
-foreach lef [cell_lefs $all_vts] {
+foreach lef [concat [cell_lefs $all_vts] [macro_files lef]] {
   read_lef $lef
 }
 read_def $::env(CHECK_DEF)
@@ -32,7 +35,19 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# Utilization and outline
+# Outline: the core is the die less the margin on every side
+set margins [lmap value [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]] {microns $value}]
+set even 1
+foreach margin $margins {
+  if {abs($margin - $core_margin) > 0.001} {
+    set even 0
+  }
+}
+verdict $even [format "die %.2f x %.2f um, core margins %s um, target %.2f" \
+  [microns [$die dx]] [microns [$die dy]] [lmap margin $margins {format %.3f $margin}] $core_margin]
+
+# Utilization
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -40,11 +55,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
-verdict [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
-  [format "utilization %.3f, target %.2f within %.2f" $utilization $core_utilization $utilization_tolerance]
-set aspect [expr {double([$core dy]) / [$core dx]}]
-verdict [expr {abs($aspect - $core_aspect) <= 0.02 * $core_aspect}] \
-  [format "core %.2f x %.2f um, aspect %.3f, target %.2f" [microns [$core dx]] [microns [$core dy]] $aspect $core_aspect]
+if {[info exists core_utilization]} {
+  verdict [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
+    [format "utilization %.3f, target %.2f within %.2f" $utilization $core_utilization $utilization_tolerance]
+  set aspect [expr {double([$core dy]) / [$core dx]}]
+  verdict [expr {abs($aspect - $core_aspect) <= 0.02 * $core_aspect}] \
+    [format "core %.2f x %.2f um, aspect %.3f, target %.2f" [microns [$core dx]] [microns [$core dy]] $aspect $core_aspect]
+} else {
+  puts [format "note  utilization %.3f, macros included" $utilization]
+}
 
 # Keep-outs: cells inside the core, and clear of every named keep-out
 set outside {}
@@ -55,6 +74,9 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {![llength $outside]}] "[llength $outside] cells outside the core [lrange $outside 0 4]"
+if {![info exists keepouts]} {
+  set keepouts {}
+}
 foreach {name area} $keepouts {
   lassign [lmap value $area {expr {round($value * $dbu)}}] x0 y0 x1 y1
   set inside {}
@@ -131,6 +153,9 @@ proc bits_of {bus} {
   return [lsort -integer -index 0 $bits]
 }
 
+if {![info exists pin_ascending]} {
+  set pin_ascending {}
+}
 foreach bus $pin_ascending {
   set previous -1
   set ordered [expr {[llength [bits_of $bus]] > 1}]
@@ -143,43 +168,136 @@ foreach bus $pin_ascending {
   verdict $ordered "$bus in bit order from west to east"
 }
 
-set lanes [llength [bits_of $lane_count_bus]]
-verdict [expr {$lanes > 1}] "$lanes lanes by the width of $lane_count_bus"
-foreach bus $pin_lanes {
-  set bits [bits_of $bus]
-  set per_lane [expr {[llength $bits] / max($lanes, 1)}]
-  if {$per_lane == 0} {
-    verdict 0 "$bus has no pins to split into lanes"
+# Lanes and the centre pins, where the level has them
+if {[info exists lane_count_bus]} {
+  set lanes [llength [bits_of $lane_count_bus]]
+  verdict [expr {$lanes > 1}] "$lanes lanes by the width of $lane_count_bus"
+  foreach bus $pin_lanes {
+    set bits [bits_of $bus]
+    set per_lane [expr {[llength $bits] / max($lanes, 1)}]
+    if {$per_lane == 0} {
+      verdict 0 "$bus has no pins to split into lanes"
+      continue
+    }
+    set ordered 1
+    for {set lane 1} {$lane < $lanes} {incr lane} {
+      set west [lmap bit [lrange $bits [expr {($lane - 1) * $per_lane}] [expr {$lane * $per_lane - 1}]] {lindex $bit 1}]
+      set east [lmap bit [lrange $bits [expr {$lane * $per_lane}] [expr {($lane + 1) * $per_lane - 1}]] {lindex $bit 1}]
+      if {[tcl::mathfunc::max {*}$west] >= [tcl::mathfunc::min {*}$east]} {
+        set ordered 0
+      }
+    }
+    verdict $ordered "$bus split into $lanes lanes from west to east"
+  }
+
+  foreach name $pin_centre {
+    set offset [microns [expr {abs($pin_x($name) - ([$die xMin] + [$die xMax]) / 2)}]]
+    verdict [expr {$offset <= 1.0}] [format "%s %.2f um from the centre of its edge" $name $offset]
+  }
+}
+
+# Macros: fixed, and in the orientation that their master has on their
+# half of the die
+set macros {}
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  set ordered 1
-  for {set lane 1} {$lane < $lanes} {incr lane} {
-    set west [lmap bit [lrange $bits [expr {($lane - 1) * $per_lane}] [expr {$lane * $per_lane - 1}]] {lindex $bit 1}]
-    set east [lmap bit [lrange $bits [expr {$lane * $per_lane}] [expr {($lane + 1) * $per_lane - 1}]] {lindex $bit 1}]
-    if {[tcl::mathfunc::max {*}$west] >= [tcl::mathfunc::min {*}$east]} {
-      set ordered 0
+  lappend macros $inst
+  set box [$inst getBBox]
+  set half [expr {([$box xMin] + [$box xMax]) / 2 < $die_centre ? "west" : "east"}]
+  if {[dict exists $macro_orientations $master $half]} {
+    set expected [dict get $macro_orientations $master $half]
+    verdict [expr {[$inst getOrient] eq $expected}] \
+      "macro [$inst getName] in the $half half in [$inst getOrient], expected $expected"
+  } else {
+    verdict 0 "macro [$inst getName] of $master has no orientation in the settings"
+  }
+  verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+    "macro [$inst getName] fixed"
+}
+puts "note  [llength $macros] macros"
+set overlaps {}
+foreach inst $macros {
+  foreach other [lrange $macros [expr {[lsearch -exact $macros $inst] + 1}] end] {
+    set a [$inst getBBox]
+    set b [$other getBBox]
+    if {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]} {
+      lappend overlaps "[$inst getName] and [$other getName]"
     }
   }
-  verdict $ordered "$bus split into $lanes lanes from west to east"
 }
+verdict [expr {![llength $overlaps]}] "[llength $overlaps] overlaps between macros [lrange $overlaps 0 1]"
 
-foreach name $pin_centre {
-  set offset [microns [expr {abs($pin_x($name) - ([$die xMin] + [$die xMax]) / 2)}]]
-  verdict [expr {$offset <= 1.0}] [format "%s %.2f um from the centre of its edge" $name $offset]
-}
+# Row of macros along the north edge, with narrow channels that hold no cells
+if {[info exists row_macro]} {
+  set row {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $row_macro} {
+      lappend row [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set row [lmap pair [lsort -integer -index 0 $row] {lindex $pair 1}]
+  verdict [expr {[llength $row] > 0}] "[llength $row] $row_macro macros in the row"
+  if {[llength $row]} {
+    set first [[lindex $row 0] getBBox]
+    set aligned 1
+    foreach inst $row {
+      if {[[$inst getBBox] yMin] != [$first yMin]} {
+        set aligned 0
+      }
+    }
+    verdict $aligned "$row_macro macros on one row"
+    set north [microns [expr {[$core yMax] - [$first yMax]}]]
+    verdict [expr {$north <= $max_channel}] \
+      [format "row %.2f um below the core's north edge, limit %.1f" $north $max_channel]
 
-# Macros
-set macros 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    incr macros
-    verdict [expr {[$inst getOrient] in $macro_orientations}] \
-      "macro [$inst getName] in [$inst getOrient], allowed $macro_orientations"
-    verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
-      "macro [$inst getName] fixed"
+    # Channels: between neighbours and at both ends of the row
+    set edges [list [$core xMin]]
+    foreach inst $row {
+      set box [$inst getBBox]
+      lappend edges [$box xMin] [$box xMax]
+    }
+    lappend edges [$core xMax]
+    proc in_channel {box x0 x1 y0 y1} {
+      return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+    }
+    set widest 0.0
+    set rows {}
+    set fixed {}
+    set loose {}
+    foreach {x0 x1} $edges {
+      set width [microns [expr {$x1 - $x0}]]
+      set widest [expr {max($widest, $width)}]
+      foreach row [$block getRows] {
+        if {[in_channel [$row getBBox] $x0 $x1 [$first yMin] [$first yMax]]} {
+          lappend rows [$row getName]
+        }
+      }
+      foreach inst [$block getInsts] {
+        if {[in_channel [$inst getBBox] $x0 $x1 [$first yMin] [$first yMax]]} {
+          if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend loose [$inst getName]
+          } else {
+            lappend fixed [$inst getName]
+          }
+        }
+      }
+    }
+    verdict [expr {$widest <= $max_channel}] [format "widest channel of the row %.2f um, limit %.1f" $widest $max_channel]
+    set rows [lsort -unique $rows]
+    verdict [expr {![llength $rows]}] "[llength $rows] rows in the row's channels [lrange $rows 0 4]"
+    verdict [expr {![llength $fixed]}] "[llength $fixed] fixed cells in the row's channels [lrange $fixed 0 4]"
+
+    # Global placement can leave a few of its buffers over a channel. With
+    # no rows there, legalization moves them out, so they are only counted.
+    if {[llength $loose]} {
+      puts "note  [llength $loose] cells not yet legalized over the row's channels [lrange $loose 0 4]"
+    }
   }
 }
-puts "note  $macros macros"
 
 # Supplies: every supply pin of every cell on a net of its kind
 set open_supply {}
@@ -262,7 +380,7 @@ if {$chains == 0} {
 }
 
 # Routing layers: the flow's settings against the sign-off limits, and the
-# layout against the settings
+# layout against the settings. Supply straps may reach the supply pins' layer.
 set limits [open $::env(CHECK_LIMITS)]
 set text [read $limits]
 close $limits
@@ -272,27 +390,31 @@ verdict [expr {$max_routing_layer eq $limit_layer}] "signal routing up to $max_r
 verdict [expr {$supply_pin_layer eq $limit_supply_layer}] "supply pins on $supply_pin_layer, limit $limit_supply_layer"
 
 set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+set supply_level [[[ord::get_db_tech] findLayer $supply_pin_layer] getRoutingLevel]
 set high {}
 foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} {
         continue
       }
       set layer [$wire getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
         lappend high "[$net getName] on [$layer getName]"
       }
     }
   }
 }
 foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
   set box [pin_box $bterm]
-  if {$box ne "" && [[$box getTechLayer] getRoutingLevel] > $top_level} {
+  if {$box ne "" && [[$box getTechLayer] getRoutingLevel] > $limit} {
     lappend high "pin [$bterm getName] on [[$box getTechLayer] getName]"
   }
 }
-verdict [expr {![llength $high]}] "[llength $high] shapes above $max_routing_layer [lrange $high 0 4]"
+verdict [expr {![llength $high]}] \
+  "[llength $high] signal shapes above $max_routing_layer or supply shapes above $supply_pin_layer [lrange $high 0 4]"
 
 if {$failures} {
   puts "check_floorplan: $failures items failed"

@@ -39,7 +39,7 @@ set lane_count_bus lane_valid
 set pin_lanes {lane_word lane_desc lane_offset lane_valid lane_slot}
 set pin_centre {clk}
 set keepouts {}
-set macro_orientations {R0 MY}
+set macro_orientations {}
 
 # Routing
 set min_routing_layer M2

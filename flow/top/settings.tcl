@@ -39,7 +39,8 @@ set slice_depth 12.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Pins, and the sides and orientations that the floorplan check holds the layout to
+# Pins, macro orientations by half of the die, and the tile row along the
+# north edge with its channels, as the floorplan check holds the layout to them
 set pin_layer_north_south M5
 set pin_layer_east_west M4
 set pin_sides {
@@ -51,9 +52,11 @@ set pin_sides {
   tex_* north
 }
 set macro_orientations {
-  fakeregfile_128x64 {R0 MY}
-  tfu_tile {R0}
+  fakeregfile_128x64 {west R0 east MY}
+  tfu_tile {west R0 east R0}
 }
+set row_macro tfu_tile
+set max_channel 10.0
 
 # Power grid
 set rail_width 0.018
