@@ -16,7 +16,7 @@ TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_
 TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl flow/top/macros.tcl $(LAYOUT_INPUTS) \
                     $(TILE_VIEW_FILES)
 
-.PHONY: top-synth top-floorplan top-place top-repair top-early top-check top-picture top-ir
+.PHONY: top-synth top-floorplan top-place top-repair top-early top-check top-picture top-ir top-ci
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_scan.odb
@@ -75,7 +75,7 @@ $(TOP_DIR)/3_repair.def: $(TOP_STAMPS)/repair
 
 # Checks and picture
 top-early: $(TOP_DIR)/3_place.def
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_DIR)/3_place.def \
 	  --out $(TOP_DIR)/signoff_early
 
 top-check: $(TOP_DIR)/3_place.def
@@ -93,3 +93,8 @@ top-ir: $(TOP_DIR)/3_repair.def flow/top/ir_estimate.tcl
 	  || { tail -20 $(TOP_DIR)/logs/ir_estimate.log; exit 1; }
 	grep 'worst drop' $(TOP_DIR)/logs/ir_estimate.log
 
+# The top's share of CI: placement with its constraint and supply checks,
+# then the floorplan check and early sign-off of the placed layout
+top-ci: top-place
+	$(MAKE) top-check
+	$(MAKE) top-early

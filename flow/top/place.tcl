@@ -12,6 +12,12 @@ check_constraints 3_place
 
 global_placement -timing_driven -density $place_density
 
+# Supplies of the buffers that placement added. The cells are not on
+# their rows yet, so only the grid itself is checked here.
+global_connect
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 estimate_parasitics -placement
 save_stage 3_place
 report_stage 3_place
