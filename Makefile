@@ -84,7 +84,7 @@ ci-check-cases:
 	$(call ci_step,$(MAKE) --no-print-directory check-cases)
 
 ci-top-early:
-	$(call ci_step,$(MAKE) --no-print-directory top-early)
+	$(call ci_step,$(MAKE) --no-print-directory top-ci)
 
 comma := ,
 CI_BENCH_CHECKS := lock$(comma)design$(comma)bench
