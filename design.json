@@ -52,7 +52,8 @@
  "spec": "doc/plan.rst",
  "model": "model/tfu_model.py",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "tfu_tile"
  ],
  "platform": "asap7",
  "flow": {
