@@ -5,6 +5,14 @@ design = "designs/tfu_tile.json"
 synth = "build/tfu_tile/1_synth.v"
 def = "build/tfu_tile/3_repair.def"
 
+# The chains are stitched after global placement, and scan_out, tied low in
+# the RTL, is rewired to the last flip-flop of each chain.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tfu_tile_func.sdc"]

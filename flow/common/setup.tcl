@@ -24,6 +24,7 @@ set common_dir [file dirname [info script]]
 source $common_dir/libraries.tcl
 source $common_dir/database.tcl
 source $common_dir/reports.tcl
+source $common_dir/scan_stitch.tcl
 source $level_dir/settings.tcl
 
 set_thread_count $::env(THREADS)

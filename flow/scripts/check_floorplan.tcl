@@ -361,8 +361,10 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set length 0
+  set members {}
   while {[set flop [flop_on_input $net]] ne "" && $length <= [llength $scan_flops]} {
     incr length
+    lappend members $flop
     set net [[$flop findITerm QN] getNet]
   }
   if {$length > 0} {
@@ -370,6 +372,17 @@ foreach bterm [$block getBTerms] {
     incr chained $length
     set ends [lmap port [$net getBTerms] {$port getName}]
     verdict [string match scan_out* [lindex $ends 0]] "chain from [$bterm getName] of $length flip-flops ends at $ends"
+
+    # A flip-flop that samples a port may be a synchronizer's first stage
+    set sampling {}
+    foreach flop [list [lindex $members 0] [lindex $members end]] {
+      set data [[$flop findITerm D] getNet]
+      if {$data ne "NULL" && [llength [$data getBTerms]]} {
+        lappend sampling [$flop getName]
+      }
+    }
+    verdict [expr {![llength $sampling]}] \
+      "chain from [$bterm getName] ends on [llength $sampling] flip-flops that sample a port [lrange $sampling 0 1]"
   }
 }
 if {$chains == 0} {
