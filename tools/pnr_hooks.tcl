@@ -9,3 +9,9 @@ proc hook_repair_design {} {
 proc hook_unmatched_constraints {messages} {
   return [lsearch -all -inline -regexp [split $messages \n] {\[WARNING STA-(036[3-8]|047[13])\]}]
 }
+
+# The tree builder spends skew on timing unless -max_skew bounds it
+proc hook_clock_tree_synthesis {} {
+  clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
+    -max_skew $::clock_max_skew -max_slew $::clock_max_slew
+}
