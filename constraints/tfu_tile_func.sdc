@@ -61,8 +61,9 @@ set_input_delay {*}$outside -min 0 [get_ports texel_ready]
 set_output_delay {*}$outside -max 360 [get_ports {texel_valid texel_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {texel_valid texel_data*}]
 
-# Reset and scan
-set_input_delay {*}$outside -max 600 [get_ports {rst_n scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
+# Reset and scan. scan_en has the reset's budget for the layout, whose
+# repairs time it free of the case analysis above.
+set_input_delay {*}$outside -max 600 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 570 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

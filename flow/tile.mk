@@ -24,13 +24,16 @@ TILE_ENV = DESIGN=$(TILE) RESULTS=$(TILE_DIR) LEVEL_DIR=flow/tile
 COMMON_TCL := $(wildcard flow/common/*.tcl)
 TILE_LAYOUT_INPUTS = $(COMMON_TCL) flow/tile/settings.tcl $(LAYOUT_INPUTS)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-repair tile-views \
+.PHONY: tile-synth tile-floorplan tile-place tile-repair tile-cts tile-global tile-route tile-views \
         tile-equiv tile-early tile-check tile-vt tile-picture tile-ci
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_scan.odb
 tile-place: $(TILE_DIR)/3_place.def
 tile-repair: $(TILE_DIR)/3_repair.def
+tile-cts: $(TILE_DIR)/4_cts.def
+tile-global: $(TILE_DIR)/5_1_global.def
+tile-route: $(TILE_DIR)/5_2_route.def
 tile-views: $(TILE_VIEW_FILES)
 
 # Synthesis
@@ -82,6 +85,35 @@ $(TILE_DIR)/3_repair.def: $(TILE_STAMPS)/repair
 	$(TILE_ENV) SDC_FUNC=$(TILE_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/tile/repair.tcl > $(TILE_DIR)/logs/3_repair.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/logs/3_repair.log; exit 1; }
+
+# Clock tree and repair at both corners
+$(TILE_STAMPS)/cts: $(TILE_DIR)/3_repair.def $(TILE_LAYOUT_INPUTS) flow/tile/cts.tcl FORCE
+	$(call write_stamp)
+
+$(TILE_DIR)/4_cts.def: $(TILE_STAMPS)/cts
+	$(TILE_ENV) SDC_FUNC=$(TILE_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/tile/cts.tcl > $(TILE_DIR)/logs/4_cts.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/4_cts.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(TILE_DIR)/logs/4_cts.log
+
+# Global route with repair and fill, then detailed route
+$(TILE_STAMPS)/global: $(TILE_DIR)/4_cts.def $(TILE_LAYOUT_INPUTS) flow/tile/global_route.tcl FORCE
+	$(call write_stamp)
+
+$(TILE_DIR)/5_1_global.def: $(TILE_STAMPS)/global
+	$(TILE_ENV) SDC_FUNC=$(TILE_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/tile/global_route.tcl > $(TILE_DIR)/logs/5_1_global.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/5_1_global.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(TILE_DIR)/logs/5_1_global.log
+
+$(TILE_STAMPS)/route: $(TILE_DIR)/5_1_global.def $(TILE_LAYOUT_INPUTS) flow/tile/detail_route.tcl FORCE
+	$(call write_stamp)
+
+$(TILE_DIR)/5_2_route.def: $(TILE_STAMPS)/route
+	$(TILE_ENV) SDC_FUNC=$(TILE_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/tile/detail_route.tcl > $(TILE_DIR)/logs/5_2_route.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/5_2_route.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(TILE_DIR)/logs/5_2_route.log
 
 # Views, each corner in a session of its own, from constraints without the
 # port drivers

@@ -12,9 +12,20 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {corner vts} {
-  foreach lib [concat [liberty_files $corner $vts] [macro_files lib $corner]] {
-    read_liberty $lib
+# One corner as the only one, or several side by side, the first of which
+# reports show unless told otherwise
+proc read_timing_views {corners vts} {
+  if {[llength $corners] == 1} {
+    foreach lib [concat [liberty_files $corners $vts] [macro_files lib $corners]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [liberty_files $corner $vts] [macro_files lib $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -49,6 +60,23 @@ proc hold_unstitched_scan_outputs {} {
   }
 }
 
+# Constraints once the clock tree stands: port budgets then count from the
+# tree's mean arrival at every corner loaded
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# Ports that the repairs see free of the SDC's case analysis, so that paths
+# of another mode get their repair too
+proc free_case_ports {ports} {
+  foreach port $ports {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
 # Synthesized netlist into a fresh session
 proc load_netlist {netlist corner vts} {
   read_physical_views
@@ -59,9 +87,9 @@ proc load_netlist {netlist corner vts} {
 }
 
 # Saved stage into a fresh session
-proc load_stage {name corner vts} {
+proc load_stage {name corners vts} {
   read_physical_views
-  read_timing_views $corner $vts
+  read_timing_views $corners $vts
   read_db $::results/$name.odb
   read_constraints
 }

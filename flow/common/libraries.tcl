@@ -59,3 +59,15 @@ proc macro_files {kind {corner SS}} {
   }
   return $files
 }
+
+proc cell_gds {vts} {
+  set files {}
+  foreach vt $vts {
+    lappend files $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_[vt_tag $vt]_220121a.gds
+  }
+  return $files
+}
+
+proc extraction_rules {} {
+  return $::env(PLATFORM_DIR)/rcx_patterns.rules
+}

@@ -131,3 +131,37 @@ proc report_worst_paths {name count} {
   }
   close $channel
 }
+
+# Worst setup and hold slack at each corner loaded
+proc report_corner_slack {name corners} {
+  set channel [open [report_file $name.corners.rpt] w]
+  puts $channel [format "%-6s %10s %10s" corner setup_ps hold_ps]
+  foreach corner $corners {
+    set slacks {}
+    foreach delay {max min} {
+      set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+      lappend slacks [expr {$path_end eq "" ? "none" : [format %.1f [expr {[$path_end slack] * 1e12}]]}]
+    }
+    puts $channel [format "%-6s %10s %10s" $corner {*}$slacks]
+  }
+  close $channel
+}
+
+# Parasitics of the routed wires for every corner loaded, kept as SPEF
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file [extraction_rules]
+  write_spef $spef
+  read_spef $spef
+}
+
+# Routed stage: timing on extracted wires, the router's markers, wire length
+proc report_routed {name corners markers} {
+  set faults [check_wiring]
+  read_extracted $::results/$name.spef
+  report_stage $name
+  report_corner_slack $name $corners
+  set channel [open [report_file $name.route.rpt] w]
+  puts $channel "router_markers $markers"
+  puts $channel "wiring_faults $faults"
+  close $channel
+}

@@ -41,9 +41,9 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
 
-proc run_hook {name} {
+proc run_hook {name args} {
   if {[llength [info procs ::hook_$name]]} {
-    ::hook_$name
+    ::hook_$name {*}$args
     return 1
   }
   return 0

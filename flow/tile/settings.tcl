@@ -46,6 +46,9 @@ set min_routing_layer M2
 set max_routing_layer M6
 set supply_pin_layer M6
 
+# Fill in every flavour, since a gap takes the implant of the cells beside it
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
 # Scan
 set scan_swap {
   DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
@@ -66,3 +69,21 @@ set place_density 0.70
 
 # Repair
 set slvt_stop 0.30
+
+# Clock tree in LVT, which keeps the insertion delay that the top level
+# sees short. The skew limit leaves room under signoff's 30 ps bound on
+# the port registers, and 60 ps of slew at SS is about 45 at TT.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+
+# Repair after the tree. The top level times hold across the tile's edge
+# a few picoseconds worse than the tile does alone, hence the margin.
+set repair_corners {SS FF}
+set hold_margin 10
+
+# scan_en is held at 0 in the functional constraints. The repairs after the
+# tree see it free, so that the short paths between neighbours on a chain
+# get their hold buffers.
+set case_free_ports {scan_en}

@@ -1,0 +1,19 @@
+# Tile detailed route on M1 to M6
+
+source flow/common/setup.tcl
+
+load_stage 5_1_global $repair_corners $all_vts
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+read_constraints_after_tree
+free_case_ports $case_free_ports
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc [report_file 5_2_route.drc.rpt]
+check_antennas -report_file [report_file 5_2_route.antenna.rpt]
+
+set markers [drt::detailed_route_num_drvs]
+puts "router markers left: $markers"
+
+save_stage 5_2_route
+report_routed 5_2_route $repair_corners $markers
