@@ -15,3 +15,15 @@ proc hook_clock_tree_synthesis {} {
   clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
     -max_skew $::clock_max_skew -max_slew $::clock_max_slew
 }
+
+# Routed repair: repair on extracted wires, routing again what changed and
+# undoing rounds that lose. The fillers make room for it first.
+proc hook_repair_routed {} {
+  remove_fillers
+  repair_routed_timing -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file [extraction_rules]] \
+    -route_args [list -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer]
+  filler_placement $::fill_cells
+  global_connect
+  detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+}
