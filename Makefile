@@ -31,6 +31,27 @@ endef
 
 FORCE:
 
+# GDS of a routed level: the flow's KLayout merge of the DEF with the cells'
+# GDS, then pin shapes onto the drawn metal. The technology file's LEF
+# paths count from the DEF's folder, so a copy names them in full.
+# Arguments: top cell, DEF, GDS out, and the level's macro LEF and GDS files.
+LAYOUT_LIBS_TCL := source flow/common/libraries.tcl; puts [concat [tech_lef] [cell_lefs {LVT RVT SLVT}]]
+CELL_GDS_TCL := source flow/common/libraries.tcl; puts [cell_gds {LVT RVT SLVT}]
+GDS_INPUTS := flow/scripts/pin_shapes.py flow/common/libraries.tcl
+
+define stream_gds
+@mkdir -p $(dir $(3))logs
+lefs=$$(echo '$(LAYOUT_LIBS_TCL)' | tclsh) && \
+  gds=$$(echo '$(CELL_GDS_TCL)' | tclsh) && \
+  sed -e "s|<lef-files>.*</lef-files>|$$(for lef in $$lefs $(4); do printf '<lef-files>%s</lef-files>' $$(realpath $$lef); done)|" \
+    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(3).lyt && \
+  klayout -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$$gds $(5)" -rd seal_file= \
+    -rd out_file=$(3) -rd tech_file=$(3).lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py > $(dir $(3))logs/$(notdir $(3)).log 2>&1 \
+  || { tail -20 $(dir $(3))logs/$(notdir $(3)).log; rm -f $(3); exit 1; }
+klayout -zz -rd gds=$(3) -rd top=$(1) -r flow/scripts/pin_shapes.py >> $(dir $(3))logs/$(notdir $(3)).log 2>&1
+endef
+
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk

@@ -3,7 +3,14 @@ design = "designs/tfu_tile.json"
 
 [files]
 synth = "build/tfu_tile/1_synth.v"
-def = "build/tfu_tile/3_repair.def"
+def = "build/tfu_tile/6_final.def"
+gds = "build/tfu_tile/6_final.gds"
+
+# The top level feeds the tile from M7 across its M6 supply pins, so the
+# drop is taken from those pins, which is what sign-off does for a block
+# with supply pins and no sources of its own.
+[power]
+mode = "func"
 
 # The chains are stitched after global placement, and scan_out, tied low in
 # the RTL, is rewired to the last flip-flop of each chain.

@@ -147,6 +147,15 @@ proc report_corner_slack {name corners} {
   close $channel
 }
 
+# The router's checker run afresh on the routed database
+proc router_markers {path} {
+  drt::check_drc -output_file $path
+  set channel [open $path]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
 # Parasitics of the routed wires for every corner loaded, kept as SPEF
 proc read_extracted {spef} {
   extract_parasitics -ext_model_file [extraction_rules]

@@ -1,10 +1,15 @@
 # Tile views for the top level, one corner a session
+#
+# With several corners loaded, every view would take the slow corner's
+# clock to output, so each corner runs alone. The constraints leave out the
+# port drivers, which the model would otherwise count into every arc.
 
 source flow/common/setup.tcl
 
 set corner $::env(CORNER)
-load_stage 3_repair $corner $all_vts
-estimate_parasitics -placement
+load_stage 6_final $corner $all_vts
+read_constraints_after_tree
+read_spef $results/6_final.spef
 
 file mkdir $results/views
 write_timing_model -library_name ${design}_[string tolower $corner] \

@@ -1,0 +1,24 @@
+# Pin shapes of a streamed block copied onto the drawn metal, in place
+#
+# Run as: klayout -zz -rd gds=FILE -rd top=CELL -r flow/scripts/pin_shapes.py
+# The DEF's pins land on the pin datatype alone. Without drawn metal under
+# them, the level above can join a wire that stops short of the block's own.
+import pya
+
+PIN_DATATYPE = 251
+DRAWN_DATATYPE = 0
+
+layout = pya.Layout()
+layout.read(gds)
+cell = layout.cell(top)
+copied = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != PIN_DATATYPE:
+        continue
+    drawn = layout.layer(info.layer, DRAWN_DATATYPE)
+    region = pya.Region(cell.shapes(index))
+    cell.shapes(drawn).insert(region)
+    copied += region.count()
+layout.write(gds)
+print(f"pin_shapes: {copied} pin shapes of {top} copied to datatype {DRAWN_DATATYPE}")
