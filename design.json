@@ -39,13 +39,28 @@
   "top": "tfu_tb",
   "files": [
    "tb/models/fakeregfile_128x64.sv",
+   "tb/tfu_ref_pkg.sv",
+   "tb/tfu_stimulus_pkg.sv",
    "tb/tfu_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tests/cases"
+  ],
   "seconds": 40,
   "plusargs": [
-   "+test=smoke"
+   "+test=formats",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=conflicts",
+   "+test=config",
+   "+test=fill_race",
+   "+test=ready_phase",
+   "+test=ready_toggle",
+   "+test=reset_traffic",
+   "+test=reset_stall",
+   "+test=latency",
+   "+test=workload"
   ],
   "timescale": "1ns/1ps"
  },
