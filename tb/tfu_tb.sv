@@ -62,14 +62,22 @@ module tfu_tb;
     bit [287:0]  fields;
     bit [31:0]   serial;
     bit [63:0]   accepted;
-    bit [63:0]   due;
     bit [7:0]    passes;
     bit [3:0]    section;
   } beat_t;
 
   beat_t      expected[$];
-  bit [63:0]  slot_ends[$];
-  longint     next_slot = 0;
+
+  // Slots, passes in flight and the output buffer, which advance only while the pipeline does not hold
+  typedef struct packed {
+    bit        is_request;
+    bit [7:0]  slots;
+    bit [63:0] accepted;
+  } queued_t;
+
+  queued_t    request_queue[$];
+  int         in_flight[$];
+  int         buffer_count = 0;
 
   // Directed cases from the reference model
   bit [144:0] format_cases [MAX_CASES];
@@ -83,12 +91,11 @@ module tfu_tb;
   int     low_edges = 0;
   longint reset_edge = -1;
   longint release_edge = -1;
-  bit     timing_exact = 1'b0;
   bit     allow_undefined = 1'b0;
   int     errors = 0;
   int     serial = 0;
   int     beats_taken = 0;
-  int     beats_timed = 0;
+  int     hold_cycles = 0;
   int     requests_accepted = 0;
   int     configs_accepted = 0;
   int     fills_accepted = 0;
@@ -232,14 +239,6 @@ module tfu_tb;
 
     latency = edge_count - longint'(beat.accepted);
     last_latency = latency;
-    if (timing_exact) beats_timed++;
-    if (timing_exact && edge_count != longint'(beat.due)) begin
-      fail($sformatf("request %0d (%0d passes) accepted at edge %0d taken after %0d cycles, expected %0d",
-                     beat.serial, beat.passes, beat.accepted, latency, longint'(beat.due) - longint'(beat.accepted)));
-    end else if (edge_count < longint'(beat.due)) begin
-      fail($sformatf("request %0d taken after %0d cycles, earlier than the latency rule allows (%0d)",
-                     beat.serial, latency, longint'(beat.due) - longint'(beat.accepted)));
-    end
 
     if (section_beats[beat.section] == 0) section_first[beat.section] = edge_count;
     section_beats[beat.section]++;
@@ -265,8 +264,6 @@ module tfu_tb;
 
   function automatic void accept_packet(packet_t packet);
     beat_t beat;
-    longint first;
-    longint last;
     bit [17:0] field;
     bit [63:0] word;
     bit [16:0] descriptor;
@@ -275,10 +272,9 @@ module tfu_tb;
     int bytes;
     int start;
 
-    first = (next_slot > edge_count + 1) ? next_slot : edge_count + 1;
     if (packet.is_config) begin
       descriptors[packet.data[4:0]] = packet.data[21:5];
-      last = first;
+      request_queue.push_back('{is_request: 1'b0, slots: 8'd1, accepted: edge_count});
       configs_accepted++;
     end else begin
       beat = '0;
@@ -308,13 +304,40 @@ module tfu_tb;
         end
       end
       beat.passes = 8'(pass_count(packet.data));
-      last = first + longint'(beat.passes) - 1;
-      beat.due = last + 10;
+      request_queue.push_back('{is_request: 1'b1, slots: beat.passes, accepted: edge_count});
       expected.push_back(beat);
       requests_accepted++;
     end
-    next_slot = last + 1;
-    slot_ends.push_back(last);
+  endfunction
+
+  // The head of the queue issues one slot at each edge after it became the head, and a
+  // request's beat enters the output buffer nine edges after its last pass. Nothing moves at
+  // an edge where the buffer held two beats, while tex_ready pops it at any edge.
+  function automatic void advance_pipeline(bit ready_now);
+    bit held;
+    bit popped;
+    int entered;
+
+    held = buffer_count == 2;
+    popped = ready_now && buffer_count > 0;
+    entered = 0;
+    if (held) begin
+      hold_cycles++;
+    end else begin
+      foreach (in_flight[k]) in_flight[k]--;
+      while (in_flight.size() > 0 && in_flight[0] == 0) begin
+        void'(in_flight.pop_front());
+        entered++;
+      end
+      if (request_queue.size() > 0 && longint'(request_queue[0].accepted) < edge_count) begin
+        request_queue[0].slots--;
+        if (request_queue[0].slots == 0) begin
+          if (request_queue[0].is_request) in_flight.push_back(9);
+          void'(request_queue.pop_front());
+        end
+      end
+    end
+    buffer_count = buffer_count - int'(popped) + entered;
   endfunction
 
   function automatic void update_edge(bit reset_low, bit ready_now, bit fill_now, bit [6:0] line_now, bit [511:0] fill_data_now,
@@ -327,7 +350,9 @@ module tfu_tb;
         low_edges = 0;
         discarded += expected.size();
         expected.delete();
-        slot_ends.delete();
+        request_queue.delete();
+        in_flight.delete();
+        buffer_count = 0;
         staged_known = '0;
         foreach (descriptors[i]) descriptors[i] = '0;
       end
@@ -338,14 +363,11 @@ module tfu_tb;
     if (in_reset) begin
       in_reset = 1'b0;
       release_edge = edge_count;
-      timing_exact = ready_now;
-      next_slot = 0;
       if (low_edges < 2) fail("bench held rst_n low for fewer than two cycles");
     end
     if (!reset_seen) return;
-    if (!ready_now) timing_exact = 1'b0;
 
-    while (slot_ends.size() > 0 && longint'(slot_ends[0]) <= edge_count) void'(slot_ends.pop_front());
+    advance_pipeline(ready_now);
     if (tex_now) take_beat(tex_data_now);
     if (fill_now) accept_fill(line_now, fill_data_now);
     if (req_now) accept_packet(packet_now);
@@ -367,14 +389,17 @@ module tfu_tb;
     end
 
     if (fill_ready !== 1'b1) fail($sformatf("fill_ready is %b out of reset", fill_ready));
-    if (req_ready !== 1'b0 && req_ready !== 1'b1) fail("req_ready is unknown");
     if (edge_count == release_edge + 1 && req_ready !== 1'b1) fail("req_ready did not rise after the second edge out of reset");
-    if (timing_exact && req_ready !== (slot_ends.size() <= 1)) begin
-      fail($sformatf("req_ready is %b with %0d packets queued", req_ready, slot_ends.size()));
+    if (req_ready !== (request_queue.size() <= 1)) begin
+      fail($sformatf("req_ready is %b with %0d packets queued", req_ready, request_queue.size()));
     end
 
-    if (tex_valid !== 1'b0 && tex_valid !== 1'b1) fail("tex_valid is unknown");
     if (tex_valid === 1'b1 && expected.size() == 0) fail("beat offered with no request outstanding");
+    else if (tex_valid !== (buffer_count > 0)) begin
+      fail($sformatf("tex_valid is %b with %0d beats in the output buffer, next request %0d accepted at edge %0d",
+                     tex_valid, buffer_count, expected.size() > 0 ? expected[0].serial : -1,
+                     expected.size() > 0 ? longint'(expected[0].accepted) : -1));
+    end
     if (shown_valid === 1'b1 && !tex_now) begin
       if (tex_valid !== 1'b1) fail("tex_valid fell before the beat was taken");
       else if (tex_data !== shown_data) fail("tex_data changed before the beat was taken");
@@ -432,7 +457,7 @@ module tfu_tb;
 
   function automatic bit busy();
     return fill_queue.size() > 0 || packet_queue.size() > 0 || (fill_valid && !fill_fired) || (req_valid && !req_fired) ||
-           expected.size() > 0 || slot_ends.size() > 0;
+           expected.size() > 0 || request_queue.size() > 0;
   endfunction
 
   task automatic drain(int limit = 3000);
@@ -504,7 +529,7 @@ module tfu_tb;
     wait_packets();
   endtask
 
-  // Texels of one format at fixed places: texel i in word i % 8 of line_a (i < 8) or line_b.
+  // Places a raw texel in the given word at a random aligned byte, with noise in the ignored offset bits.
   function automatic void place_texel(inout bit [511:0] data, inout bit [17:0] field, input int line, input int word,
                              input bit [63:0] raw, input int bits, input int index);
     int bytes;
@@ -516,7 +541,7 @@ module tfu_tb;
     field = texel_field(line, 8 * word + start + pick(0, bytes - 1), index);
   endfunction
 
-  // Test: formats
+  // Formats run
 
   bit slot_set [32];
   bit [16:0] slot_value [32];
@@ -685,7 +710,7 @@ module tfu_tb;
     drain();
   endtask
 
-  // Test: random traffic
+  // Random run
 
   task automatic test_random(int seed);
     apply_reset(3);
@@ -701,7 +726,7 @@ module tfu_tb;
     drain(8000);
   endtask
 
-  // Test: bank conflicts
+  // Bank conflicts
 
   task automatic test_conflicts();
     bit [287:0] fields;
@@ -750,7 +775,7 @@ module tfu_tb;
     drain(4000);
   endtask
 
-  // Test: configuration packets against queued and in-flight requests
+  // Descriptor rewrites against queued and in-flight requests
 
   task automatic test_config();
     bit [287:0] fields;
@@ -801,7 +826,7 @@ module tfu_tb;
     drain(4000);
   endtask
 
-  // Test: a fill and a request of one line close together
+  // Fill racing a request of its line
 
   task automatic fill_race_case(int distance, bit busy_ahead);
     bit [287:0] fields;
@@ -911,7 +936,7 @@ module tfu_tb;
       end
     end
 
-    // Two fills of one line, then a request: the later fill wins
+    // Later of two fills wins
     allow_undefined = 1'b0;
     repeat (8) begin
       int line;
@@ -926,7 +951,7 @@ module tfu_tb;
     end
   endtask
 
-  // Test: tex_ready low for one cycle at every phase of a steady stream
+  // One low tex_ready cycle at every phase of a stream
 
   task automatic test_ready_phase();
     apply_reset(3);
@@ -951,7 +976,7 @@ module tfu_tb;
     ready_mode = READY_HIGH;
   endtask
 
-  // Test: tex_ready toggling every cycle, then random
+  // Toggling, then random tex_ready
 
   task automatic test_ready_toggle();
     apply_reset(3);
@@ -976,7 +1001,7 @@ module tfu_tb;
     end
   endtask
 
-  // Test: reset in mid-traffic
+  // Reset in mid-traffic
 
   function automatic void offer_both(int line, bit [511:0] data, bit [287:0] fields, bit is_config);
     fill_valid = 1'b1;
@@ -1068,7 +1093,7 @@ module tfu_tb;
     ready_mode = READY_HIGH;
   endtask
 
-  // Test: reset while the pipeline holds
+  // Reset during a stall
 
   task automatic test_reset_stall();
     apply_reset(3);
@@ -1121,7 +1146,7 @@ module tfu_tb;
     ready_mode = READY_HIGH;
   endtask
 
-  // Test: latency behind a four-pass request
+  // Latency behind a four-pass request
 
   task automatic test_latency();
     longint latency_b;
@@ -1171,7 +1196,7 @@ module tfu_tb;
     end
   endtask
 
-  // Test: sustained workload
+  // Sustained workload
 
   task automatic test_workload();
     real throughput;
@@ -1266,8 +1291,8 @@ module tfu_tb;
     drain();
     idle(20);
 
-    $display("%0d cycles, %0d requests, %0d configuration packets, %0d fills, %0d beats (%0d with exact latency), %0d texels unchecked, %0d refills behind a request, %0d beats discarded by reset",
-             edge_count, requests_accepted, configs_accepted, fills_accepted, beats_taken, beats_timed, unchecked_texels, refill_breaks, discarded);
+    $display("%0d cycles, %0d requests, %0d configuration packets, %0d fills, %0d beats, %0d hold cycles, %0d texels unchecked, %0d refills behind a request, %0d beats discarded by reset",
+             edge_count, requests_accepted, configs_accepted, fills_accepted, beats_taken, hold_cycles, unchecked_texels, refill_breaks, discarded);
     if (beats_taken == 0) fail("no beat was checked");
     if (errors > 0) $display("BENCH FAIL");
     else $display("BENCH PASS");
