@@ -999,6 +999,13 @@ module tfu_tb;
       repeat (250) send(random_packet(5));
       drain(5000);
     end
+
+    // Sparse packets, so the queue often runs empty while the pipeline holds
+    ready_pct = 30;
+    packet_gap_pct = 75;
+    repeat (200) send(random_packet(25));
+    drain(5000);
+    packet_gap_pct = 0;
   endtask
 
   // Reset in mid-traffic
