@@ -1,12 +1,4 @@
 # Scan chains stitched by location, at either level
-#
-# Called after global placement. The scan flip-flops are split into as many
-# vertical strips of equal count as there are chains, each chain taking the
-# strip nearest its scan_in pin in turn. Inside its strip a chain snakes up
-# and down narrower columns, out on every other column and back on the
-# rest, so that it starts and ends near its pins. ASAP7's scan flip-flop
-# has QN alone, so each flip-flop's SI reads the QN of the one before and
-# the chain inverts at every stage.
 
 proc pin_centre {bterm} {
   foreach bpin [$bterm getBPins] {
@@ -57,8 +49,9 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# Order of one chain's flip-flops: columns from the pin outward, the even
-# ones going north and the odd ones coming back south
+# Order of one chain's flip-flops. The chain snakes through narrow columns,
+# out from its pins on every other column going north and back on the rest
+# going south, so that it starts and ends near its pins.
 proc snake_order {flops pin_x column_width} {
   set xs [lmap flop $flops {lindex [inst_centre $flop] 0}]
   set west [tcl::mathfunc::min {*}$xs]
@@ -114,8 +107,10 @@ proc clear_chain_ends {order} {
   return $order
 }
 
-# chains: scan_in and scan_out port names in pairs; scan flip-flops are
-# the cells whose master matches flop_pattern
+# chains: scan_in and scan_out port names in pairs. The scan flip-flops
+# are split into vertical strips of equal count, one a chain. ASAP7's scan
+# flip-flop has QN alone, so each SI reads the QN before it and the chain
+# inverts at every stage.
 proc stitch_scan_chains {chains flop_pattern column_width} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

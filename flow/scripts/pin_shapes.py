@@ -1,9 +1,8 @@
-# Pin shapes of a streamed block copied onto the drawn metal, in place
-#
-# Run as: klayout -zz -rd gds=FILE -rd top=CELL -r flow/scripts/pin_shapes.py
+# Pin shapes of a streamed block copied onto drawn metal (klayout -rd gds= -rd top=)
+import pya
+
 # The DEF's pins land on the pin datatype alone. Without drawn metal under
 # them, the level above can join a wire that stops short of the block's own.
-import pya
 
 PIN_DATATYPE = 251
 DRAWN_DATATYPE = 0

@@ -1,5 +1,4 @@
-# Tile final database, with an ECO round on the routed wires where slack or
-# the router's markers call for one
+# Tile final database
 
 source flow/common/setup.tcl
 
@@ -15,7 +14,8 @@ set hold [sta::worst_slack -min]
 set markers [router_markers [report_file 5_2_route.drc_check.rpt]]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
 
-# ECO round: repair on extracted wires, then route what changed
+# ECO round on the routed wires, where slack or the router's markers call
+# for one
 if {$setup < 0 || $hold < $hold_margin / 2.0 || $markers > 0} {
   if {![run_hook repair_routed]} {
     remove_fillers

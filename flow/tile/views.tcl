@@ -1,11 +1,10 @@
-# Tile views for the top level, one corner a session
-#
-# With several corners loaded, every view would take the slow corner's
-# clock to output, so each corner runs alone. The constraints leave out the
-# port drivers, which the model would otherwise count into every arc.
+# Tile views for the top level
 
 source flow/common/setup.tcl
 
+# One corner alone, since with several loaded every view would take the
+# slow corner's clock to output. The constraints leave out the port
+# drivers, which the model would otherwise count into every arc.
 set corner $::env(CORNER)
 load_stage 6_final $corner $all_vts
 read_constraints_after_tree
