@@ -5,6 +5,15 @@ design = "design.json"
 synth = "build/tfu/1_synth.v"
 def = "build/tfu/3_repair.def"
 
+# The top's own four chains are stitched after global placement, and
+# scan_out[3:0], tied low in the RTL, is rewired to the last flip-flop of
+# each. The tiles' chains pass through to the other scan ports.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tfu_func.sdc"]

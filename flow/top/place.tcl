@@ -12,6 +12,11 @@ check_constraints 3_place
 
 global_placement -timing_driven -density $place_density
 
+# The top's own chains by location, and the clock gates' test enables. The
+# tiles' chains pass through their own ports and are not touched here.
+stitch_scan_chains $scan_ports $scan_flop_pattern $scan_column_width
+check_gate_enables $clock_gate_pattern SE
+
 # Supplies of the buffers that placement added. The cells are not on
 # their rows yet, so only the grid itself is checked here.
 global_connect

@@ -94,6 +94,15 @@ set scan_swap {
   DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
 }
 set scan_chains 4
+set scan_ports {
+  scan_in[0] scan_out[0]
+  scan_in[1] scan_out[1]
+  scan_in[2] scan_out[2]
+  scan_in[3] scan_out[3]
+}
+set scan_flop_pattern SDFH*
+set scan_column_width 4.5
+set clock_gate_pattern ICG*
 
 # Placement
 set place_density 0.60
