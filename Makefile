@@ -55,6 +55,7 @@ endef
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
+-include flow/checks.mk
 
 # Continuous integration
 #
@@ -108,7 +109,7 @@ ci-top-early:
 	$(call ci_step,$(MAKE) --no-print-directory top-ci)
 
 comma := ,
-CI_BENCH_CHECKS := lock$(comma)design$(comma)bench
+CI_BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 # The flow's own checks on inputs that must fail them
 CASES := tests/cases/flow_checks
