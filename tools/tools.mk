@@ -30,6 +30,11 @@ EQUIV_INPUTS = tools/equiv.sh
 # Simulation
 SIMULATE = poppy sim
 
+# Simulation for the project's own checks: tools/simulate.sh rtl|gates TOP
+# FILES.., in four states from an unknown start, gates without delays
+SIMULATE_CHECK = tools/simulate.sh
+export SIMULATE_CHECK
+
 .PHONY: tool-versions
 tool-versions:
 	@gatesyn --version
