@@ -91,7 +91,7 @@ ci-cases:
 	$(call ci_step,python3 model/srgb_coeffs.py --check)
 
 ci-unit:
-	$(call ci_step,tests/unit/run.sh)
+	$(call ci_step,tests/unit/run.sh && tests/unit/run_top_smoke.sh)
 
 ci-bench-top:
 	$(call ci_step,$(SIGNOFF) run signoff/tfu.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/signoff_tfu)
