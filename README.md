@@ -15,8 +15,8 @@ Both levels are synthesized and placed at 943 ps with positive setup slack; cloc
 | --- | --- | --- | --- |
 | setup at SS, both modes | 943 ps, 10 ns, 5% OCV | placed, ideal clock: tile +38.1 ps, top +12.3 ps (func) | run 1, f6d1394 |
 | hold at SS and FF | 0 ps | not run | |
-| latency, one- and two-pass streams | 13 cycles at most | see the bench figures below | |
-| throughput, 32-bit texels | 95% of the lanes | see the bench figures below | |
+| latency, one- and two-pass streams | 13 cycles at most | 13 (`FIGURE latency_cycles`, workload run) | bench, 34d0236 |
+| throughput, 32-bit texels | 95% of the lanes | 100% (`FIGURE lane_throughput_pct`, workload run) | bench, 34d0236 |
 | static IR drop | tile 1%, top 2% | top 1.47% (VDD), the flow's own estimate at placement, not sign-off | run 1, f6d1394 |
 | routing layers | tile M6, top M7 and M9 supply | not routed | |
 | cells | tile 26,000, top 18,000 | tile 21,551, top 17,073 (synthesized) | run 1, f6d1394 |
@@ -28,7 +28,7 @@ Runs are listed in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
 
-Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, the testbench, the constraints of both modes and levels, and the flow of both levels through placement.
+Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, the testbench with its coverage and mutants ([doc/verification.rst](doc/verification.rst)), the constraints of both modes and levels, and the flow of both levels through placement.
 Open: scan stitching, clock trees, routing, GDS, the whole sign-off at each level, leakage recovery and the review findings that need a routed top (see [doc/design_review.rst](doc/design_review.rst)).
 Items that sign-off does not pass yet are listed in `signoff/pending`.
 
