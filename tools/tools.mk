@@ -20,6 +20,9 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 LAYOUT_INPUTS = $(PNR_HOOKS)
 export PNR_HOOKS
 
+# The top level's hooks, which take in the shared ones
+TOP_PNR_HOOKS := tools/pnr_hooks_top.tcl
+
 # A layout log that shows a constraint matching nothing fails the step
 CHECK_LAYOUT_LOG = tools/check_log.sh
 
