@@ -1,0 +1,97 @@
+# The project's own checks of both levels: scan flush, reset from an
+# unknown start, flat timing and the level figures
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+
+.PHONY: checks scan-tile scan-top fourstate-tile fourstate-top flat-timing level-figures checks-cases
+
+checks:
+	$(MAKE) --no-print-directory -k scan-tile scan-top fourstate-tile fourstate-top flat-timing
+	$(MAKE) --no-print-directory level-figures
+
+# Scan flush of the routed netlists. SCAN_TOP_NETLIST can name an earlier
+# stage of the top while it is being laid out.
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+
+scan-tile:
+	BUILD=$(BUILD) tests/scan/run.sh tile --netlist $(TILE_DIR)/6_final.v
+
+scan-top:
+	BUILD=$(BUILD) tests/scan/run.sh top --netlist $(SCAN_TOP_NETLIST) --tile-netlist $(TILE_DIR)/6_final.v
+
+# Reset from an unknown start on the RTL and the synthesized netlists
+fourstate-tile:
+	BUILD=$(BUILD) tests/fourstate/run.sh tile rtl
+	BUILD=$(BUILD) tests/fourstate/run.sh tile netlist
+
+fourstate-top:
+	BUILD=$(BUILD) tests/fourstate/run.sh top rtl
+	BUILD=$(BUILD) tests/fourstate/run.sh top netlist --tiles rtl
+	BUILD=$(BUILD) tests/fourstate/run.sh top netlist --tiles netlist
+
+# Flat timing, one corner and one mode a session: setup at SS, hold at SS
+# and FF. FLAT_TOP_STAGE can name an earlier stage of the top, whose wires
+# then go without parasitics and the check fails.
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_TOP_STAGE ?= 6_final
+FLAT_SESSIONS := SS:func SS:shift FF:func FF:shift
+FLAT_ENV = TOP_NETLIST=$(TOP_DIR)/$(FLAT_TOP_STAGE).v TOP_SPEF=$(TOP_DIR)/$(FLAT_TOP_STAGE).spef \
+           TILE_NETLIST=$(TILE_DIR)/6_final.v TILE_SPEF=$(TILE_DIR)/6_final.spef
+
+# flat_session: corner, mode, report and log
+define flat_session
+FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(3) $(FLAT_ENV) \
+  timeout 1800 $(LAYOUT) flow/scripts/flat_timing.tcl > $(4) 2>&1
+endef
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.txt
+	@for session in $(FLAT_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; \
+	  name=$$(echo $${corner}_$$mode | tr A-Z a-z); \
+	  $(call flat_session,$$corner,$$mode,$(FLAT_DIR)/$$name.txt,$(FLAT_DIR)/$$name.log) \
+	    || [ -f $(FLAT_DIR)/$$name.txt ] \
+	    || echo "FAIL flat timing at $$corner in $$mode mode did not finish, see $(FLAT_DIR)/$$name.log" > $(FLAT_DIR)/$$name.txt; \
+	  { cat $(FLAT_DIR)/$$name.txt; echo; } >> $(FLAT_DIR)/report.new; \
+	done
+	@if grep -q '^FAIL' $(FLAT_DIR)/report.new; then echo "FAIL flat timing" >> $(FLAT_DIR)/report.new; \
+	 else echo "PASS flat timing, setup at SS and hold at SS and FF in both modes" >> $(FLAT_DIR)/report.new; fi
+	@mv $(FLAT_DIR)/report.new $(FLAT_DIR)/report.txt
+	@cat $(FLAT_DIR)/report.txt
+	@tail -1 $(FLAT_DIR)/report.txt | grep -q '^PASS'
+
+# Figures of both levels' saved databases, with the tiles' registers at
+# the top from the flat sessions
+FIGURES_TOP_STAGE ?= 6_final
+
+level-figures:
+	BUILD=$(BUILD) LAYOUT="$(LAYOUT)" python3 flow/scripts/level_figures.py \
+	  --top-stage $(FIGURES_TOP_STAGE) --flat $(FLAT_DIR) --out $(CHECKS_DIR)/figures
+
+# Each check on an input that it must fail
+CASES_DIR := $(CHECKS_DIR)/cases
+
+checks-cases:
+	@mkdir -p $(CASES_DIR)
+	BUILD=$(BUILD) tests/scan/run.sh tile --out $(CASES_DIR)/scan_intact > /dev/null
+	python3 tests/scan/cut_chain.py $(TILE_DIR)/6_final.v $(CASES_DIR)/scan_cut/tfu_tile.v --top tfu_tile \
+	  --case $(CHECK_CASES)/scan_cut.txt --models $(CHECKS_DIR)/cells/asap7_cells.v
+	! BUILD=$(BUILD) tests/scan/run.sh tile --netlist $(CASES_DIR)/scan_cut/tfu_tile.v \
+	  --out $(CASES_DIR)/scan_cut/traced > $(CASES_DIR)/scan_cut.log 2>&1
+	grep -q "FAIL tfu_tile: scan_out\[1\] ends on the constant 1'b0" $(CASES_DIR)/scan_cut.log
+	! BUILD=$(BUILD) tests/scan/run.sh tile --netlist $(CASES_DIR)/scan_cut/tfu_tile.v \
+	  --table $(CASES_DIR)/scan_intact/chains_pkg.sv --out $(CASES_DIR)/scan_cut/shifted > $(CASES_DIR)/scan_shift.log 2>&1
+	grep -Eq '^scan_out\[1\] +[0-9]+ +[01] +[0-9]+ +[1-9][0-9]* ' $(CASES_DIR)/scan_shift.log
+	! BUILD=$(BUILD) tests/fourstate/run.sh tile rtl --replace $(CHECK_CASES)/tfu_out_buffer.sv \
+	  --out $(CASES_DIR)/fourstate > $(CASES_DIR)/fourstate.log 2>&1
+	grep -q 'ERROR valid unknown after edge R$$' $(CASES_DIR)/fourstate.log
+	! FLAT_SDC=$(CHECK_CASES)/flat_short_clock.sdc \
+	  $(call flat_session,SS,func,$(CASES_DIR)/flat_timing.txt,$(CASES_DIR)/flat_timing.log)
+	grep -q '^FAIL setup slack -' $(CASES_DIR)/flat_timing.txt
+	! BUILD=$(BUILD) LAYOUT="$(LAYOUT)" python3 flow/scripts/level_figures.py --top-stage $(FIGURES_TOP_STAGE) \
+	  --flat $(FLAT_DIR) --tile-vt tests/cases/flow_checks/clock_north.def --out $(CASES_DIR)/figures \
+	  > $(CASES_DIR)/figures.log 2>&1
+	grep -q 'FAIL Vt report on .*SLVT is 66.7% of the cells' $(CASES_DIR)/figures.log
+	@echo "checks-cases: every check failed where it must"

@@ -1,0 +1,139 @@
+# Flat timing across the hierarchy: the top with every tile as its routed
+# netlist and parasitics, one corner and one mode a session
+#
+# Environment: FLAT_CORNER (SS, FF), FLAT_MODE (func, shift), TOP_NETLIST,
+# TOP_SPEF, TILE_NETLIST, TILE_SPEF, FLAT_REPORT, PLATFORM_DIR, THREADS, and
+# FLAT_SDC in place of the mode's constraints
+
+source flow/common/libraries.tcl
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set top_netlist $::env(TOP_NETLIST)
+set top_spef $::env(TOP_SPEF)
+set tile_netlist $::env(TILE_NETLIST)
+set tile_spef $::env(TILE_SPEF)
+set sram_lib $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+set_thread_count $::env(THREADS)
+
+set lines [list "flat timing of tfu at $corner in $mode mode"]
+set faults {}
+
+# Liberty of one corner and no LEF. Linked from Liberty alone, the design
+# keeps the tiles as hierarchical instances, which read_spef -path needs.
+# Fill and tap cells then become empty boxes.
+foreach lib [liberty_files $corner {LVT RVT SLVT}] {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+
+# Both levels' netlists
+foreach netlist [list $tile_netlist $top_netlist] {
+  if {![file exists $netlist]} {
+    puts "FAIL no netlist $netlist"
+    exit 1
+  }
+  read_verilog $netlist
+}
+link_design -hier tfu
+
+set channel [open $top_netlist]
+set matches [regexp -all -inline -line {^\s*tfu_tile\s+\\?(\S+)\s*\(} [read $channel]]
+close $channel
+set tiles [lsort -dictionary [lmap {match name} $matches {set name}]]
+lappend lines "top netlist $top_netlist" "tile netlist $tile_netlist, [llength $tiles] copies"
+if {[llength $tiles] != 8} {
+  lappend faults "[llength $tiles] tiles in the top netlist, expected 8"
+}
+
+# Constraints after the tree, so that port budgets count from the mean
+# arrival at every register, the tiles' included
+set sdc constraints/tfu_$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set sdc $::env(FLAT_SDC)
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+lappend lines "constraints $sdc"
+
+# Parasitics: the tile's SPEF on each copy. A top without its own SPEF is
+# timed on pin loads alone and fails.
+if {[file exists $top_spef]} {
+  read_spef $top_spef
+  lappend lines "top parasitics $top_spef"
+} else {
+  lappend lines "top parasitics none, its wires count as ideal"
+  lappend faults "no parasitics for the top ($top_spef)"
+}
+if {![file exists $tile_spef]} {
+  puts "FAIL no tile parasitics $tile_spef"
+  exit 1
+}
+foreach tile $tiles {
+  read_spef -path $tile $tile_spef
+}
+lappend lines "tile parasitics $tile_spef on each copy" ""
+
+# Slack, with setup judged at the slow corner and hold at both
+lappend lines [format "%-6s %10s %10s %8s  %s" check worst_ps tns_ps failing "worst path"]
+foreach {check delay} {setup max hold min} {
+  set worst [sta::worst_slack -$delay]
+  set failing [sta::endpoint_violation_count $delay]
+  set tns [expr {$delay eq "max" ? [format %.1f [sta::total_negative_slack -max]] : "-"}]
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+  set ends "-"
+  if {$path ne ""} {
+    set ends "[get_full_name [$path startpoint]] to [get_full_name [$path endpoint]]"
+  }
+  lappend lines [format "%-6s %10.1f %10s %8d  %s" $check $worst $tns $failing $ends]
+  if {($check eq "hold" || $corner eq "SS") && $worst < 0} {
+    lappend faults [format "%s slack %.1f ps at %s in %s mode" $check $worst $corner $mode]
+  }
+}
+
+# Clock latency at the registers, midway between early and late arrival,
+# for the top's own registers and the tiles'
+foreach group {all own tiles} {
+  set latencies($group) {}
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    continue
+  }
+  set latency [expr {($early + $late) / 2.0}]
+  lappend latencies(all) $latency
+  lappend latencies([expr {[string match g_tile* $name] ? "tiles" : "own"}]) $latency
+}
+lappend lines "" [format "%-22s %9s %8s %8s %8s %8s" "clock latency" registers min_ps mean_ps max_ps skew_ps]
+foreach {group label} {own "top's own registers" tiles "tiles' registers" all "all registers"} {
+  set values $latencies($group)
+  if {![llength $values]} {
+    lappend lines [format "%-22s %9d" $label 0]
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend lines [format "%-22s %9d %8.1f %8.1f %8.1f %8.1f" $label [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+if {![llength $latencies(tiles)]} {
+  lappend faults "no register of a tile has a clock arrival"
+}
+
+foreach fault $faults {
+  lappend lines "FAIL $fault"
+}
+lappend lines [expr {[llength $faults] ? "FAIL flat timing at $corner in $mode mode" : "PASS flat timing at $corner in $mode mode"}]
+
+set channel [open $::env(FLAT_REPORT) w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+exit [expr {[llength $faults] ? 1 : 0}]
