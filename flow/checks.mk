@@ -6,9 +6,9 @@ CHECK_CASES := tests/cases/checks
 
 .PHONY: checks scan-tile scan-top fourstate-tile fourstate-top flat-timing level-figures checks-cases
 
+# Level figures read the flat sessions' reports, so they run last
 checks:
-	$(MAKE) --no-print-directory -k scan-tile scan-top fourstate-tile fourstate-top flat-timing
-	$(MAKE) --no-print-directory level-figures
+	$(MAKE) --no-print-directory -k -j 1 scan-tile scan-top fourstate-tile fourstate-top flat-timing level-figures
 
 # Scan flush of the routed netlists. SCAN_TOP_NETLIST can name an earlier
 # stage of the top while it is being laid out.
