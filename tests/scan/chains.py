@@ -34,6 +34,7 @@ class Level:
         self.drivers = {}
         self.inputs = {}
         self.flops = []
+        self.gates = []
         for master, name, pins in module.instances:
             ports = modules[master].ports if master in modules else {}
             connected = {}
@@ -49,6 +50,8 @@ class Level:
             self.inputs[name] = connected
             if ANY_FLOP.match(master):
                 self.flops.append((master, name))
+            elif master.startswith("ICG"):
+                self.gates.append(name)
         for left, right in module.assigns:
             self.drivers[left] = ("assign", right, None)
 
@@ -152,6 +155,9 @@ def trace_level(module, modules, outputs, blocks):
              if SCAN_FLOP.match(master) and level.source(level.inputs[name].get("SE", "")) != ("scan_en", 0)]
     if loose:
         problems.append(f"{len(loose)} scan flip-flops whose SE is not scan_en, such as {loose[0]}")
+    shut = [name for name in level.gates if level.source(level.inputs[name].get("SE", "")) != ("scan_en", 0)]
+    if shut:
+        problems.append(f"{len(shut)} clock gates whose SE is not scan_en, such as {shut[0]}")
     return chains, len(level.flops), problems
 
 
