@@ -68,7 +68,7 @@ ci-flow: tile-ci
 
 define ci_step
 @mkdir -p $(CI_DIR)
-@if $(1) > $(CI_DIR)/$@.log 2>&1; then echo "PASS $@" | tee -a $(CI_DIR)/results; \
+@if ( $(1) ) > $(CI_DIR)/$@.log 2>&1; then echo "PASS $@" | tee -a $(CI_DIR)/results; \
  else echo "FAIL $@" | tee -a $(CI_DIR)/results; tail -40 $(CI_DIR)/$@.log; fi
 endef
 
