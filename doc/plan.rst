@@ -342,6 +342,21 @@ Each SRAM has a channel of about 10 um on its pin side for its write registers, 
 The request queue, descriptor table and pass scheduler sit between the two halves, over the fill and request pins on the south edge, and each crossbar slice sits under its own tile.
 Top-level signals route up to M7, and M8 and M9 carry power.
 
+The top's outline follows from the tile's abstract.
+Its width is the row of eight tiles at a pitch of one tile plus a 4 um channel, with a channel at each end, which gives 501.6 um for tiles 57.78 um wide.
+Its height is a channel above the tiles for the texel port buffers, the tile, a channel below it where the lane inputs fan out, and the 48 um spine, which gives 141.5 um.
+That is wider than the first estimate of 460 um, because the tile came out at 57.78 um rather than 53 um.
+The SRAMs are placed in two groups of four at a pitch of their width plus a 10 um channel, and the request queue, descriptor table and pass scheduler fill the 76 um between the groups.
+
+Pins
+----
+
+The tile's pins lie on M5 tracks (0.048 um apart) on its north and south edges.
+Each lane has 86 inputs (``lane_word``, ``lane_desc``, ``lane_offset``, ``lane_valid``, ``lane_slot``), spread over its half of the south edge (about 25.9 um, one pin every 0.30 um), lane 0 in the west half.
+The clock takes the centre of the south edge, with ``rst_n``, the scan ports and the two shared lane controls beside it.
+The 128 texel outputs span the north edge in bit order (one every 0.43 um), with ``texel_valid`` and ``texel_ready`` between the two texels.
+At the top, ``tex_data[128t+127:128t]`` lies directly above tile ``t``, and the 830 south-edge inputs and outputs (fills, requests, reset and scan) spread over the south edge, one every 0.6 um or so.
+
 Tile port budgets
 -----------------
 
