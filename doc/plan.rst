@@ -355,7 +355,8 @@ The tile's pins lie on M5 tracks (0.048 um apart) on its north and south edges.
 Each lane has 86 inputs (``lane_word``, ``lane_desc``, ``lane_offset``, ``lane_valid``, ``lane_slot``), spread over its half of the south edge (about 25.9 um, one pin every 0.30 um), lane 0 in the west half.
 The clock takes the centre of the south edge, with ``rst_n``, the scan ports and the two shared lane controls beside it.
 The 128 texel outputs span the north edge in bit order (one every 0.43 um), with ``texel_valid`` and ``texel_ready`` between the two texels.
-At the top, ``tex_data[128t+127:128t]`` lies directly above tile ``t``, and the 830 south-edge inputs and outputs (fills, requests, reset and scan) spread over the south edge, one every 0.6 um or so.
+At the top, each ``tex_data`` bit lies directly above the tile pin that drives it, and ``tex_ready`` enters at the centre of the north edge.
+On the south edge, ``fill_data[64m+63:64m]`` faces the 10 um channel of SRAM ``m`` (one pin every 0.16 um), each tile's scan ports face the middle half of that tile, and the request data, handshakes, reset and the top's own scan ports lie under the control logic between the SRAM groups, on either side of the clock.
 
 Tile port budgets
 -----------------
