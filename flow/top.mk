@@ -12,16 +12,23 @@ TOP_SOURCES ?= rtl/tfu_pkg.sv $(TOP_UNITS) rtl/tfu.sv
 TOP_SDC_FUNC := constraints/tfu_func.sdc
 TOP_SDC_SHIFT := constraints/tfu_shift.sdc
 
-TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS)
+TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) PNR_HOOKS=$(TOP_PNR_HOOKS)
 TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl flow/top/macros.tcl $(LAYOUT_INPUTS) \
                     $(TILE_VIEW_FILES)
+TOP_ROUTE_INPUTS = $(TOP_LAYOUT_INPUTS) $(TOP_PNR_HOOKS) flow/top/clock.tcl
 
-.PHONY: top-synth top-floorplan top-place top-repair top-early top-check top-picture top-ir top-ci
+.PHONY: top-synth top-floorplan top-place top-repair top-cts top-global top-route top-final top-gds \
+        top-early top-check top-picture top-route-picture top-sram-read top-ir top-ci
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_scan.odb
 top-place: $(TOP_DIR)/3_place.def
 top-repair: $(TOP_DIR)/3_repair.def
+top-cts: $(TOP_DIR)/4_cts.def
+top-global: $(TOP_DIR)/5_1_global.def
+top-route: $(TOP_DIR)/5_2_route.def
+top-final: $(TOP_DIR)/6_final.def
+top-gds: $(TOP_DIR)/6_final.gds
 
 # Synthesis
 $(TOP_STAMPS)/synth: $(TOP_SOURCES) $(TOP_SDC_FUNC) $(SYNTH_TOP_INPUTS) flow/common/libraries.tcl \
@@ -73,7 +80,52 @@ $(TOP_DIR)/3_repair.def: $(TOP_STAMPS)/repair
 	  $(LAYOUT) flow/top/repair.tcl > $(TOP_DIR)/logs/3_repair.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/3_repair.log; exit 1; }
 
-# Checks and picture
+# Clock tree and repair at both corners
+$(TOP_STAMPS)/cts: $(TOP_DIR)/3_repair.def $(TOP_ROUTE_INPUTS) flow/top/cts.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/4_cts.def: $(TOP_STAMPS)/cts
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/logs/4_cts.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/4_cts.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/4_cts.log
+
+# Global route with repair and fill, then detailed route
+$(TOP_STAMPS)/global: $(TOP_DIR)/4_cts.def $(TOP_ROUTE_INPUTS) flow/top/global_route.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/5_1_global.def: $(TOP_STAMPS)/global
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/global_route.tcl > $(TOP_DIR)/logs/5_1_global.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/5_1_global.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/5_1_global.log
+
+$(TOP_STAMPS)/route: $(TOP_DIR)/5_1_global.def $(TOP_ROUTE_INPUTS) flow/top/detail_route.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/5_2_route.def: $(TOP_STAMPS)/route
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/detail_route.tcl > $(TOP_DIR)/logs/5_2_route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/5_2_route.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/5_2_route.log
+
+# Final database, after the ECO round on the routed wires
+$(TOP_STAMPS)/final: $(TOP_DIR)/5_2_route.def $(TOP_ROUTE_INPUTS) flow/top/final.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/6_final.def: $(TOP_STAMPS)/final
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/6_final.log; exit 1; }
+	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/6_final.log
+
+# GDS with the tiles' own. The SRAM's view has no layout, so its cell stays
+# empty in the merge and is named to the merge as such.
+$(TOP_DIR)/6_final.gds: export GDS_ALLOW_EMPTY := fakeregfile_.*
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.gds $(GDS_INPUTS)
+	$(call stream_gds,$(TOP),$<,$@,$(TILE_VIEWS)/$(TILE).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(TILE_DIR)/6_final.gds)
+
+# Checks and pictures
 top-early: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_DIR)/3_place.def \
 	  --out $(TOP_DIR)/signoff_early
@@ -86,6 +138,17 @@ top-check: $(TOP_DIR)/3_place.def
 top-picture: $(TOP_DIR)/3_repair.def flow/top/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/3_repair.def PICTURE_PNG=runs/top_place.png TILE_VIEWS=$(TILE_VIEWS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
+
+top-route-picture: $(TOP_DIR)/6_final.def flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=runs/top_route.png TILE_VIEWS=$(TILE_VIEWS) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
+
+# Longest SRAM reads on the routed wires
+top-sram-read: $(TOP_DIR)/6_final.def flow/top/sram_read.tcl
+	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	  $(LAYOUT) flow/top/sram_read.tcl > $(TOP_DIR)/logs/sram_read.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/sram_read.log; exit 1; }
+	grep -E 'pin face|slack' $(TOP_DIR)/reports/6_final.sram_read.rpt
 
 top-ir: $(TOP_DIR)/3_repair.def flow/top/ir_estimate.tcl
 	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \

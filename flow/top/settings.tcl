@@ -109,3 +109,27 @@ set place_density 0.60
 
 # Repair
 set slvt_stop 0.30
+
+# Clock tree in LVT, estimated and routed on M4 and above, where M5's
+# 19 ohm/um is the estimate in place of the platform's 51. 60 ps of slew at
+# SS is about 45 at TT.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+set clock_wire_layer M5
+set min_clock_layer M4
+set sram_clock_pins {rclk wclk}
+set tile_clock_delay_cell BUFx4_ASAP7_75t_L
+
+# Repair after the tree. The SRAMs' 50 ps hold on every input comes from
+# their view, so the margin is the same as the tile's.
+set repair_corners {SS FF}
+set hold_margin 10
+
+# scan_en is held at 0 in the functional constraints. The repairs after the
+# tree see it free, so that shift paths get their hold buffers too.
+set case_free_ports {scan_en}
+
+# Fill in every flavour, since a gap takes the implant of the cells beside it
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

@@ -1,0 +1,43 @@
+# Top level final database, after an ECO round on the routed wires
+
+source flow/common/setup.tcl
+source $level_dir/macros.tcl
+source $level_dir/clock.tcl
+
+load_stage 5_2_route $repair_corners $all_vts
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+read_top_constraints_after_tree
+read_extracted $results/5_2_route.spef
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set markers [router_markers [report_file 5_2_route.drc_check.rpt]]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
+
+if {$setup < 0 || $hold < $hold_margin / 2.0 || $markers > 0} {
+  if {![run_hook repair_routed]} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+      -output_drc [report_file 6_final.drc.rpt]
+  }
+  check_placement
+  check_slvt_share $slvt_stop
+  set markers [router_markers [report_file 6_final.drc_check.rpt]]
+}
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_antennas -report_file [report_file 6_final.antenna.rpt]
+
+save_stage 6_final
+report_routed 6_final $repair_corners $markers
+report_clock_balance 6_final $repair_corners

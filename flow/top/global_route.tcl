@@ -1,0 +1,52 @@
+# Top level global route and repair on its wires
+
+source flow/common/setup.tcl
+source $level_dir/macros.tcl
+source $level_dir/clock.tcl
+
+load_stage 4_cts $repair_corners $all_vts
+
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+read_top_constraints_after_tree
+
+# Overflow stops the stage, with the map in the congestion report
+global_route -congestion_report_file [report_file 5_1_global.congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_corner_slack 5_1_global_before $repair_corners
+report_clock_balance 5_1_global_before $repair_corners
+
+# The tree on its global routes
+run_hook repair_clock_tree
+estimate_parasitics -global_routing
+
+# Repair on the global routes
+global_route -start_incremental
+if {![run_hook repair_design]} {
+  repair_design
+}
+repair_timing -setup
+if {[sta::worst_slack -max] < 0} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells $dont_use]
+  repair_timing -setup
+}
+repair_hold_both_modes
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 5_1_global.congestion.rpt]
+check_placement
+
+# Fill before the detailed route, which then routes around the decaps' metal
+filler_placement $fill_cells
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -global_routing
+check_slvt_share $slvt_stop
+check_antennas -report_file [report_file 5_1_global.antenna.rpt]
+
+save_stage 5_1_global
+report_stage 5_1_global
+report_corner_slack 5_1_global $repair_corners
+report_clock_balance 5_1_global $repair_corners
