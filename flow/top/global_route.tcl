@@ -21,10 +21,12 @@ run_hook repair_clock_tree
 estimate_parasitics -global_routing
 
 # Repair on the global routes
+#
+# No repair_design here. On the global routes it buffered some 10,000
+# nets of the spine against what routing might add, and the centre of the
+# spine could then not be routed. The tree stage's repair_design holds the
+# limits, and sign-off's electrical check judges them on the routed wires.
 global_route -start_incremental
-if {![run_hook repair_design]} {
-  repair_design
-}
 repair_timing -setup
 if {[sta::worst_slack -max] < 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
