@@ -91,11 +91,19 @@ set half [expr {[llength $srams] / 2}]
 set sram_pitch [snap_up [expr {$sram_w + [dbu $sram_channel]}] $grid_x]
 set sram_y [snap_near [expr {([$core yMin] + $spine_top - $sram_h) / 2}] $grid_y]
 set inner_x [snap_down [expr {$die_w / 2 - [dbu $control_width] / 2 - $sram_w}] $grid_x]
+set m5_offset [lindex [[$block findTrackGrid [$tech findLayer M5]] getGridX] 0]
 for {set k 0} {$k < $half} {incr k} {
   set west [lindex $srams [expr {$half - 1 - $k}]]
   set east [lindex $srams [expr {$half + $k}]]
   set x [expr {$inner_x - $k * $sram_pitch}]
   set x_mirror [snap_up [expr {$die_w - $x - $sram_w}] $grid_x]
+
+  # The pins of a mirrored SRAM have their nearest M5 track just outside
+  # the pin face. A western SRAM on the grid has one over its pins instead,
+  # and the router's vias there break the spacing to the SRAM's own supply
+  # pins. The western SRAMs move east by a few nanometres to match.
+  set beyond [expr {$pitch_m5 - ($x_mirror + $sram_w - $m5_offset) % $pitch_m5}]
+  set x [expr {$x + ($m5_offset + $beyond - $x) % $pitch_m5}]
   place_macro -macro_name [$west getName] -location [list [microns $x] [microns $sram_y]] -orientation R0
   place_macro -macro_name [$east getName] -location [list [microns $x_mirror] [microns $sram_y]] -orientation MY
 }

@@ -10,6 +10,10 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_top_constraints_after_tree
 
+# The global router takes fewer tracks than there are, so that it spreads
+# the spine's wires before the detailed router runs out of them
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+
 # Overflow stops the stage, with the map in the congestion report
 global_route -congestion_report_file [report_file 5_1_global.congestion.rpt] -verbose
 estimate_parasitics -global_routing

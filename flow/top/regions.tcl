@@ -153,6 +153,12 @@ dict for {name box} $boxes {
     {*}[lmap value $box {microns $value}] [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]]
 }
 
+# The control logic is mostly wide AND-OR cells, whose pins the router
+# cannot reach where they are packed at the placer's density. A partial
+# blockage caps the whole control box below that.
+create_blockage -region [lmap value [dict get $boxes control] {microns $value}] \
+  -max_density $control_max_density
+
 # Strip above the tiles
 #
 # It takes only the port buffers of tex_data, tex_valid and tex_ready, which

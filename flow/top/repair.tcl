@@ -19,6 +19,14 @@ foreach region [$block getRegions] {
   }
 }
 
+# So does the control box's density cap, which legalizing would read as a
+# blockage over the taps in it
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Buffers at the ports, then slew, load and fanout
 #
 # scan_en is held by case analysis, which keeps plain repair_design off its

@@ -36,6 +36,7 @@ set control_width 76.0
 set sram_channel 10.0
 set macro_halo 1.08
 set slice_depth 12.0
+set control_max_density 50
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -86,6 +87,7 @@ set ir_drop_pct 2.0
 set min_routing_layer M2
 set max_routing_layer M7
 set supply_pin_layer M9
+set global_route_adjustment 0.25
 
 # Scan
 set scan_swap {
