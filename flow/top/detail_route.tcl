@@ -17,4 +17,13 @@ set markers [drt::detailed_route_num_drvs]
 puts "router markers left: $markers"
 
 save_stage 5_2_route
-report_routed 5_2_route $repair_corners $markers
+
+# Shorts stop the extraction, so a route that left markers is timed only in
+# the final stage, once they are cleared
+if {$markers == 0} {
+  report_routed 5_2_route $repair_corners $markers
+} else {
+  set channel [open [report_file 5_2_route.route.rpt] w]
+  puts $channel "router_markers $markers"
+  close $channel
+}

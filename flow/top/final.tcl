@@ -8,11 +8,19 @@ load_stage 5_2_route $repair_corners $all_vts
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_top_constraints_after_tree
-read_extracted $results/5_2_route.spef
+
+# Markers that the route left are cleared first, since shorts stop the
+# extraction
+set markers [router_markers [report_file 5_2_route.drc_check.rpt]]
+if {$markers > 0} {
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc [report_file 6_final.drc_first.rpt]
+  set markers [router_markers [report_file 6_final.drc_first_check.rpt]]
+}
+read_extracted $results/6_final.spef
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set markers [router_markers [report_file 5_2_route.drc_check.rpt]]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
 
 if {$setup < 0 || $hold < $hold_margin / 2.0 || $markers > 0} {
