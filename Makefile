@@ -55,7 +55,7 @@ endef
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
--include flow/checks.mk
+include flow/checks.mk
 
 # Continuous integration
 #
@@ -132,3 +132,25 @@ check-cases:
 	grep -q 'FAIL  macro .* in the east half in R0, expected MY' $(BUILD)/check_cases/top_floorplan.log
 	grep -q 'FAIL  .*tex_valid on the south edge, not north' $(BUILD)/check_cases/top_floorplan.log
 	@echo "check-cases: every check failed where it must"
+
+# Sign-off from a clean checkout
+#
+# Both levels to GDS, the sign-off command's whole run at each level (the
+# tile first, since the top's levels check reads the tile's report), then
+# the project's own checks. Every step runs even after a failure, so that a
+# run shows all that is open, and the target fails if any step failed.
+SIGNOFF_DIR := $(BUILD)/signoff_steps
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(MAKE) --no-print-directory tile-gds tile-views top-gds || echo "FAIL layout" >> $(SIGNOFF_DIR)/results
+	@$(SIGNOFF) run signoff/tfu_tile.toml -j $(THREADS) --out $(BUILD)/signoff_tile_full \
+	  || echo "FAIL signoff tfu_tile" >> $(SIGNOFF_DIR)/results
+	@$(SIGNOFF) run signoff/tfu.toml -j $(THREADS) --out $(BUILD)/signoff_top_full \
+	  || echo "FAIL signoff tfu" >> $(SIGNOFF_DIR)/results
+	@$(MAKE) --no-print-directory checks || echo "FAIL own checks" >> $(SIGNOFF_DIR)/results
+	@touch $(SIGNOFF_DIR)/results
+	@cat $(SIGNOFF_DIR)/results
+	@test ! -s $(SIGNOFF_DIR)/results
