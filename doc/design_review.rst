@@ -43,12 +43,12 @@ Bench runs are named as ``signoff run signoff/tfu.toml --only bench`` prints the
      - A clock gate closed by the hold keeps a synchronous reset out of its registers, and stale beats come out after reset.
      - serious
      - While the registered reset is low every clock gate is enabled and the hold is low; reset lasts at least two cycles.
-     - bench run ``test=reset_stall``; four-state reset simulation (open)
+     - bench run ``test=reset_stall``; four-state reset with ``tex_ready`` low and high on the RTL and synthesized netlists (``make fourstate-tile fourstate-top``)
    * - R7
      - With one lane a tile a pass can serve texels that no lane can take.
      - serious
      - A pass serves at most one texel a lane, and each tile assembles texels 2t and 2t+1 in its output buffer.
-     - bench runs ``test=random`` and ``test=workload`` at ``LANES_PER_TILE`` = 2; the one-lane build (open)
+     - bench runs ``test=random`` and ``test=workload`` at ``LANES_PER_TILE`` = 2; the tile's unit harness at one lane (``tests/unit/run.sh``); the top-level bench at one lane is open, because its reference places texel ``i`` on lane ``i``
    * - R8
      - Sign-off adds the stated 2.0 mW to the SRAM's own Liberty power (about 5.7 mW with both clocks running), so each SRAM counts about 7.7 mW.
      - serious
