@@ -9,10 +9,40 @@ load_stage 5_2_route $repair_corners $all_vts
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_top_constraints_after_tree
 
+# Input ports that the repairs left meeting logic get their buffer back,
+# since every switching port needs a cell of its own
+set block [ord::get_db_block]
+set bare {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare [$bterm getNet]
+      break
+    }
+  }
+}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+if {[llength $bare]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach net $bare {
+    puts "port [[lindex [$net getBTerms] 0] getName] gets its buffer back"
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer -net_name port_net
+  }
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+}
+
 # Markers that the route left are cleared first, since shorts stop the
 # extraction
 set markers [router_markers [report_file 5_2_route.drc_check.rpt]]
-if {$markers > 0} {
+if {$markers > 0 || [llength $bare]} {
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc [report_file 6_final.drc_first.rpt]
   set markers [router_markers [report_file 6_final.drc_first_check.rpt]]
