@@ -1,9 +1,14 @@
 include = "signoff/tfu.limits.toml"
 design = "design.json"
 
+# The top's runs take several times the tile's, so the tools get twice
+# their usual time.
+patience = 2
+
 [files]
 synth = "build/tfu/1_synth.v"
-def = "build/tfu/3_repair.def"
+def = "build/tfu/6_final.def"
+gds = "build/tfu/6_final.gds"
 
 # The top's own four chains are stitched after global placement, and
 # scan_out[3:0], tied low in the RTL, is rewired to the last flip-flop of
@@ -29,10 +34,14 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [vars]
 tile_views = "build/tfu_tile/views"
 
+# The tile's own whole run, on the same GDS and RTL, is what the levels
+# check reads
 [[macro]]
 name = "tfu_tile"
 lef = "$tile_views/tfu_tile.lef"
+gds = "build/tfu_tile/6_final.gds"
 lib = { slow = "$tile_views/tfu_tile_ss.lib", typical = "$tile_views/tfu_tile_tt.lib", fast = "$tile_views/tfu_tile_ff.lib" }
+report = "build/signoff_tile_full/report.json"
 
 # The chip's grid lands on the M9 straps every 40 um in x and y, from the
 # first VDD strap and 10 um above the south edge, with each VSS point 20 um
