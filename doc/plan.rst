@@ -446,3 +446,10 @@ Threshold voltages
 Logic is mapped to LVT and RVT cells, and timing repair may use SLVT on critical paths only.
 Every saved database keeps SLVT at or under 32% of its cells, and the flow stops at 30%.
 Leakage recovery runs after closure as an ECO that swaps cells to RVT by slack, until RVT is at least 33% of the tile's cells and of the top's own cells, with timing met at both corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit afe8bb7, the last commit that changed ``rtl/``.
+The bench, coverage and mutants pass on it, both levels are routed from it, and the sign-off runs of the tile and the top read it.
+From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
