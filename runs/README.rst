@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder at the commit named.
-Slack is setup slack at SS (0.63 V, 100 C) with 5% OCV, 30 ps uncertainty and ideal clocks, from the flow's own timing reports.
-Hold, overflow and DRC count need a clock tree and routing, which these runs did not reach.
+Each row is one run of the flow at the commit named.
+Run 1 stopped at placement, and its slack is setup slack at SS (0.63 V, 100 C) with 5% OCV, 30 ps uncertainty and ideal clocks, from the flow's own reports.
+Runs 2 and 3 reached GDS, and their figures are the sign-off command's, on extracted parasitics with propagated clocks (hold is the worst of SS, TT and FF).
+Overflow is counted at global route and DRC as the sign-off's router and deck markers.
 Area is the die's.
 
 .. list-table::
@@ -42,5 +43,27 @@ Area is the die's.
      - not run
      - 70,976
      - :doc:`trial_placement`
+   * - 2
+     - 6a579d0
+     - ``tfu_tile``
+     - GDS, whole sign-off
+     - +21.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,930
+     - :doc:`first_routed`
+   * - 3
+     - 78c99f3
+     - ``tfu``
+     - GDS, whole sign-off
+     - +25.9
+     - 0
+     - +8.9
+     - 0
+     - 81 router, 8 deck
+     - 70,960
+     - :doc:`first_routed`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
