@@ -18,7 +18,7 @@ TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl flow/top/macros.tcl $(LA
 TOP_ROUTE_INPUTS = $(TOP_LAYOUT_INPUTS) $(TOP_PNR_HOOKS) flow/top/clock.tcl
 
 .PHONY: top-synth top-floorplan top-place top-repair top-cts top-global top-route top-final top-gds \
-        top-early top-check top-picture top-route-picture top-sram-read top-ir top-ci
+        top-early top-check top-picture top-route-picture top-small-picture top-sram-read top-ir top-ci
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_scan.odb
@@ -141,6 +141,11 @@ top-picture: $(TOP_DIR)/3_repair.def flow/top/picture.tcl
 
 top-route-picture: $(TOP_DIR)/6_final.def flow/top/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=runs/top_route.png TILE_VIEWS=$(TILE_VIEWS) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
+
+# The README's small picture of the routed top
+top-small-picture: $(TOP_DIR)/6_final.def flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=runs/top_small.png PICTURE_WIDTH=800 TILE_VIEWS=$(TILE_VIEWS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
 
 # Longest SRAM reads on the routed wires

@@ -13,6 +13,10 @@ foreach lef [macro_files lef] {
 read_def $::env(PICTURE_DEF)
 
 # The supply straps over the whole die would hide the cells
-save_image -width 2400 \
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

@@ -4,7 +4,7 @@ The texel conversion stage of a GPU texture unit, as an ASAP7 hard macro at 1.06
 Cache line returns fill a 128-line staging buffer of eight SRAMs, and each request reads the sixteen texels of one quad's bilinear footprint, unpacks fourteen formats, converts them to FP16, linearizes sRGB colour and swizzles, giving sixteen RGBA FP16 texels a cycle.
 The macro is eight identical hardened tiles (`tfu_tile`, two lanes each) in a row along its north edge, over a spine (`tfu`) that holds the SRAMs, the request queue, the descriptor table, the pass scheduler and the crossbar.
 
-![Top level after placement](runs/top_place.png)
+![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
 The design is **not signed off**.
 Both levels are synthesized and placed at 943 ps with positive setup slack; clock trees, routing and the sign-off runs come next.
