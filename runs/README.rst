@@ -54,6 +54,17 @@ Area is the die's.
      - 0
      - 4,930
      - :doc:`first_routed`
+   * - 4
+     - bdcf9af
+     - ``tfu_tile``
+     - whole sign-off, SIGNOFF PASS
+     - +21.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,930
+     - ``tile_signoff_2.txt``
    * - 3
      - 78c99f3
      - ``tfu``

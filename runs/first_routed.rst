@@ -44,7 +44,7 @@ Results
      - 58.4% / 41.6% / 0%
      - 76.4% / 14.8% / 8.9%
    * - verdict
-     - FAIL, bench checks only (see below), then PASS but record
+     - FAIL on bench checks only (see below), then PASS
      - FAIL: routing, drc, electrical, record; levels open
 
 Tile
@@ -53,6 +53,7 @@ Tile
 The tile's two chains of 1,008 and 1,007 flip-flops were stitched by location after global placement, the tree was built from the south-centre pin with bounded skew, and the tile routed on M1 to M6 with no marker.
 Its first whole run failed only its bench-driven checks, because the bench was committed while the run was going and the checks built a mix of old and new files.
 A second whole run at 6a579d0 passed every check but ``record``, which needs a recorded row of figures, and wrote that row to ``runs/signoff.csv``.
+With the row committed, a third whole run at bdcf9af gave SIGNOFF PASS (``tile_signoff_2.txt``).
 
 Top
 ---

@@ -7,30 +7,36 @@ The macro is eight identical hardened tiles (`tfu_tile`, two lanes each) in a ro
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
 The design is **not signed off**.
-Both levels are synthesized and placed at 943 ps with positive setup slack; clock trees, routing and the sign-off runs come next.
+Both levels are routed to GDS at 943 ps and have had whole sign-off runs.
+The tile's gives SIGNOFF PASS, and the top's fails on routing and DRC markers where its wires and power grid meet the tiles, which are listed in `signoff/pending` with their causes.
 
 ## Targets and results
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| setup at SS, both modes | 943 ps, 10 ns, 5% OCV | placed, ideal clock: tile +38.1 ps, top +12.3 ps (func) | run 1, f6d1394 |
-| hold at SS and FF | 0 ps | not run | |
-| latency, one- and two-pass streams | 13 cycles at most | 13 (`FIGURE latency_cycles`, workload run) | bench, 34d0236 |
-| throughput, 32-bit texels | 95% of the lanes | 100% (`FIGURE lane_throughput_pct`, workload run) | bench, 34d0236 |
-| static IR drop | tile 1%, top 2% | top 1.47% (VDD), the flow's own estimate at placement, not sign-off | run 1, f6d1394 |
-| routing layers | tile M6, top M7 and M9 supply | not routed | |
-| cells | tile 26,000, top 18,000 | tile 21,551, top 17,073 (synthesized) | run 1, f6d1394 |
-| SLVT share | 32% at most | 0% at both levels | run 1, f6d1394 |
-| RVT share after recovery | 33% at least | not run (59% of the tile before recovery) | |
-| tile utilization | 62% at start | 62.5% after the scan swap, 64.1% after repair | run 1, f6d1394 |
+Figures come from the sign-off command's whole runs unless the run column says otherwise: run 4 is the tile at bdcf9af (SIGNOFF PASS), run 3 the top at 78c99f3 (SIGNOFF FAIL) ([runs/README.rst](runs/README.rst)).
 
-Runs are listed in [runs/README.rst](runs/README.rst).
+| target | limit | tile | top | run |
+| --- | --- | --- | --- | --- |
+| setup at SS, func | 943 ps, 5% OCV | +21.4 ps | +25.9 ps | 4, 3 |
+| setup at SS, shift | 10 ns | +4,662 ps | +4,503 ps | 4, 3 |
+| hold at SS and FF, both modes | 0 ps | +9.5 ps (FF) | +8.9 ps (FF) | 4, 3 |
+| latency, one- and two-pass streams | 13 cycles at most | 13 (bench `FIGURE latency_cycles`) | | bench |
+| throughput, 32-bit texels | 95% of the lanes | 100% (bench `FIGURE lane_throughput_pct`) | | bench |
+| static IR drop | tile 1%, top 2% | 0.24% | 1.95% (VDD) | 4, 3 |
+| routing layers | tile M6, top M7 with M9 supply | M6, no marker | M7, 81 router markers | 4, 3 |
+| DRC | no class beyond a stock block's | clean | 8 V6 spacing markers | 4, 3 |
+| cells | tile 26,000, top 18,000 | 21,551 synthesized | 17,122 synthesized | 4, 3 |
+| SLVT share | 32% at most | 0% | 8.9% | own figures script |
+| RVT share after recovery | 33% at least | recovery not run (58.4% now) | recovery not run (76.4% now) | own figures script |
+| clock skew, insertion at SS | as planned | 13.8 ps, 133 ps | 24.6 ps, 311 ps | 4, 3 |
+| tile utilization | 62% at start | 62.5% after the scan swap, 65.9% routed | | run 1, own figures script |
+
+The own figures script is `make level-figures` ([flow/checks.mk](flow/checks.mk)).
+Scan chains flush at both levels, the four-state reset check and flat timing across the hierarchy pass (`make checks`).
 
 ## Closed and open
 
-Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, the testbench with its coverage and mutants ([doc/verification.rst](doc/verification.rst)), the constraints of both modes and levels, and the flow of both levels through placement.
-Open: scan stitching, clock trees, routing, GDS, the whole sign-off at each level, leakage recovery and the review findings that need a routed top (see [doc/design_review.rst](doc/design_review.rst)).
-Items that sign-off does not pass yet are listed in `signoff/pending`.
+Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, frozen at afe8bb7, the testbench with its coverage and mutants ([doc/verification.rst](doc/verification.rst)), constraints for both modes and levels, and the flow of both levels to GDS with scan, clock trees and views.
+Open: the top's routing and DRC markers, its recorded figures and levels check, leakage recovery, and the review findings marked open in [doc/design_review.rst](doc/design_review.rst).
 
 ## Building and testing
 
@@ -43,7 +49,7 @@ The test command, which CI runs, is:
 
 It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench` at both levels, the tile's flow through global placement with its equivalence proof, early sign-off and floorplan check, the flow's own failing cases, and the top's flow through global placement with its early sign-off.
 
-Other targets: `make tile-repair`, `make top-repair` (placed databases under `build/`), `make tile-views` (the tile's abstract and timing views), `make tile-picture` and `make top-picture`.
+Other targets: `make tile-gds` and `make top-gds` (every stage's database under `build/`), `make tile-views` (the tile's abstract and timing views), `make checks` (scan flush, four-state reset, flat timing and level figures on the routed netlists), and `make signoff`, which rebuilds both levels to GDS, runs the sign-off command whole at each level and then the own checks.
 
 ## Layout of the repository
 
