@@ -53,14 +53,14 @@ Bench runs are named as ``signoff run signoff/tfu.toml --only bench`` prints the
      - Sign-off adds the stated 2.0 mW to the SRAM's own Liberty power (about 5.7 mW with both clocks running), so each SRAM counts about 7.7 mW.
      - serious
      - The specification states how the assumption is applied, the SRAM clocks are gated by activity, and the grid over the SRAMs is sized for the larger figure.
-     - top-level sign-off ``power`` and ``ir`` (open: needs the routed top)
+     - top-level sign-off ``power`` and ``ir`` on the routed top (``runs/top_r8_r10.txt``): each SRAM draws 3.72 to 3.75 mW from its own view on the workload, sign-off adds the 2.0 mW, and the drop is 1.95% on VDD against the top's 2%
    * - R9
      - The top level costs about 24,000 cells rather than 18,000.
      - minor
      - The floorplan carries the larger figure and the trial synthesis settles it.
-     - trial synthesis cell count by unit (``runs/``)
+     - trial synthesis cell count by unit (``runs/trial_synthesis.rst``): 17,073 cells of the top's own logic
    * - R10
      - The longest path is about 335 um, not 230.
      - minor
      - The budget is restated (about 675 of 943 ps at SS with 5% OCV); no wire stage is planned.
-     - placed timing of that path at SS (``runs/``)
+     - that path at SS, placed (``runs/trial_placement.rst``, +124 ps) and routed with the clock tree (``runs/top_r8_r10.txt``, +128.3 ps over 366 um)
