@@ -290,12 +290,18 @@ package tfu_ref_pkg;
 
   // Pass forming
 
-  // Gives the pass in which each texel of a request is served, four bits a texel. Texel i
-  // always has lane i to itself, so only the SRAM rule can push it to a later pass.
+  // Lane of texel i, which with one lane a tile is the lane of tile i / 2
+  function automatic int lane_of(int texel);
+    return texel / (2 / tfu_pkg::LANES_PER_TILE);
+  endfunction
+
+  // Gives the pass in which each texel of a request is served, four bits a texel. With one
+  // lane a tile, texels 2t and 2t+1 share a lane, so the lane rule also splits passes.
   function automatic bit [63:0] form_passes(bit [287:0] fields);
     /*verilator no_inline_task*/
     bit [15:0] served;
     bit [63:0] pass_of;
+    bit [15:0] lane_taken;
     bit [7:0] sram_taken;
     bit [6:0] sram_line [8];
     bit [6:0] line;
@@ -306,12 +312,15 @@ package tfu_ref_pkg;
     pass_of = '0;
     pass = 0;
     while (served != 16'hffff) begin
+      lane_taken = '0;
       sram_taken = '0;
       for (int i = 0; i < 16; i++) begin
         if (served[i]) continue;
+        if (lane_taken[lane_of(i)]) continue;
         line = fields[18 * i +: 7];
         sram = fields[18 * i + 10 +: 3];
         if (sram_taken[sram] && sram_line[sram] != line) continue;
+        lane_taken[lane_of(i)] = 1'b1;
         sram_taken[sram] = 1'b1;
         sram_line[sram] = line;
         served[i] = 1'b1;

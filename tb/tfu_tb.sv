@@ -748,7 +748,9 @@ module tfu_tb;
       for (int i = 0; i < 16; i++) fields[18 * i +: 18] = texel_field(lines[i % passes], 8 * sram + pick(0, 7), pick(0, 2));
       request(fields);
       drain();
-      if (last_latency != 10 + passes) fail($sformatf("%0d-pass request took %0d cycles", passes, last_latency));
+      if (last_latency != 10 + pass_count(fields)) begin
+        fail($sformatf("%0d-pass request took %0d cycles", pass_count(fields), last_latency));
+      end
     end
 
     // Conflicts spread over several SRAMs
@@ -1157,6 +1159,9 @@ module tfu_tb;
 
   task automatic test_latency();
     longint latency_b;
+    bit [287:0] first;
+    bit [287:0] fields;
+    int ahead;
 
     apply_reset(3);
     fill_all_lines();
@@ -1166,23 +1171,28 @@ module tfu_tb;
 
     // A lone request of P passes takes 10 + P cycles
     for (int passes = 1; passes <= 4; passes++) begin
-      request(passes_fields(passes, 0));
+      fields = passes_fields(passes, 0);
+      request(fields);
       drain();
-      if (last_latency != 10 + passes) fail($sformatf("lone %0d-pass request took %0d cycles", passes, last_latency));
+      if (last_latency != 10 + pass_count(fields)) begin
+        fail($sformatf("lone %0d-pass request took %0d cycles", pass_count(fields), last_latency));
+      end
     end
 
     // A single-pass request accepted 1 to 6 cycles behind a four-pass one waits for the passes still ahead
     for (int gap = 1; gap <= 6; gap++) begin
+      first = passes_fields(4, 1);
       auto_ports = 1'b0;
       req_valid = 1'b1;
       req_config = 1'b0;
-      req_data = passes_fields(4, 1);
+      req_data = first;
       step();
       if (!req_fired) fail("four-pass request not accepted");
       req_valid = 1'b0;
       idle(gap - 1);
+      fields = passes_fields(1, 0);
       req_valid = 1'b1;
-      req_data = passes_fields(1, 0);
+      req_data = fields;
       step();
       if (!req_fired) fail("single-pass request not accepted");
       req_valid = 1'b0;
@@ -1190,7 +1200,10 @@ module tfu_tb;
       drain();
       latency_b = last_latency;
       $display("single-pass request %0d cycles behind a four-pass request: latency %0d", gap, latency_b);
-      if (latency_b != 11 + (gap < 4 ? 4 - gap : 0)) fail($sformatf("latency %0d behind a four-pass request at gap %0d", latency_b, gap));
+      ahead = pass_count(first) - gap;
+      if (latency_b != 10 + pass_count(fields) + (ahead > 0 ? ahead : 0)) begin
+        fail($sformatf("latency %0d behind a four-pass request at gap %0d", latency_b, gap));
+      end
     end
 
     // Chains with a configuration slot between
