@@ -62,7 +62,7 @@ include flow/checks.mk
 # Each step writes PASS or FAIL into build/ci/results; the last step prints
 # the count and fails if any step failed.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-cases ci-unit ci-bench-top ci-bench-tile ci-flow-tile ci-check-cases ci-top-early
+CI_STEPS := ci-model ci-cases ci-unit ci-lanes ci-bench-top ci-bench-tile ci-flow-tile ci-check-cases ci-top-early
 
 ci-flow: tile-ci
 
@@ -92,6 +92,9 @@ ci-cases:
 
 ci-unit:
 	$(call ci_step,tests/unit/run.sh && tests/unit/run_top_smoke.sh)
+
+ci-lanes:
+	$(call ci_step,tests/lanes/run_one_lane.sh)
 
 ci-bench-top:
 	$(call ci_step,$(SIGNOFF) run signoff/tfu.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/signoff_tfu)

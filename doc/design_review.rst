@@ -48,7 +48,7 @@ Bench runs are named as ``signoff run signoff/tfu.toml --only bench`` prints the
      - With one lane a tile a pass can serve texels that no lane can take.
      - serious
      - A pass serves at most one texel a lane, and each tile assembles texels 2t and 2t+1 in its output buffer.
-     - bench runs ``test=random`` and ``test=workload`` at ``LANES_PER_TILE`` = 2; the tile's unit harness at one lane (``tests/unit/run.sh``); the top-level bench at one lane is open, because its reference places texel ``i`` on lane ``i``
+     - bench runs ``test=random`` and ``test=workload`` at ``LANES_PER_TILE`` = 2; the tile's unit harness at one lane (``tests/unit/run.sh``); the whole bench at one lane (``tests/lanes/run_one_lane.sh``, every run passes, throughput 50%)
    * - R8
      - Sign-off adds the stated 2.0 mW to the SRAM's own Liberty power (about 5.7 mW with both clocks running), so each SRAM counts about 7.7 mW.
      - serious

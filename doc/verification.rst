@@ -89,4 +89,5 @@ Not checked
 -----------
 
 ``scan_out`` in functional mode, and sRGB inputs that no UNORM code can produce, are not driven through the RTL by the bench.
-The full bench has been run at ``LANES_PER_TILE`` = 2 only; the one-lane tile is checked by its unit harness, not by the top-level bench.
+The whole design is built at ``LANES_PER_TILE`` = 2.
+``tests/lanes/run_one_lane.sh`` builds it again from a copy of the package at one lane and runs all twelve bench runs, which pass, with the workload at ``lane_throughput_pct 50.0`` and ``latency_cycles 13`` as the one-lane rule gives.
