@@ -65,7 +65,7 @@ include flow/checks.mk
 # the count and fails if any step failed.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := ci-model ci-cases ci-unit ci-lanes ci-bench-top ci-bench-tile ci-mutants ci-flow-tile ci-check-cases \
-            ci-top-early
+            ci-top-early ci-docs
 
 ci-flow: tile-ci
 
@@ -116,6 +116,17 @@ ci-mutants:
 
 ci-top-early:
 	$(call ci_step,$(MAKE) --no-print-directory top-ci)
+
+ci-docs:
+	$(call ci_step,python3 flow/scripts/check_rst.py doc runs tools && $(MAKE) --no-print-directory docs-cases)
+
+# The document check on a table that must fail it
+.PHONY: docs-cases
+docs-cases:
+	@mkdir -p $(BUILD)/docs_cases
+	! python3 flow/scripts/check_rst.py tests/cases/docs/broken_table.rst > $(BUILD)/docs_cases/broken_table.log 2>&1
+	grep -q '^FAIL tests/cases/docs/broken_table.rst:7: ERROR: Malformed table' $(BUILD)/docs_cases/broken_table.log
+	@echo "docs-cases: the document check failed where it must"
 
 comma := ,
 CI_BENCH_CHECKS := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
