@@ -52,6 +52,15 @@ lefs=$$(echo '$(LAYOUT_LIBS_TCL)' | tclsh) && \
 klayout -zz -rd gds=$(3) -rd top=$(1) -r flow/scripts/pin_shapes.py >> $(dir $(3))logs/$(notdir $(3)).log 2>&1
 endef
 
+# Parasitics of a saved stage as sign-off extracts them, in OpenROAD,
+# since the layout tool's extraction differs from it (flow/scripts/extract.tcl).
+# Arguments: environment, stage, log
+define extract_stage
+$(1) STAGE=$(2) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/scripts/extract.tcl > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
+endef
+EXTRACT_INPUTS := flow/scripts/extract.tcl flow/common/libraries.tcl
+
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk

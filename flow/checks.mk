@@ -33,14 +33,16 @@ fourstate-top:
 	BUILD=$(BUILD) tests/fourstate/run.sh top netlist --tiles netlist
 
 # Flat timing, one corner and one mode a session: setup at SS, hold at SS
-# and FF. FLAT_TOP_STAGE can name an earlier stage of the top, whose wires
-# then go without parasitics and the check fails.
+# and FF, on the parasitics that sign-off extracts (STAGE.rcx.spef). With
+# the layout tool's own SPEF, a path inside a tile read 10 ps worse flat
+# than in the tile's sign-off. FLAT_TOP_STAGE can name an earlier stage of
+# the top, whose wires then go without parasitics and the check fails.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_TOP_STAGE ?= 6_final
 FLAT_TILE_STAGE ?= 6_final
 FLAT_SESSIONS := SS:func SS:shift FF:func FF:shift
-FLAT_ENV = TOP_NETLIST=$(TOP_DIR)/$(FLAT_TOP_STAGE).v TOP_SPEF=$(TOP_DIR)/$(FLAT_TOP_STAGE).spef \
-           TILE_NETLIST=$(TILE_DIR)/$(FLAT_TILE_STAGE).v TILE_SPEF=$(TILE_DIR)/$(FLAT_TILE_STAGE).spef
+FLAT_ENV = TOP_NETLIST=$(TOP_DIR)/$(FLAT_TOP_STAGE).v TOP_SPEF=$(TOP_DIR)/$(FLAT_TOP_STAGE).rcx.spef \
+           TILE_NETLIST=$(TILE_DIR)/$(FLAT_TILE_STAGE).v TILE_SPEF=$(TILE_DIR)/$(FLAT_TILE_STAGE).rcx.spef
 
 # flat_session: corner, mode, report and log
 define flat_session

@@ -25,13 +25,6 @@ $(1) $(LAYOUT) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 $(CHECK_LAYOUT_LOG) $(3)
 endef
 
-# Parasitics of a stage in OpenROAD, as sign-off extracts them
-# Arguments: environment, level script, stage, log
-define recovery_extract
-$(1) STEP=extract STAGE=$(3) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) > $(4) 2>&1 \
-  || { tail -20 $(4); exit 1; }
-endef
-
 # Timing of a database at every corner
 # Arguments: environment, level script, logs folder, stage, label
 define recovery_checks
@@ -50,17 +43,17 @@ endef
 TILE_RECOVERY_ENV = $(TILE_ENV) SDC_FUNC=$(TILE_SDC_FUNC) SDC_SHIFT=$(TILE_SDC_SHIFT)
 TILE_RECOVERY_LOGS := $(TILE_DIR)/logs
 
-$(TILE_STAMPS)/recovery: $(TILE_DIR)/6_final.def $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) $(TILE_LAYOUT_INPUTS) \
-                         $(RECOVERY_INPUTS) flow/tile/recovery.tcl flow/tile/recovery_settings.tcl FORCE
+$(TILE_STAMPS)/recovery: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.rcx.spef $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) \
+                         $(TILE_LAYOUT_INPUTS) $(RECOVERY_INPUTS) $(EXTRACT_INPUTS) flow/tile/recovery.tcl \
+                         flow/tile/recovery_settings.tcl FORCE
 	$(call write_stamp,$(RECOVERY_CORNERS))
 
 $(TILE_DIR)/7_recovery.def: $(TILE_STAMPS)/recovery
-	$(call recovery_extract,$(TILE_RECOVERY_ENV),flow/tile/recovery.tcl,6_final,$(TILE_RECOVERY_LOGS)/7_extract_6_final.log)
 	$(call recovery_checks,$(TILE_RECOVERY_ENV),flow/tile/recovery.tcl,$(TILE_RECOVERY_LOGS),6_final,6_final)
 	$(call recovery_step,$(TILE_RECOVERY_ENV) STEP=swap CORNER=SS BASE=6_final,flow/tile/recovery.tcl,$(TILE_RECOVERY_LOGS)/7_1_swap.log)
 	$(call recovery_step,$(TILE_RECOVERY_ENV) STEP=hold CORNER=FF BASE=6_final,flow/tile/recovery.tcl,$(TILE_RECOVERY_LOGS)/7_2_hold.log)
 	$(call recovery_step,$(TILE_RECOVERY_ENV) STEP=finish BASE=6_final,flow/tile/recovery.tcl,$(TILE_RECOVERY_LOGS)/7_recovery.log)
-	$(call recovery_extract,$(TILE_RECOVERY_ENV),flow/tile/recovery.tcl,7_recovery,$(TILE_RECOVERY_LOGS)/7_extract_7_recovery.log)
+	$(call extract_stage,$(TILE_RECOVERY_ENV),7_recovery,$(TILE_RECOVERY_LOGS)/7_extract_7_recovery.log)
 	$(call recovery_checks,$(TILE_RECOVERY_ENV) BASE=6_final,flow/tile/recovery.tcl,$(TILE_RECOVERY_LOGS),7_recovery,7_recovery)
 
 $(TILE_DIR)/7_recovery.gds: $(TILE_DIR)/7_recovery.def $(GDS_INPUTS)
@@ -81,7 +74,7 @@ $(TILE_RECOVERY_VIEW_FILES) &: $(TILE_STAMPS)/recovery_views
 	done
 	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_RECOVERY_VIEWS)/$(TILE).lef
 	cp $(TILE_DIR)/7_recovery.v $(TILE_RECOVERY_VIEWS)/$(TILE).v
-	cp $(TILE_DIR)/7_recovery.spef $(TILE_RECOVERY_VIEWS)/$(TILE).spef
+	cp $(TILE_DIR)/7_recovery.rcx.spef $(TILE_RECOVERY_VIEWS)/$(TILE).spef
 
 # Top level, timed with the recovered tile's views. Its closed database is
 # timed with both the closed views and the recovered ones: the first gives
@@ -89,19 +82,18 @@ $(TILE_RECOVERY_VIEW_FILES) &: $(TILE_STAMPS)/recovery_views
 TOP_RECOVERY_ENV = $(TOP_ENV) TILE_VIEWS=$(TILE_RECOVERY_VIEWS) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT)
 TOP_RECOVERY_LOGS := $(TOP_DIR)/logs
 
-$(TOP_STAMPS)/recovery: $(TOP_DIR)/6_final.def $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_LAYOUT_INPUTS) \
-                        $(TILE_RECOVERY_VIEW_FILES) $(RECOVERY_INPUTS) flow/top/recovery.tcl \
-                        flow/top/recovery_settings.tcl FORCE
+$(TOP_STAMPS)/recovery: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.rcx.spef $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+                        $(TOP_LAYOUT_INPUTS) $(TILE_RECOVERY_VIEW_FILES) $(RECOVERY_INPUTS) $(EXTRACT_INPUTS) \
+                        flow/top/recovery.tcl flow/top/recovery_settings.tcl FORCE
 	$(call write_stamp,$(RECOVERY_CORNERS))
 
 $(TOP_DIR)/7_recovery.def: $(TOP_STAMPS)/recovery
-	$(call recovery_extract,$(TOP_RECOVERY_ENV),flow/top/recovery.tcl,6_final,$(TOP_RECOVERY_LOGS)/7_extract_6_final.log)
 	$(call recovery_checks,$(TOP_ENV) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT),flow/top/recovery.tcl,$(TOP_RECOVERY_LOGS),6_final,6_final)
 	$(call recovery_checks,$(TOP_RECOVERY_ENV),flow/top/recovery.tcl,$(TOP_RECOVERY_LOGS),6_final,6_final_tile)
 	$(call recovery_step,$(TOP_RECOVERY_ENV) STEP=swap CORNER=SS BASE=6_final_tile,flow/top/recovery.tcl,$(TOP_RECOVERY_LOGS)/7_1_swap.log)
 	$(call recovery_step,$(TOP_RECOVERY_ENV) STEP=hold CORNER=FF BASE=6_final_tile,flow/top/recovery.tcl,$(TOP_RECOVERY_LOGS)/7_2_hold.log)
 	$(call recovery_step,$(TOP_RECOVERY_ENV) STEP=finish BASE=6_final_tile,flow/top/recovery.tcl,$(TOP_RECOVERY_LOGS)/7_recovery.log)
-	$(call recovery_extract,$(TOP_RECOVERY_ENV),flow/top/recovery.tcl,7_recovery,$(TOP_RECOVERY_LOGS)/7_extract_7_recovery.log)
+	$(call extract_stage,$(TOP_RECOVERY_ENV),7_recovery,$(TOP_RECOVERY_LOGS)/7_extract_7_recovery.log)
 	$(call recovery_checks,$(TOP_RECOVERY_ENV) BASE=6_final_tile,flow/top/recovery.tcl,$(TOP_RECOVERY_LOGS),7_recovery,7_recovery)
 
 $(TOP_DIR)/7_recovery.gds: export GDS_ALLOW_EMPTY := fakeregfile_.*

@@ -125,6 +125,10 @@ $(TOP_DIR)/6_final.gds: export GDS_ALLOW_EMPTY := fakeregfile_.*
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.gds $(GDS_INPUTS)
 	$(call stream_gds,$(TOP),$<,$@,$(TILE_VIEWS)/$(TILE).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(TILE_DIR)/6_final.gds)
 
+# Parasitics of the closed top as sign-off extracts them
+$(TOP_DIR)/6_final.rcx.spef: $(TOP_DIR)/6_final.def $(TILE_VIEWS)/$(TILE).lef $(EXTRACT_INPUTS)
+	$(call extract_stage,$(TOP_ENV) SDC_FUNC=$(TOP_SDC_FUNC),6_final,$(TOP_DIR)/logs/6_final.extract.log)
+
 # Checks and pictures
 top-early: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_DIR)/3_place.def \

@@ -38,7 +38,7 @@ rm -rf $(VIEWS_DIR)/$(2)
 mkdir -p $(VIEWS_DIR)/$(2) $(VIEWS_WORK)/logs
 cp $(3)/$(VIEW_STAGE).gds $(VIEWS_DIR)/$(2)/$(2).gds
 cp $(3)/$(VIEW_STAGE).v $(VIEWS_DIR)/$(2)/$(2).v
-for corner in $(VIEW_CORNERS); do cp $(3)/$(VIEW_STAGE).spef $(VIEWS_DIR)/$(2)/$(2)_$${corner,,}.spef; done
+for corner in $(VIEW_CORNERS); do cp $(3)/$(VIEW_STAGE).rcx.spef $(VIEWS_DIR)/$(2)/$(2)_$${corner,,}.spef; done
 grep -v '^set_driving_cell' $(4) > $(VIEWS_WORK)/$(2)_view.sdc
 for corner in $(VIEW_CORNERS); do \
   log=$(VIEWS_WORK)/logs/$(2)_$$corner.log; \

@@ -19,7 +19,7 @@ def session(layout, level, stage, corner, out):
     figures = out / f"{level['design']}_{stage}_{corner.lower()}.txt"
     figures.unlink(missing_ok=True)
     env = dict(os.environ, FIGURES_DB=str(folder / f"{stage}.odb"),
-               FIGURES_SPEF=str(folder / f"{stage}.spef"), FIGURES_SDC=level["sdc"],
+               FIGURES_SPEF=str(folder / f"{stage}.rcx.spef"), FIGURES_SDC=level["sdc"],
                FIGURES_CORNER=corner, FIGURES_LIBS=" ".join(libs), FIGURES_OUT=str(figures))
     log = figures.with_suffix(".log")
     with open(log, "w") as channel:

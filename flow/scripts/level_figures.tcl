@@ -13,18 +13,20 @@ read_db $::env(FIGURES_DB)
 foreach lib [concat [liberty_files $corner {LVT RVT SLVT}] $::env(FIGURES_LIBS)] {
   read_liberty $lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(FIGURES_SDC)
-set_propagated_clock [all_clocks]
-
-# Extracted wires where the stage has them, else the placement estimate
+# Extracted wires where the stage has them, else the placement estimate.
+# The parasitics go in ahead of the constraints, since the port budgets'
+# reference register is chosen on the wires loaded when they are read.
+set wires "estimated from placement"
 if {[file exists $spef]} {
   read_spef $spef
   set wires "extracted"
-} else {
+}
+set ::clock_tree_built 1
+read_sdc $::env(FIGURES_SDC)
+set_propagated_clock [all_clocks]
+if {$wires ne "extracted"} {
   source [wire_rc_file]
   estimate_parasitics -placement
-  set wires "estimated from placement"
 }
 
 # Cells

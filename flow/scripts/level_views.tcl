@@ -8,8 +8,8 @@ set out $::env(VIEW_OUT)
 set name [string tolower $corner]
 
 load_stage $stage $corner $all_vts
+read_spef $results/$stage.rcx.spef
 read_constraints_after_tree
-read_spef $results/$stage.spef
 
 # A mode's constraints go out as timed here, with the port budgets' reference
 # pin resolved, so that they read without the sign-off helper

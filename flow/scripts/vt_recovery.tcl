@@ -38,11 +38,15 @@ proc recovery_modes {} {
 # Loading
 #
 # A saved stage at one corner, with a scene for each mode and the
-# parasitics of extract_like_signoff. A session holds one corner only,
+# parasitics of flow/scripts/extract.tcl. A session holds one corner only,
 # since with several loaded the later corners lose the arcs that the first
-# corner's cells lack (the RVT XOR and XNOR cells at FF). A mode's scene is
-# defined before its constraints are read, so that the port budgets find
-# the tree's arrivals.
+# corner's cells lack (the RVT XOR and XNOR cells at FF).
+#
+# The parasitics are read before the constraints, as sign-off reads them.
+# The port budgets take the register nearest the mean clock arrival as
+# their reference, and with the constraints read first that register was
+# chosen on unextracted wires: the stage then read the recovered top 13 ps
+# better than sign-off, and a port path into a clock gate 17.5 ps better.
 proc load_recovery {name corner {parasitics ""}} {
   read_physical_views
   read_timing_views $corner $::all_vts
@@ -52,35 +56,16 @@ proc load_recovery {name corner {parasitics ""}} {
   foreach {mode sdc} [recovery_modes] {
     set_mode $mode
     define_scene $mode -mode $mode -liberty $libraries
-    read_constraints $sdc
-    set_propagated_clock [all_clocks]
   }
   if {$parasitics eq ""} {
     set parasitics $name
   }
   read_spef $::results/$parasitics.rcx.spef
-}
-
-# Parasitics as sign-off extracts them, in OpenROAD from the DEF, with the
-# platform's via resistances on the cut layers. The layout tool's own
-# extraction read the recovered top's SRAM address paths 11.7 ps faster
-# than this one, which agreed with sign-off to 0.1 ps.
-proc via_resistances {} {
-  set channel [open [wire_rc_file]]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-    }
+  foreach {mode sdc} [recovery_modes] {
+    set_mode $mode
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
   }
-  close $channel
-}
-
-proc extract_like_signoff {stage} {
-  read_physical_views
-  read_def $::results/$stage.def
-  via_resistances
-  extract_parasitics -ext_model_file [extraction_rules]
-  write_spef $::results/$stage.rcx.spef
 }
 
 # Figures
@@ -616,10 +601,6 @@ proc recovery_step {step} {
           }
         }
       }
-    }
-    extract {
-      # Parasitics of STAGE, in OpenROAD
-      extract_like_signoff [recovery_env STAGE]
     }
     swap {
       # Raising at SS

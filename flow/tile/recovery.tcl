@@ -12,8 +12,8 @@ if {$step eq "views"} {
   set corner [recovery_env CORNER]
   set folder [recovery_env VIEWS_OUT]
   load_stage 7_recovery $corner $all_vts
+  read_spef $results/7_recovery.rcx.spef
   read_constraints_after_tree
-  read_spef $results/7_recovery.spef
   file mkdir $folder
   write_timing_model -library_name ${design}_[string tolower $corner] \
     $folder/${design}_[string tolower $corner].lib
