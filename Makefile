@@ -184,6 +184,9 @@ check-cases:
 	! python3 flow/scripts/abstract_pins.py $(CASES)/pin_keepout.lef $(CASES)/pin_foreign.tsv \
 	  $(BUILD)/check_cases/abstract.lef > $(BUILD)/check_cases/abstract_foreign.log 2>&1
 	grep -q 'net7 has metal inside the keep-out of pin lane_word\[0\]' $(BUILD)/check_cases/abstract_foreign.log
+	! $(OPENROAD) -no_init -no_splash -exit $(CASES)/top_pins.tcl > $(BUILD)/check_cases/top_pins.log 2>&1
+	grep -q 'closer than two tracks: tex_data\[0\] at 15.036 and tex_data\[1\] at 15.084 on the north edge' \
+	  $(BUILD)/check_cases/top_pins.log
 	@echo "check-cases: every check failed where it must"
 
 # Sign-off from a clean checkout

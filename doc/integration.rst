@@ -22,6 +22,7 @@ Signal pins
 
 Every signal pin is an M5 shape of 0.024 by 0.084 um on the die edge, on M5's vertical tracks (0.048 um pitch).
 Pins lie on the north and south edges only, and the east and west edges have none.
+The pins are placed with the floorplan (``flow/top/pins.tcl``) and stay fixed through every later stage.
 Positions are the x of the pin's centre.
 
 .. list-table::
@@ -61,7 +62,7 @@ Positions are the x of the pin's centre.
      - 288
      - south
      - 212.844 to 288.876
-     - 0.24
+     - 0.24 and 0.288
      - bits 143:0 from 212.844 to 247.452, bits 287:144 from 254.076 to 288.876
    * - ``fill_valid``, ``fill_line``, ``fill_ready``
      - 9
@@ -85,7 +86,7 @@ Positions are the x of the pin's centre.
      - 32
      - south
      - 21.948 to 480.876
-     - 3.6 to 7.2
+     - 3.6 to 7.44
      - four pins under the middle half of each tile, ``scan_in`` west of ``scan_out``
    * - ``scan_out[3:0]``
      - 4
@@ -94,8 +95,10 @@ Positions are the x of the pin's centre.
      - 3.6
      - under tile 7, between that tile's ``scan_in[19]`` and ``scan_out[18]``
 
-Where a tile's scan ports fall among the ``fill_data`` and ``req_data`` pins, nine pairs of pins sit on neighbouring M5 tracks, 0.048 um apart (for example ``scan_in[15]`` at 340.188 and ``fill_data[420]`` at 340.236).
-The chip's wires to such a pair must keep to M5's end-of-line rules.
+Any two pins of different nets have at least one free M5 track between them, so no two stand less than 0.096 um apart from centre to centre.
+The tiles' scan ports are placed last, each on the track nearest its even share of the tile's middle half that has a free track on both sides.
+A port that would fall among the ``fill_data`` or ``req_data`` pins moves by up to 0.288 um this way (for example ``scan_in[15]`` at 340.140, two tracks west of ``fill_data[420]`` at 340.236).
+The abstract keeps other nets 0.048 um clear of each pin's sides and 0.072 um clear beyond its inner end, like the tile's abstract.
 
 Supply pins
 -----------

@@ -46,11 +46,11 @@ set pin_layer_north_south M5
 set pin_layer_east_west M4
 
 # The hand-off abstract opens its cover 0.12 um around each pin on M5 and
-# M6, as the tile's does. Nine pairs of south-edge pins stand on
-# neighbouring M5 tracks, so the keep-out that another net must clear is
-# 0.024 um across a pin, the corner extension of the end-of-line rule.
+# M6, as the tile's does. Pins of different nets have a free M5 track
+# between them (pins.tcl), so another net must clear a whole track beside
+# a pin, as at the tile.
 set pin_window 0.12
-set pin_keepout_side 0.024
+set pin_keepout_side 0.048
 set pin_keepout_end 0.072
 set pin_sides {
   clk south
