@@ -337,6 +337,8 @@ The views are never committed.
      - parasitics of the level's own wires
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the level's constraints in each mode
+   * - ``LEVEL_vt.rpt``
+     - cells by threshold voltage in ``6_final`` and ``7_recovery``, with their leakage at TT (for ``tfu``, its own cells only)
 
 Each timing model is written in a layout session of its own, with that corner's cell libraries alone, because with several corners loaded every model takes the slow corner's clock to output.
 The sessions read the functional constraints without their ``set_driving_cell`` lines, since a model would otherwise count the clock port's driver into every arc.
@@ -344,8 +346,8 @@ The top's models are written with the tile's models and the SRAM's view loaded.
 The kit has a single set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name, and only the cell libraries differ between corners.
 Each mode's SDC is written from a session at SS, with every port budget tied to a register at the mean clock arrival (``-reference_pin``), so that it times the netlist and SPEF without the sign-off helper that the source constraints call.
 
-The rule then checks that every file is there and not empty, reads every Liberty back and fails on any error, and writes ``build/views/README.txt``.
-``make views-cases`` shows the check failing on a cut Liberty, an empty abstract and a missing netlist.
+The rule then checks that every file is there and not empty, reads every Liberty back and fails on any error, holds each Vt report to the limits above with every database's row and leakage present, and writes ``build/views/README.txt``.
+``make views-cases`` shows the check failing on a cut Liberty, an empty abstract, a missing netlist and six faulty Vt reports, and the Vt report failing when a leakage figure is missing.
 
 The SRAM has a typical view only, which serves at every corner with its cell delays derated by 10%.
 These figures rest on it and are estimates:

@@ -18,6 +18,7 @@ KINDS = (
     ("_ff.spef", "parasitics for FF"),
     ("_func.sdc", "functional constraints, 943 ps"),
     ("_shift.sdc", "scan shift constraints, 10 ns"),
+    ("_vt.rpt", "cells of the level's own logic by Vt class, with their leakage at TT"),
 )
 
 
@@ -90,6 +91,12 @@ def main():
         "top uses is covered over the whole die, except a window around each",
         "signal pin on M5 and M6. The M9 supply straps are pins under that",
         "cover.",
+        "",
+        "Each Vt report counts the level's standard cells by threshold voltage",
+        "in the closed database (6_final) and, once recovery has run, the",
+        "recovered one (7_recovery), with their leakage at TT from the recovery",
+        "stage's timing. The top's report counts its own cells only, and each",
+        "tile and SRAM once under macros.",
         "",
         "The kit has one set of extraction rules, so the three SPEF files of a",
         "level are the same extraction, kept under each corner's name, and",

@@ -2,19 +2,23 @@
 # Cells by threshold voltage in saved databases (DEF) and netlists
 #
 # Usage: vt_report.tcl [-limit SHARE] [-rvt_floor SHARE] [-macros NAMES]
-#                      [-figures PREFIX] FILE..
+#                      [-figures PREFIX] [-show NAMES] [-heading LINE] FILE..
 # Taps, end caps, fillers and decaps are counted apart and left out of the
 # shares, as are the instances of the masters that -macros names. -limit
 # (SLVT at most, 0.32 unless given) and -rvt_floor (RVT at least) hold for
 # the files named after them. -figures names the figure files of the
 # recovery's timing (PREFIX.SS.figures and so on) for the next file, whose
-# figures then follow in a second table. The exit status is 1 if a file
-# breaks a limit, and 2 if a file cannot be read.
+# figures then follow in a second table. -show keeps that table to the
+# figures named, which every file must then have. Each -heading adds a line
+# above the report. The exit status is 1 if a file breaks a limit, and 2 if
+# a file or a figure that -show names cannot be read.
 
 set limit 0.32
 set rvt_floor 0.0
 set macros {}
 set figures ""
+set shown {}
+set headings {}
 set rows {}
 for {set i 0} {$i < $argc} {incr i} {
   set word [lindex $argv $i]
@@ -30,6 +34,12 @@ for {set i 0} {$i < $argc} {incr i} {
     }
     -figures {
       set figures [lindex $argv [incr i]]
+    }
+    -show {
+      set shown [lindex $argv [incr i]]
+    }
+    -heading {
+      lappend headings [lindex $argv [incr i]]
     }
     default {
       lappend rows [list $word $limit $rvt_floor $figures]
@@ -96,6 +106,11 @@ proc read_figures {prefix} {
 set failed 0
 set labels {}
 set all_figures [dict create]
+set sources [dict create]
+if {[llength $headings]} {
+  puts [join $headings \n]
+  puts ""
+}
 puts [format "%-20s %7s %7s %7s %7s %8s %6s %6s %6s %6s" \
   database cells RVT LVT SLVT physical macros RVT% LVT% SLVT%]
 foreach row $rows {
@@ -145,19 +160,37 @@ foreach row $rows {
   if {$prefix ne ""} {
     dict set all_figures $label [read_figures $prefix]
   }
+  dict set sources $label [expr {$prefix eq "" ? "no -figures for $path" : "$prefix.*.figures"}]
 }
 
 # Figures by name, a column for each database that has them
-if {[dict size $all_figures]} {
-  set names {}
-  dict for {label figures} $all_figures {
-    foreach name [dict keys $figures] {
-      if {$name ni $names} {
-        lappend names $name
+set names {}
+set columns [dict keys $all_figures]
+dict for {label figures} $all_figures {
+  foreach name [dict keys $figures] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+}
+
+# A figure that -show names is never left blank, since a missing figure
+# file would otherwise pass as a dash
+if {[llength $shown]} {
+  set names $shown
+  set columns $labels
+  foreach label $columns {
+    foreach name $names {
+      if {![dict exists $all_figures $label $name]
+          || ![string is double -strict [dict get $all_figures $label $name]]} {
+        puts stderr "vt_report: no $name for $label ([dict get $sources $label])"
+        exit 2
       }
     }
   }
-  set columns [dict keys $all_figures]
+}
+
+if {[llength $names]} {
   puts ""
   puts [format "%-22s[string repeat { %14s} [llength $columns]]" figure {*}$columns]
   foreach name $names {
