@@ -5,12 +5,12 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 
 .PHONY: checks scan-tile scan-top fourstate-tile fourstate-top flat-timing flat-timing-recovery level-figures \
-        checks-cases
+        checks-cases boundary-timing boundary-timing-recovery boundary-cases
 
 # Level figures read the flat sessions' reports, so they run last
 checks:
 	$(MAKE) --no-print-directory -k -j 1 scan-tile scan-top fourstate-tile fourstate-top flat-timing \
-	  flat-timing-recovery level-figures
+	  flat-timing-recovery boundary-timing boundary-timing-recovery level-figures
 
 # Scan flush of the routed netlists. SCAN_TOP_NETLIST can name an earlier
 # stage of the top while it is being laid out.
@@ -44,16 +44,23 @@ FLAT_SESSIONS := SS:func SS:shift FF:func FF:shift
 FLAT_ENV = TOP_NETLIST=$(TOP_DIR)/$(FLAT_TOP_STAGE).v TOP_SPEF=$(TOP_DIR)/$(FLAT_TOP_STAGE).rcx.spef \
            TILE_NETLIST=$(TILE_DIR)/$(FLAT_TILE_STAGE).v TILE_SPEF=$(TILE_DIR)/$(FLAT_TILE_STAGE).rcx.spef
 
+# Bounds of the flat slack, in ps. The recovered pair must keep 10 ps of
+# setup at SS and 5 ps of hold at SS and FF (doc/plan.rst, "Leakage
+# recovery"); the closed pair only has to meet timing.
+FLAT_SETUP_BOUND ?= 0
+FLAT_HOLD_BOUND ?= 0
+
 # flat_session: corner, mode, report and log
 define flat_session
-FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(3) $(FLAT_ENV) \
+FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(3) FLAT_SETUP_BOUND=$(FLAT_SETUP_BOUND) \
+  FLAT_HOLD_BOUND=$(FLAT_HOLD_BOUND) $(FLAT_ENV) \
   timeout 1800 $(LAYOUT) flow/scripts/flat_timing.tcl > $(4) 2>&1
 endef
 
 # The recovered pair, as the macro is delivered
 flat-timing-recovery:
 	@$(MAKE) --no-print-directory flat-timing FLAT_TOP_STAGE=7_recovery FLAT_TILE_STAGE=7_recovery \
-	  FLAT_DIR=$(CHECKS_DIR)/flat_timing_recovery
+	  FLAT_DIR=$(CHECKS_DIR)/flat_timing_recovery FLAT_SETUP_BOUND=10 FLAT_HOLD_BOUND=5
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -67,7 +74,8 @@ flat-timing:
 	  { cat $(FLAT_DIR)/$$name.txt; echo; } >> $(FLAT_DIR)/report.new; \
 	done
 	@if grep -q '^FAIL' $(FLAT_DIR)/report.new; then echo "FAIL flat timing" >> $(FLAT_DIR)/report.new; \
-	 else echo "PASS flat timing, setup at SS and hold at SS and FF in both modes" >> $(FLAT_DIR)/report.new; fi
+	 else echo "PASS flat timing, setup at SS over $(FLAT_SETUP_BOUND) ps and hold at SS and FF over $(FLAT_HOLD_BOUND) ps in both modes" \
+	   >> $(FLAT_DIR)/report.new; fi
 	@mv $(FLAT_DIR)/report.new $(FLAT_DIR)/report.txt
 	@cat $(FLAT_DIR)/report.txt
 	@tail -1 $(FLAT_DIR)/report.txt | grep -q '^PASS'
@@ -100,8 +108,68 @@ checks-cases:
 	! FLAT_SDC=$(CHECK_CASES)/flat_short_clock.sdc \
 	  $(call flat_session,SS,func,$(CASES_DIR)/flat_timing.txt,$(CASES_DIR)/flat_timing.log)
 	grep -q '^FAIL setup slack -' $(CASES_DIR)/flat_timing.txt
+	! $(MAKE) --no-print-directory flat-timing FLAT_SETUP_BOUND=100 FLAT_HOLD_BOUND=100 \
+	  FLAT_DIR=$(CASES_DIR)/flat_bounds > $(CASES_DIR)/flat_bounds.log 2>&1
+	grep -q '^FAIL setup slack .* at SS in func mode, under 100.0 ps' $(CASES_DIR)/flat_bounds/report.txt
+	grep -q '^FAIL hold slack .* at FF in shift mode, under 100.0 ps' $(CASES_DIR)/flat_bounds/report.txt
 	! BUILD=$(BUILD) LAYOUT="$(LAYOUT)" python3 flow/scripts/level_figures.py --top-stage $(FIGURES_TOP_STAGE) \
 	  --flat $(FLAT_DIR) --tile-vt tests/cases/flow_checks/clock_north.def --out $(CASES_DIR)/figures \
 	  > $(CASES_DIR)/figures.log 2>&1
 	grep -q 'FAIL Vt report on .*SLVT is 66.7% of the cells' $(CASES_DIR)/figures.log
 	@echo "checks-cases: every check failed where it must"
+
+# Boundary timing: the tile's worst register-to-register endpoints timed
+# alone, then the same paths flat in each of the eight copies, one corner
+# and one mode a session. The tile alone times OpenROAD's extraction, as
+# sign-off does. BOUNDARY_FLAT_PARASITICS names the extension of both levels'
+# parasitics on the flat side (rcx.spef, or spef for the layout tool's own).
+BOUNDARY_DIR := $(CHECKS_DIR)/boundary
+BOUNDARY_TOP_STAGE ?= 6_final
+BOUNDARY_TILE_STAGE ?= 6_final
+BOUNDARY_FLAT_PARASITICS ?= rcx.spef
+BOUNDARY_TILE_SPEF ?= $(TILE_DIR)/$(BOUNDARY_TILE_STAGE).rcx.spef
+BOUNDARY_FLAT_TILE_SPEF = $(TILE_DIR)/$(BOUNDARY_TILE_STAGE).$(BOUNDARY_FLAT_PARASITICS)
+BOUNDARY_FLAT_TOP_SPEF = $(TOP_DIR)/$(BOUNDARY_TOP_STAGE).$(BOUNDARY_FLAT_PARASITICS)
+BOUNDARY_SESSIONS := SS:func SS:shift FF:func FF:shift
+BOUNDARY_COUNT := 100
+BOUNDARY_ENV = BOUNDARY_COUNT=$(BOUNDARY_COUNT) TILE_NETLIST=$(TILE_DIR)/$(BOUNDARY_TILE_STAGE).v \
+               TOP_NETLIST=$(TOP_DIR)/$(BOUNDARY_TOP_STAGE).v
+
+# boundary_session: side, corner, mode, name, tile parasitics, top parasitics
+define boundary_session
+BOUNDARY_SIDE=$(1) BOUNDARY_CORNER=$(2) BOUNDARY_MODE=$(3) TILE_SPEF=$(5) TOP_SPEF=$(6) $(BOUNDARY_ENV) \
+  BOUNDARY_ENDPOINTS=$(BOUNDARY_DIR)/alone_$(4).tsv BOUNDARY_OUT=$(BOUNDARY_DIR)/$(1)_$(4).tsv \
+  timeout 1800 $(LAYOUT) flow/scripts/boundary_timing.tcl > $(BOUNDARY_DIR)/$(1)_$(4).log 2>&1
+endef
+
+# The recovered pair, as the macro is delivered
+boundary-timing-recovery:
+	@$(MAKE) --no-print-directory boundary-timing BOUNDARY_TOP_STAGE=7_recovery BOUNDARY_TILE_STAGE=7_recovery \
+	  BOUNDARY_DIR=$(CHECKS_DIR)/boundary_recovery
+
+# A session that fails leaves no list, and the comparison then fails
+boundary-timing:
+	@mkdir -p $(BOUNDARY_DIR)
+	@rm -f $(BOUNDARY_DIR)/*.tsv $(BOUNDARY_DIR)/report.txt
+	@for session in $(BOUNDARY_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; \
+	  name=$$(echo $${corner}_$$mode | tr A-Z a-z); \
+	  $(call boundary_session,alone,$$corner,$$mode,$$name,$(BOUNDARY_TILE_SPEF),-) \
+	    || echo "alone session at $$corner in $$mode mode failed, see $(BOUNDARY_DIR)/alone_$$name.log"; \
+	  $(call boundary_session,flat,$$corner,$$mode,$$name,$(BOUNDARY_FLAT_TILE_SPEF),$(BOUNDARY_FLAT_TOP_SPEF)) \
+	    || echo "flat session at $$corner in $$mode mode failed, see $(BOUNDARY_DIR)/flat_$$name.log"; \
+	done
+	@python3 flow/scripts/boundary_compare.py $(BOUNDARY_DIR) --sessions $(BOUNDARY_SESSIONS) \
+	  --count $(BOUNDARY_COUNT) --report $(BOUNDARY_DIR)/report.txt
+
+# The recovered pair with the layout tool's own SPEF on the flat side, as
+# flat timing read it in release 1.0, where tile 1 lost 10 ps of setup
+checks-cases: boundary-cases
+
+boundary-cases:
+	@mkdir -p $(CASES_DIR)
+	! $(MAKE) --no-print-directory boundary-timing BOUNDARY_TOP_STAGE=7_recovery BOUNDARY_TILE_STAGE=7_recovery \
+	  BOUNDARY_FLAT_PARASITICS=spef BOUNDARY_SESSIONS=SS:func BOUNDARY_DIR=$(CASES_DIR)/boundary \
+	  > $(CASES_DIR)/boundary.log 2>&1
+	grep -q '^FAIL setup at SS in func mode differs by -' $(CASES_DIR)/boundary/report.txt
+	@echo "boundary-cases: boundary timing failed where it must"

@@ -3,7 +3,8 @@
 #
 # Environment: FLAT_CORNER (SS, FF), FLAT_MODE (func, shift), TOP_NETLIST,
 # TOP_SPEF, TILE_NETLIST, TILE_SPEF, FLAT_REPORT, PLATFORM_DIR, THREADS, and
-# FLAT_SDC in place of the mode's constraints
+# FLAT_SDC in place of the mode's constraints, FLAT_SETUP_BOUND and
+# FLAT_HOLD_BOUND
 
 source flow/common/libraries.tcl
 
@@ -46,17 +47,6 @@ if {[llength $tiles] != 8} {
   lappend faults "[llength $tiles] tiles in the top netlist, expected 8"
 }
 
-# Constraints after the tree, so that port budgets count from the mean
-# arrival at every register, the tiles' included
-set sdc constraints/tfu_$mode.sdc
-if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
-  set sdc $::env(FLAT_SDC)
-}
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-lappend lines "constraints $sdc"
-
 # Parasitics: the tile's SPEF on each copy. A top without its own SPEF is
 # timed on pin loads alone and fails.
 if {[file exists $top_spef]} {
@@ -73,9 +63,30 @@ if {![file exists $tile_spef]} {
 foreach tile $tiles {
   read_spef -path $tile $tile_spef
 }
-lappend lines "tile parasitics $tile_spef on each copy" ""
+lappend lines "tile parasitics $tile_spef on each copy"
 
-# Slack, with setup judged at the slow corner and hold at both
+# Constraints after the tree and the parasitics, so that port budgets count
+# from the mean arrival at every register, the tiles' included, on the
+# extracted wires. Read ahead of the SPEF, they took a reference register
+# chosen on unextracted wires.
+set sdc constraints/tfu_$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set sdc $::env(FLAT_SDC)
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+lappend lines "constraints $sdc" ""
+
+# Slack, with setup judged at the slow corner and hold at both, against
+# FLAT_SETUP_BOUND and FLAT_HOLD_BOUND (ps, default 0)
+set bounds [dict create setup 0.0 hold 0.0]
+foreach {check name} {setup FLAT_SETUP_BOUND hold FLAT_HOLD_BOUND} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set bounds $check $::env($name)
+  }
+}
+lappend lines [format "bounds: setup %.1f ps at SS, hold %.1f ps" [dict get $bounds setup] [dict get $bounds hold]]
 lappend lines [format "%-6s %10s %10s %8s  %s" check worst_ps tns_ps failing "worst path"]
 foreach {check delay} {setup max hold min} {
   set worst [sta::worst_slack -$delay]
@@ -87,8 +98,9 @@ foreach {check delay} {setup max hold min} {
     set ends "[get_full_name [$path startpoint]] to [get_full_name [$path endpoint]]"
   }
   lappend lines [format "%-6s %10.1f %10s %8d  %s" $check $worst $tns $failing $ends]
-  if {($check eq "hold" || $corner eq "SS") && $worst < 0} {
-    lappend faults [format "%s slack %.1f ps at %s in %s mode" $check $worst $corner $mode]
+  set bound [dict get $bounds $check]
+  if {($check eq "hold" || $corner eq "SS") && $worst < $bound} {
+    lappend faults [format "%s slack %.1f ps at %s in %s mode, under %.1f ps" $check $worst $corner $mode $bound]
   }
 }
 
