@@ -104,6 +104,30 @@ proc write_figures {label corner} {
   close $channel
 }
 
+# Worst path per endpoint, split into port paths (from an input or to an
+# output) and the rest, for comparison with sign-off's own endpoint slacks
+proc write_path_classes {label corner} {
+  set channel [open [report_file $label.$corner.paths] w]
+  foreach {mode sdc} [recovery_modes] {
+    foreach {side delay} {setup max hold min} {
+      set worst [dict create]
+      foreach path_end [find_timing_paths -path_delay $delay -scenes $mode -group_path_count 5000 \
+                          -endpoint_path_count 1] {
+        set start [get_full_name [$path_end startpoint]]
+        set end [get_full_name [$path_end endpoint]]
+        set class [expr {[string first / $start] < 0 || [string first / $end] < 0 ? "port" : "register"}]
+        if {![dict exists $worst $class]} {
+          dict set worst $class [format "%s %s %s %.3f %s %s" $side $mode $class [expr {[$path_end slack] * 1e12}] $start $end]
+        }
+      }
+      dict for {class line} $worst {
+        puts $channel $line
+      }
+    }
+  }
+  close $channel
+}
+
 proc read_figures {label corner} {
   set path [figures_path $label $corner]
   if {![file exists $path]} {
@@ -590,6 +614,7 @@ proc recovery_step {step} {
       set label [recovery_env LABEL $stage]
       load_recovery $stage $corner
       write_figures $label $corner
+      write_path_classes $label $corner
       set figures [read_figures $label $corner]
       puts "$label at $corner: $figures"
       if {[info exists ::env(BASE)] && $::env(BASE) ne ""} {
