@@ -67,6 +67,7 @@ include flow/top.mk
 include flow/recovery.mk
 include flow/views.mk
 include flow/checks.mk
+include flow/models.mk
 
 # Continuous integration
 #

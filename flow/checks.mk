@@ -10,7 +10,7 @@ CHECK_CASES := tests/cases/checks
 # Level figures read the flat sessions' reports, so they run last
 checks:
 	$(MAKE) --no-print-directory -k -j 1 scan-tile scan-top fourstate-tile fourstate-top flat-timing \
-	  flat-timing-recovery boundary-timing boundary-timing-recovery level-figures
+	  flat-timing-recovery boundary-timing boundary-timing-recovery model-check-closed level-figures
 
 # Scan flush of the routed netlists. SCAN_TOP_NETLIST can name an earlier
 # stage of the top while it is being laid out.
@@ -164,7 +164,7 @@ boundary-timing:
 
 # The recovered pair with the layout tool's own SPEF on the flat side, as
 # flat timing read it in release 1.0, where tile 1 lost 10 ps of setup
-checks-cases: boundary-cases
+checks-cases: boundary-cases model-check-cases
 
 boundary-cases:
 	@mkdir -p $(CASES_DIR)

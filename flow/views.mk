@@ -29,6 +29,7 @@ TOP_VIEW_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(
 .PHONY: views views-cases
 
 views: $(VIEWS_DIR)/README.txt
+	@$(MAKE) --no-print-directory model-check
 
 # level_views: environment, level, level folder and functional SDC. Each
 # corner's model comes from a session of its own, on constraints without
