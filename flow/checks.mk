@@ -5,12 +5,12 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 
 .PHONY: checks scan-tile scan-top fourstate-tile fourstate-top flat-timing flat-timing-recovery level-figures \
-        checks-cases boundary-timing boundary-timing-recovery boundary-cases
+        checks-cases boundary-timing boundary-timing-recovery boundary-cases macro-leakage
 
 # Level figures read the flat sessions' reports, so they run last
 checks:
 	$(MAKE) --no-print-directory -k -j 1 scan-tile scan-top fourstate-tile fourstate-top flat-timing \
-	  flat-timing-recovery boundary-timing boundary-timing-recovery model-check-closed level-figures
+	  flat-timing-recovery boundary-timing boundary-timing-recovery model-check-closed macro-leakage level-figures
 
 # Scan flush of the routed netlists. SCAN_TOP_NETLIST can name an earlier
 # stage of the top while it is being laid out.
@@ -173,3 +173,15 @@ boundary-cases:
 	  > $(CASES_DIR)/boundary.log 2>&1
 	grep -q '^FAIL setup at SS in func mode differs by -' $(CASES_DIR)/boundary/report.txt
 	@echo "boundary-cases: boundary timing failed where it must"
+
+# Leakage at TT of the macro's own cells, eight recovered tiles and the
+# recovered top's own, against release 1.0's, which this script read as
+# 92.10 uW on that release's databases. LEAKAGE_BASELINE can name another
+# build folder to time beside this one.
+MACRO_LEAKAGE_LIMIT_UW := 92.10
+LEAKAGE_BASELINE ?=
+
+macro-leakage:
+	LAYOUT="$(LAYOUT)" python3 flow/scripts/macro_leakage.py --build current=$(BUILD) \
+	  $(if $(LEAKAGE_BASELINE),--build baseline=$(LEAKAGE_BASELINE)) \
+	  --limit-uw $(MACRO_LEAKAGE_LIMIT_UW) --out $(CHECKS_DIR)/leakage
