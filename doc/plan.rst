@@ -467,8 +467,64 @@ Timing margins
 
 Both levels repair hold to 10 ps at every corner loaded, and the top repairs setup to 25 ps past the clock.
 Without that setup margin the SRAM read bus to the far tiles closed at under 1 ps, which would have left nothing for leakage recovery.
-Flat timing of the routed pair reads hold inside a tile 4 to 6 ps worse than the tile alone, so the tile keeps at least 8 ps of hold after recovery.
-Recovery keeps 10 ps of setup at SS at both levels, on top of the 30 ps of uncertainty and the 5% derates that sign-off applies.
+
+Leakage recovery then spends slack down to a margin at each level.
+The delivered macro must keep at least 10 ps of setup at SS and 5 ps of hold at SS and FF when the pair is timed flat (``make flat-timing-recovery``), so each margin is that bound plus every disagreement between the timing that recovery reads and the timing that judges the result, plus a guard.
+The disagreements were measured on the rebuilt pair (runs 15 to 18 in ``runs/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - tile setup
+     - top setup
+     - hold, both levels
+     - measured by
+   * - flat bound
+     - 10
+     - 10
+     - 5
+     - ``make flat-timing-recovery``
+   * - tile alone against its eight copies flat, worst of 100 endpoints
+     - 0.5
+     - 0.5
+     - 0.1
+     - ``make boundary-timing-recovery`` (0.41 ps on release 1.0's pair, 0.03 ps on this one)
+   * - tile model against the tile's netlist in the top
+     - 1.7
+     - 1.7
+     - 1.0
+     - ``make model-check``
+   * - port budgets' reference register, flat against the top's sign-off
+     - 0
+     - 10.6
+     - 0
+     - the path from ``rst_n`` into each tile, in both sessions
+   * - recovery stage against sign-off
+     - 0.1
+     - 0.6
+     - 0.6
+     - ``flow/scripts/stage_agreement.py`` against ``signoff run --only slack``
+   * - guard
+     - 1.7
+     - 1.6
+     - 0.3
+     -
+   * - margin (ps)
+     - 14
+     - 25
+     - 7
+     - ``flow/*/recovery_settings.tcl``
+
+The fourth row needs a word.
+Port budgets count from the register nearest the mean clock arrival.
+The top's sign-off sees the tiles as macros, so its mean is that of the top's 2,591 own registers (318.0 ps at SS), while flat timing of the macro averages all 18,711 registers, most of them in the tiles, whose clock arrives 12.4 ps later on average (328.7 ps for all, ``make flat-timing-recovery``).
+The reference register of the flat session is then clocked 10.6 ps after the one of the top's sign-off, and every path from a top input reads that much worse flat.
+Paths into the top's outputs read better by the same amount, and register-to-register paths do not move.
+The tile's port paths keep their cells' flavours in recovery, so none of its terms covers them.
+
+Hold only gains from a swap to a slower flavour, so the hold margin decides which swaps are undone at FF rather than what the swaps may spend.
+The ports' own budgets are not margins: the tile times ``lane_word`` against 630 ps, while the top's real path from the SRAM arrives up to 88 ps later at SS (``make boundary-timing-recovery``, port-fed table) and still meets timing, because the tile's internal path behind the pin is short.
 
 Threshold voltages
 ------------------
@@ -484,7 +540,7 @@ The ASAP7 flavours of a cell share its footprint and pin shapes and differ only 
 The stage is ``7_recovery`` of each level (``make recovery``), and it starts from the level's ``6_final`` database, the tile first, since the top is timed with the recovered tile's views.
 
 Candidates are ordered by leakage saved at TT per ps of slack spent, where the spend is the growth of the cell's slowest arc.
-Every swap is timed at once, at SS with both modes loaded and on parasitics extracted as sign-off extracts them, and taken back if any path through the cell falls under its margin.
+Every swap is timed at once, at SS with both modes loaded and on parasitics extracted as sign-off extracts them, read ahead of the constraints as sign-off reads them, and taken back if any path through the cell falls under its margin.
 A second session at FF checks hold in both modes, and a last session at each corner times the result afresh and fails the stage if a margin is broken.
 Each session loads one corner only, since with several corners loaded the later corners lose the arcs that the first corner's cells lack.
 
@@ -498,10 +554,14 @@ Fillers and decaps take the flavour of the cell on their left, as the filler pla
 Recovery runs until RVT is at least 33% of the tile's cells and of the top's own cells, SLVT stays at or under 32%, and the margins above hold.
 Its sign-off configurations (``signoff/tfu_tile_recovery.toml``, ``signoff/tfu_recovery.toml``) freeze placement, the clock tree, the pins and the outline against the closed database, and hold power and leakage to at most the closed run's.
 
-The top keeps 40 ps of setup, more than the tile.
-At 10 ps the recovered top failed sign-off's slack check by 4.5 ps on a port path into a clock gate, which the stage's own timing had read 17.5 ps better.
-Flat timing of that pair failed by 14.6 ps on the SRAM read bus into the tiles, read 28 ps better through the tile's timing view.
-The paths that bind further recovery are the tile's sRGB conversion paths at 11 ps, and the top's SRAM read bus into the tiles at 37 to 41 ps (``reports/7_recovery.binding.rpt`` of each level).
+Release 1.0 set its margins by trial: 10 ps of setup at the tile and 40 ps at the top.
+At 10 ps the recovered top had failed sign-off's slack check by 4.5 ps on a port path into a clock gate, which the stage's own timing had read 17.5 ps better, and flat timing of that pair had failed by 14.6 ps on the SRAM read bus into the tiles.
+Both gaps came from the timing that judged the result, not from the design.
+The stage read its constraints before its parasitics, so its port budgets took a reference register chosen on unextracted wires, and it read the recovered top 13 ps better than sign-off.
+Flat timing and the tile's timing views read the layout tool's own extraction, while sign-off extracts the layout in OpenROAD, and the two differ by up to 29 ps on the long SRAM read bus and by 5 ps inside a tile.
+Every one of these now reads sign-off's extraction (``STAGE.rcx.spef``, from ``flow/scripts/extract.tcl``) before its constraints, and the margins follow from what is left, as the table under "Timing margins" derives them.
+
+After recovery the paths that bind further swaps are the tile's sRGB conversion paths at 15.1 ps and the top's SRAM read bus into the tiles at 27.0 ps (``reports/7_recovery.binding.rpt`` of each level).
 
 RTL freeze
 ----------

@@ -3,10 +3,11 @@
 # Recovery
 #
 # Worst slack that the swaps leave, in ps: setup at SS, hold at SS and FF,
-# in both modes. Flat timing reads hold inside the tile 4 to 6 ps worse
-# than the tile alone, so hold keeps 8 ps here.
-set recovery_setup_margin 10
-set recovery_hold_margin 8
+# in both modes. Both cover the flat bounds (10 ps setup, 5 ps hold) and
+# the disagreements measured against flat timing and sign-off, as
+# doc/plan.rst derives them under "Timing margins".
+set recovery_setup_margin 14
+set recovery_hold_margin 7
 
 # The swaps keep 1 ps more than the margins, since a fresh session times
 # a few paths slightly otherwise than the session that made the swaps.
