@@ -64,3 +64,48 @@ Bench runs are named as ``signoff run signoff/tfu.toml --only bench`` prints the
      - minor
      - The budget is restated (about 675 of 943 ps at SS with 5% OCV); no wire stage is planned.
      - that path at SS, placed (``runs/trial_placement.rst``, +124 ps) and routed with the clock tree (``runs/top_r8_r10.txt``, +128.3 ps over 366 um)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read again against its own records before leakage recovery was planned anew, with the same rule: each finding names a case that fails or a figure that no record explains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R-1.0-1
+     - Flat timing of the recovered pair read +0.9 ps of setup at SS inside tile 1, where the recovered tile alone read +11.1 ps.
+     - serious
+     - Flat timing read the layout tool's own SPEF of both levels, while sign-off extracts the layout in OpenROAD, and inside a tile the two differ by 5 to 10 ps on some paths. Flat timing, the timing views and every check now read sign-off's extraction (``STAGE.rcx.spef``) before the constraints.
+     - ``make boundary-timing boundary-timing-recovery``: the 100 worst register-to-register setup and hold endpoints of the tile agree alone and flat within 0.03 ps in all eight copies, at SS and FF in both modes; ``make checks-cases`` shows it failing by 10.35 ps with the layout tool's SPEF
+   * - R-1.0-2
+     - Through the tile's timing view the top read the SRAM read bus 28 ps better than flat timing, and the recovery stage read a port path into a clock gate 17.5 ps better than sign-off.
+     - serious
+     - The 28 ps was flat timing on the layout tool's extraction against the top's sign-off on OpenROAD's. The 17.5 ps was the stage reading its constraints before its parasitics, so that the port budgets took another reference register. Both now read sign-off's extraction first.
+     - ``make model-check`` and ``model-check-closed``: every arc of the tile's models within 1.7 ps and of the macro's within 3.8 ps; ``make checks-cases`` shows it failing on a ``lane_word`` setup table raised by 10 ps; ``flow/scripts/stage_agreement.py``: the stage within 0.6 ps of sign-off on the top's worst port and register paths
+   * - R-1.0-3
+     - The recovery margins (10 ps at the tile, 40 ps at the top) came from failed runs, not from the disagreements that they must cover.
+     - moderate
+     - Each margin is the flat bound plus the measured disagreements plus a guard, derived in :doc:`plan` ("Timing margins"): 14 ps of setup at the tile, 25 ps at the top, 7 ps of hold at both.
+     - ``make flat-timing-recovery`` fails under +10 ps of setup and +5 ps of hold; ``make macro-leakage`` fails above release 1.0's own-cell leakage
+   * - R-1.0-4
+     - Nine pairs of the top's south-edge pins stood on neighbouring M5 tracks, and the macro's abstract kept only 0.024 um clear beside each pin.
+     - moderate
+     - The tiles' scan ports take free tracks, and the floorplan stage fails when two pins of different nets stand closer than two tracks; the abstract keeps 0.048 um, like the tile's.
+     - the check at the end of ``flow/top/pins.tcl`` (closest pair 0.096 um apart), and ``make check-cases`` with two texel pins side by side
+   * - R-1.0-5
+     - The hand-off views had no Vt report, which the statement's acceptance lists.
+     - minor
+     - ``make views`` writes ``LEVEL_vt.rpt`` of each level beside the other views.
+     - the views check holds each report to the Vt targets; ``make views-cases`` shows it failing on six faulty reports
+   * - R-1.0-6
+     - ``tools/README.rst`` held a paragraph inside its Steps table and named the wrong script for scan flush and reset, and R8 above quoted the drop of run 3.
+     - minor
+     - Both documents corrected.
+     - ``ci-docs``: every document under ``doc/``, ``runs/`` and ``tools/`` parses without error or warning, and ``make docs-cases`` shows the check failing on a broken table
