@@ -5,7 +5,8 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 
 .PHONY: checks scan-tile scan-top fourstate-tile fourstate-top flat-timing flat-timing-recovery level-figures \
-        checks-cases boundary-timing boundary-timing-recovery boundary-cases macro-leakage
+        checks-cases boundary-timing boundary-timing-recovery boundary-cases macro-leakage \
+        macro-leakage-cases
 
 # Level figures read the flat sessions' reports, so they run last
 checks:
@@ -164,7 +165,7 @@ boundary-timing:
 
 # The recovered pair with the layout tool's own SPEF on the flat side, as
 # flat timing read it in release 1.0, where tile 1 lost 10 ps of setup
-checks-cases: boundary-cases model-check-cases
+checks-cases: boundary-cases model-check-cases macro-leakage-cases
 
 boundary-cases:
 	@mkdir -p $(CASES_DIR)
@@ -185,3 +186,11 @@ macro-leakage:
 	LAYOUT="$(LAYOUT)" python3 flow/scripts/macro_leakage.py --build current=$(BUILD) \
 	  $(if $(LEAKAGE_BASELINE),--build baseline=$(LEAKAGE_BASELINE)) \
 	  --limit-uw $(MACRO_LEAKAGE_LIMIT_UW) --out $(CHECKS_DIR)/leakage
+
+# The leakage check against a limit under the macro's figure
+macro-leakage-cases:
+	@mkdir -p $(CASES_DIR)
+	! $(MAKE) --no-print-directory macro-leakage MACRO_LEAKAGE_LIMIT_UW=50 CHECKS_DIR=$(CASES_DIR) \
+	  > $(CASES_DIR)/leakage.log 2>&1
+	grep -q '^FAIL current: macro own cells .* uW, limit 50.00 uW' $(CASES_DIR)/leakage/report.txt
+	@echo "macro-leakage-cases: the leakage check failed where it must"
