@@ -147,9 +147,9 @@ top-route-picture: $(TOP_DIR)/6_final.def flow/top/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=runs/top_route.png TILE_VIEWS=$(TILE_VIEWS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
 
-# The README's small picture of the routed top
-top-small-picture: $(TOP_DIR)/6_final.def flow/top/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=runs/top_small.png PICTURE_WIDTH=800 TILE_VIEWS=$(TILE_VIEWS) \
+# The README's small picture of the recovered top, as the macro is delivered
+top-small-picture: $(TOP_DIR)/7_recovery.def flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/7_recovery.def PICTURE_PNG=runs/top_small.png PICTURE_WIDTH=800 TILE_VIEWS=$(TILE_VIEWS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
 
 # Longest SRAM reads on the routed wires
