@@ -186,6 +186,51 @@ Area is the die's.
      - 0
      - 70,960
      - :doc:`release`
+   * - 15
+     - 29f50b3
+     - ``tfu_tile``
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,930
+     - :doc:`in_context`
+   * - 16
+     - 29f50b3
+     - ``tfu``
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 70,960
+     - :doc:`in_context`
+   * - 17
+     - e87cfd6
+     - ``tfu_tile`` recovered
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +15.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,930
+     - :doc:`in_context`
+   * - 18
+     - e87cfd6
+     - ``tfu`` recovered
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 70,960
+     - :doc:`in_context`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
+Runs 15 to 18 are the rebuilt pair of release 1.1, whose timing in context and recovery margins are in :doc:`in_context`.

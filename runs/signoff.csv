@@ -1,32 +1,32 @@
 name,figure,value
 tfu,bench_lane_throughput_pct,100
 tfu,bench_latency_cycles,13
-tfu,cell_area_um2,4376.14
+tfu,cell_area_um2,4310.91
 tfu,core_area_um2,69575.3
 tfu,die_area_um2,70959.6
 tfu,excepted_endpoints,0
 tfu,exceptions,2
-tfu,hold_slack_ns,0.009137
+tfu,hold_slack_ns,0.008878
 tfu,period_ns,0.943
-tfu,power_mw,140.829
-tfu,setup_slack_ns,0.036122
-tfu,synth_cells,16933
+tfu,power_mw,140.513
+tfu,setup_slack_ns,0.043451
+tfu,synth_cells,16994
 tfu,timed_endpoints,16674
-tfu,wire_length_um,590114
+tfu,wire_length_um,584293
 tfu-recovery,bench_lane_throughput_pct,100
 tfu-recovery,bench_latency_cycles,13
-tfu-recovery,cell_area_um2,4376.14
+tfu-recovery,cell_area_um2,4310.91
 tfu-recovery,core_area_um2,69575.3
 tfu-recovery,die_area_um2,70959.6
 tfu-recovery,excepted_endpoints,0
 tfu-recovery,exceptions,2
-tfu-recovery,hold_slack_ns,0.008864
+tfu-recovery,hold_slack_ns,0.008932
 tfu-recovery,period_ns,0.943
-tfu-recovery,power_mw,139.701
-tfu-recovery,setup_slack_ns,0.02373
-tfu-recovery,synth_cells,16933
+tfu-recovery,power_mw,139.646
+tfu-recovery,setup_slack_ns,0.027018
+tfu-recovery,synth_cells,16994
 tfu-recovery,timed_endpoints,16674
-tfu-recovery,wire_length_um,590114
+tfu-recovery,wire_length_um,584293
 tfu_tile,bench_lane_throughput_pct,100
 tfu_tile,bench_latency_cycles,13
 tfu_tile,cell_area_um2,2979.13
@@ -50,8 +50,8 @@ tfu_tile-recovery,excepted_endpoints,0
 tfu_tile-recovery,exceptions,2
 tfu_tile-recovery,hold_slack_ns,0.01089
 tfu_tile-recovery,period_ns,0.943
-tfu_tile-recovery,power_mw,9.36625
-tfu_tile-recovery,setup_slack_ns,0.01108
+tfu_tile-recovery,power_mw,9.36832
+tfu_tile-recovery,setup_slack_ns,0.015328
 tfu_tile-recovery,synth_cells,21551
 tfu_tile-recovery,timed_endpoints,8358
 tfu_tile-recovery,wire_length_um,81192.8
