@@ -53,7 +53,7 @@ Bench runs are named as ``signoff run signoff/tfu.toml --only bench`` prints the
      - Sign-off adds the stated 2.0 mW to the SRAM's own Liberty power (about 5.7 mW with both clocks running), so each SRAM counts about 7.7 mW.
      - serious
      - The specification states how the assumption is applied, the SRAM clocks are gated by activity, and the grid over the SRAMs is sized for the larger figure.
-     - top-level sign-off ``power`` and ``ir`` on the routed top: each SRAM draws 3.72 to 3.75 mW from its own view on the workload in run 3 (``runs/top_r8_r10.txt``), sign-off adds the 2.0 mW, and the static drop on VDD is 1.59% on the closed top in run 12 and 1.57% after recovery in run 14 (``runs/release.rst``), against the top's 2%
+     - top-level sign-off ``power`` and ``ir`` on the routed top: each SRAM draws 3.72 to 3.75 mW from its own view on the workload in run 3 (``runs/top_r8_r10.txt``), sign-off adds the 2.0 mW, and the static drop on VDD is 1.49% on the closed top in run 20 and 1.48% after recovery in run 22 (``runs/release_1_1.rst``), against the top's 2%
    * - R9
      - The top level costs about 24,000 cells rather than 18,000.
      - minor

@@ -6,8 +6,8 @@ It holds eight hardened tiles (``tfu_tile``) and eight staging SRAMs (``fakeregf
 This document gives what the chip team needs to place, power, clock and time it.
 
 Figures are cited with the run that produced them, as listed in the run table (``runs/README.rst``).
-Runs 11 to 14 are the whole sign-off runs of the closing ``make signoff`` at commit be5907e: the tile (11), the top (12), the recovered tile (13) and the recovered top (14).
-The pin map is read from that run's routed DEF.
+Runs 19 to 22 are the whole sign-off runs of release 1.1's closing ``make signoff`` at commit bf65288: the tile (19), the top (20), the recovered tile (21) and the recovered top (22).
+The pin map is that of the top's floorplan stage, which every later stage keeps.
 
 Outline
 -------
@@ -123,17 +123,17 @@ Each rail has 3% of its 0.7 V for static drop inside the macro, split between th
      - run
    * - ``tfu`` (spine and grid)
      - 2.0%
-     - 1.57% (11.0 mV)
-     - 1.25% (8.8 mV)
-     - 14
+     - 1.48% (10.4 mV)
+     - 1.21% (8.4 mV)
+     - 22
    * - ``tfu_tile``, fed at its M6 pins
      - 1.0%
      - 0.24%
      -
-     - 13
+     - 21
 
 In the drop and power analyses each SRAM counts up to about 7.7 mW, which is its view's clock-pin energy (1.345 pJ an edge, about 5.7 mW with both clocks running every cycle) plus the 2.0 mW for each SRAM that the statement of work assumes.
-The macro draws 139.7 mW on the testbench's sustained workload at TT (run 14), and 140.8 mW before leakage recovery (run 12).
+The macro draws 139.6 mW on the testbench's sustained workload at TT (run 22), and 140.5 mW before leakage recovery (run 20).
 
 Clock
 -----
@@ -141,6 +141,7 @@ Clock
 ``clk`` enters at the centre of the south edge, and the top's tree drives its own registers, the SRAM clock pins and each tile's clock pin, behind which the tile has its own tree.
 Sign-off drives it from a ``BUFx8_ASAP7_75t_R``, and the timing models leave the driver to the chip.
 The insertion delay is the mean clock arrival at the macro's registers, counted from ``clk``, and the chip's tree should reach ``clk`` early by that much so that the macro's registers are clocked with the chip's own.
+The table gives it as sign-off reads it, over the top's own registers, which is also the mean that the port budgets and the delivered SDC count from.
 
 .. list-table::
    :header-rows: 1
@@ -151,24 +152,26 @@ The insertion delay is the mean clock arrival at the macro's registers, counted 
      - skew of the port registers (ps)
      - run
    * - SS
-     - 325.8
-     - 34.6
-     - 10.6
-     - 12
+     - 318.0
+     - 27.6
+     - 14.3
+     - 22
    * - TT
-     - 243.7
+     - 239.2
      -
-     -
-     - 12
+     - 10.5
+     - 22
    * - FF
-     - 198.3
+     - 195.0
      -
-     -
-     - 12
+     - 8.4
+     - 22
 
-Run 12 reports the skew between all registers and of the port registers at SS alone.
-Flat timing of the top with every tile's routed netlist gives 39.1 ps at SS and 24.0 ps at FF over all registers, with the tiles' registers within 15.7 and 11.2 ps (``make checks`` in the closing run).
-The tree's slew is at most 37.3 ps at TT against a limit of 60 ps.
+Run 22 reports the skew between all registers at SS alone.
+The tiles' registers are clocked later than the top's own: flat timing of the top with every tile's routed netlist gives a mean of 328.7 ps at SS over all 18,711 registers against 318.0 ps over the top's 2,591, and 197.5 against 194.9 ps at FF.
+Over all registers the skew is 32.1 ps at SS and 21.2 ps at FF, with the tiles' registers within 14.6 and 11.4 ps (``make checks`` in the closing run).
+A chip that times the macro flat and takes its port budgets from the mean of every register therefore reads the paths from the macro's inputs about 10.6 ps later at SS than the macro's sign-off does, which the top's recovery margin covers (:doc:`plan`, "Timing margins").
+The tree's slew is at most 35.8 ps at TT against a limit of 60 ps.
 Leakage recovery leaves the clock network as it was built.
 
 Port budgets
@@ -294,24 +297,26 @@ The limits are SLVT at 32% at most, and RVT at 33% at least after leakage recove
      - ``make recovery`` (``7_recovery.vt.rpt``)
    * - ``tfu_tile``
      - ``7_recovery``, delivered
-     - 80.1%
-     - 19.9%
+     - 79.6%
+     - 20.4%
      - 0.0%
      - ``make recovery``
    * - ``tfu``, own cells
      - ``6_final``, before recovery
-     - 72.6%
-     - 14.6%
-     - 12.8%
+     - 71.0%
+     - 24.6%
+     - 4.4%
      - ``make recovery``
    * - ``tfu``, own cells
      - ``7_recovery``, delivered
-     - 88.2%
-     - 8.5%
-     - 3.3%
+     - 89.6%
+     - 9.5%
+     - 0.9%
      - ``make recovery``
 
-Leakage at TT of the level's own cells falls from 9.84 to 6.68 uW in the tile and from 121.8 to 38.7 uW in the top, as the stage's own timing reads it.
+Leakage at TT of the level's own cells falls from 9.84 to 6.76 uW in the tile and from 48.3 to 17.0 uW in the top, as the stage's own timing reads it, so the macro's own cells leak 71.1 uW (``make macro-leakage``).
+Sign-off reads the whole recovered tile at 7.41 uW and the whole macro, with its SRAMs, at 1,043 uW (runs 21 and 22).
+The stage's figures stand in ``LEVEL_vt.rpt`` of the hand-off views.
 
 Views
 -----
@@ -343,6 +348,10 @@ The views are never committed.
 Each timing model is written in a layout session of its own, with that corner's cell libraries alone, because with several corners loaded every model takes the slow corner's clock to output.
 The sessions read the functional constraints without their ``set_driving_cell`` lines, since a model would otherwise count the clock port's driver into every arc.
 The top's models are written with the tile's models and the SRAM's view loaded.
+Every model is written from OpenROAD's extraction of its level, which is the one that sign-off makes, read ahead of the constraints, and the SPEF files delivered are that extraction.
+``make views`` then compares each model with the netlists and SPEF that it stands for, arc by arc at SS and FF, and fails past 5 ps or 2% of an arc longer than 250 ps.
+The tile's models are compared in the macro, at the slews and loads that its pins see there, and the macro's against both levels' netlists timed flat.
+In the closing run of release 1.1 the worst arc of the tile's models was 1.7 ps off and of the macro's 3.8 ps (``build/checks/models/*/report.txt``).
 The kit has a single set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name, and only the cell libraries differ between corners.
 Each mode's SDC is written from a session at SS, with every port budget tied to a register at the mean clock arrival (``-reference_pin``), so that it times the netlist and SPEF without the sign-off helper that the source constraints call.
 
@@ -363,13 +372,12 @@ Not checked
 -----------
 
 * The DRC deck ran on the 153 of the die's 765 windows that the sign-off command samples, so the other windows were not checked.
-* Flat timing of the recovered pair leaves +0.9 ps of setup at SS, on a path inside tile 1, against +11.1 ps for the recovered tile alone.
 * Timing at SS and FF through the SRAMs rests on its typical view, as above.
 * Parasitics come from one set of extraction rules, so no corner of wire resistance or capacitance beyond it was analysed.
 * The abstract has no antenna values, so antenna rules on the chip's nets into the macro's pins are checked only in the merged GDS.
 * The M9 supply straps are pins under the abstract's cover of M9, and landing a chip grid on them through that cover was not tried.
 * The kit gives no current-density limits, so electromigration was not checked.
 * The macro was signed off in R0 alone, with the drivers and loads above rather than the chip's.
-* The timing models were read back but not compared with timing of the netlist and SPEF at the chip level.
+* The timing models were compared with timing of the netlists and SPEF at SS and FF in functional mode (``make model-check``), not at TT and not in shift mode.
 * The switch of ``scan_en`` between shift and capture is timed in neither mode, and no test patterns were generated.
 * Power was analysed at TT alone.

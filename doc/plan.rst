@@ -38,9 +38,9 @@ Sizes
    * - tile cells
      - 21,551 synthesized, 23,001 placed without fill, decap and tap cells (estimate 26,000)
    * - top's own cells
-     - 16,933 synthesized, 35,119 placed without fill, decap and tap cells (estimate 18,000)
+     - 16,994 synthesized, 33,854 placed without fill, decap and tap cells (estimate 18,000)
    * - macro cells
-     - 219,127 placed, the top's own and eight tiles (estimate about 226,000)
+     - 217,862 placed, the top's own and eight tiles (estimate about 226,000)
 
 Staging buffer
 --------------

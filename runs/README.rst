@@ -230,7 +230,51 @@ Area is the die's.
      - 0
      - 70,960
      - :doc:`in_context`
+   * - 19
+     - bf65288
+     - ``tfu_tile``
+     - release 1.1's ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_1`
+   * - 20
+     - bf65288
+     - ``tfu``
+     - release 1.1's ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_1`
+   * - 21
+     - bf65288
+     - ``tfu_tile`` recovered
+     - release 1.1's ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +15.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_1`
+   * - 22
+     - bf65288
+     - ``tfu`` recovered
+     - release 1.1's ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_1`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
-Runs 15 to 18 are the rebuilt pair of release 1.1, whose timing in context and recovery margins are in :doc:`in_context`.
+Runs 15 to 18 are the rebuilt pair of release 1.1, whose timing in context and recovery margins are in :doc:`in_context`, and runs 19 to 22 its closing run, in :doc:`release_1_1`.

@@ -57,8 +57,8 @@ Paths from the top's inputs therefore read 10.6 ps worse flat (``rst_n`` into ti
      - from
    * - tile alone against flat, worst of 100 endpoints x 8 copies
      - 10.35 ps (layout tool's SPEF)
-     - 0.03 ps
-     - ``make boundary-timing-recovery``
+     - 0.03 ps closed, 0.39 ps recovered
+     - ``make boundary-timing``, ``boundary-timing-recovery``
    * - tile model against netlist, worst arc
      - up to 29 ps on ``lane_word`` (mixed extractions)
      - 1.7 ps
