@@ -1,5 +1,27 @@
 # Layout tool hooks, called by the flow's stages through flow/common
 
+# Effort and the price of speed in the repairs, where a level's settings
+# name them (repair_effort, repair_area_per_period, repair_close_reachable,
+# repair_wide_late_nets)
+proc hook_repair_settings {} {
+  if {[info exists ::repair_effort]} {
+    set_effort $::repair_effort
+  }
+  set options {}
+  if {[info exists ::repair_area_per_period]} {
+    lappend options -area_per_period $::repair_area_per_period
+  }
+  if {[info exists ::repair_close_reachable]} {
+    lappend options -close_reachable $::repair_close_reachable
+  }
+  if {[info exists ::repair_wide_late_nets]} {
+    lappend options -wide_late_nets $::repair_wide_late_nets
+  }
+  if {[llength $options]} {
+    set_opt_config {*}$options
+  }
+}
+
 # -case_ports gives scan_en, held by case analysis, its buffer tree
 proc hook_repair_design {} {
   repair_design -case_ports
