@@ -6,13 +6,26 @@ SHELL := /bin/bash
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
 
-BUILD ?= build
+# Speed grades. The 1.06 GHz grade (1060) is the released macro and builds
+# into build/; the 1.15 GHz grade (1150) builds into build/1150/ from its
+# own constraints and layout settings, and reads no file of the other.
+GRADE ?= 1060
+BUILD_ROOT ?= build
+ifeq ($(GRADE),1060)
+BUILD ?= $(BUILD_ROOT)
+CONSTRAINTS := constraints
+else ifeq ($(GRADE),1150)
+BUILD ?= $(BUILD_ROOT)/1150
+CONSTRAINTS := constraints/1150
+else
+$(error GRADE is 1060 or 1150, not $(GRADE))
+endif
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR THREADS CONSTRAINTS
 
 .PHONY: all ci-flow check-cases FORCE
 all: tile-place
@@ -68,6 +81,8 @@ include flow/recovery.mk
 include flow/views.mk
 include flow/checks.mk
 include flow/models.mk
+include flow/budgets.mk
+include flow/abstracts.mk
 
 # Continuous integration
 #
@@ -185,6 +200,15 @@ check-cases:
 	! python3 flow/scripts/abstract_pins.py $(CASES)/pin_keepout.lef $(CASES)/pin_foreign.tsv \
 	  $(BUILD)/check_cases/abstract.lef > $(BUILD)/check_cases/abstract_foreign.log 2>&1
 	grep -q 'net7 has metal inside the keep-out of pin lane_word\[0\]' $(BUILD)/check_cases/abstract_foreign.log
+	! python3 flow/scripts/abstract_pins.py --check $(CASES)/pin_keepout_top.lef $(CASES)/pin_keepout_top.tsv \
+	  > $(BUILD)/check_cases/abstract_top.log 2>&1
+	grep -q "FAIL  obstruction \['2.16', '0.12', '2.184', '0.3'\] on M5 inside the keep-out of pin fill_data\[0\]" \
+	  $(BUILD)/check_cases/abstract_top.log
+	! grep -q "'2.208'" $(BUILD)/check_cases/abstract_top.log
+	! python3 flow/scripts/abstract_pins.py $(CASES)/pin_keepout_top.lef $(CASES)/pin_foreign_top.tsv \
+	  $(BUILD)/check_cases/abstract_top.lef > $(BUILD)/check_cases/abstract_foreign_top.log 2>&1
+	grep -q 'net9 has metal inside the keep-out of pin fill_data\[0\]' $(BUILD)/check_cases/abstract_foreign_top.log
+	! grep -q 'net7' $(BUILD)/check_cases/abstract_foreign_top.log
 	! $(OPENROAD) -no_init -no_splash -exit $(CASES)/top_pins.tcl > $(BUILD)/check_cases/top_pins.log 2>&1
 	grep -q 'closer than two tracks: tex_data\[0\] at 15.036 and tex_data\[1\] at 15.084 on the north edge' \
 	  $(BUILD)/check_cases/top_pins.log
@@ -192,25 +216,42 @@ check-cases:
 
 # Sign-off from a clean checkout
 #
-# Both levels to GDS with their leakage recovery, the sign-off command's
-# whole run on each of the four configurations (each level's tile first,
-# since the top's levels check reads the tile's report), the project's own
-# checks and the hand-off views. Every step runs even after a failure, so
-# that a run shows all that is open, and the target fails if any step
-# failed. The layout runs at a pinned thread count, since its results
-# repeat exactly only at a fixed count, and SIGNOFF_ARGS can add --record
-# or --release to every whole run.
+# Each grade in turn: both levels to GDS with their leakage recovery, the
+# sign-off command's whole run on each of the grade's four configurations
+# (each level's tile first, since the top's levels check reads the tile's
+# report), the project's own checks and the hand-off views; then the
+# comparison of the two grades' abstracts. Every step runs even after a
+# failure, so that a run shows all that is open, and the target fails if
+# any step failed. The layout runs at a pinned thread count, since its
+# results repeat exactly only at a fixed count, and SIGNOFF_ARGS can add
+# --record or --release to every whole run.
+SIGNOFF_GRADES := 1060 1150
 SIGNOFF_DIR := $(BUILD)/signoff_steps
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS := 12
 SIGNOFF_ARGS ?=
-SIGNOFF_RUNS := tfu_tile:signoff_tile_full tfu:signoff_top_full \
-                tfu_tile_recovery:signoff_tile_recovery tfu_recovery:signoff_top_recovery
+CONFIG_SUFFIX := $(if $(filter 1060,$(GRADE)),,_$(GRADE))
+SIGNOFF_RUNS := tfu_tile$(CONFIG_SUFFIX):signoff_tile_full tfu$(CONFIG_SUFFIX):signoff_top_full \
+                tfu_tile$(CONFIG_SUFFIX)_recovery:signoff_tile_recovery tfu$(CONFIG_SUFFIX)_recovery:signoff_top_recovery
+SIGNOFF_RESULTS := $(BUILD_ROOT)/signoff_results
 
-.PHONY: signoff
+.PHONY: signoff signoff-grade
 signoff:
+	@rm -f $(SIGNOFF_RESULTS)
+	@mkdir -p $(BUILD_ROOT)
+	@for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade \
+	    || echo "FAIL grade $$grade" >> $(SIGNOFF_RESULTS); \
+	done
+	@$(MAKE) --no-print-directory abstract-compare || echo "FAIL abstract comparison" >> $(SIGNOFF_RESULTS)
+	@touch $(SIGNOFF_RESULTS)
+	@cat $(SIGNOFF_RESULTS)
+	@test ! -s $(SIGNOFF_RESULTS)
+
+signoff-grade:
 	@rm -rf $(SIGNOFF_DIR)
 	@mkdir -p $(SIGNOFF_DIR)
+	@echo "grade $(GRADE): layout, sign-off of $(foreach run,$(SIGNOFF_RUNS),$(firstword $(subst :, ,$(run)))), checks, views"
 	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) tile-gds tile-views top-gds recovery \
 	  || echo "FAIL layout" >> $(SIGNOFF_DIR)/results
 	@for run in $(SIGNOFF_RUNS); do \
@@ -222,5 +263,5 @@ signoff:
 	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) checks || echo "FAIL own checks" >> $(SIGNOFF_DIR)/results
 	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) views || echo "FAIL views" >> $(SIGNOFF_DIR)/results
 	@touch $(SIGNOFF_DIR)/results
-	@cat $(SIGNOFF_DIR)/results
+	@sed 's/^/grade $(GRADE): /' $(SIGNOFF_DIR)/results
 	@test ! -s $(SIGNOFF_DIR)/results

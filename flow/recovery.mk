@@ -56,8 +56,11 @@ $(TILE_DIR)/7_recovery.def: $(TILE_STAMPS)/recovery
 	$(call extract_stage,$(TILE_RECOVERY_ENV),7_recovery,$(TILE_RECOVERY_LOGS)/7_extract_7_recovery.log)
 	$(call recovery_checks,$(TILE_RECOVERY_ENV) BASE=6_final,flow/tile/recovery.tcl,$(TILE_RECOVERY_LOGS),7_recovery,7_recovery)
 
-$(TILE_DIR)/7_recovery.gds: $(TILE_DIR)/7_recovery.def $(GDS_INPUTS)
-	$(call stream_gds,$(TILE),$<,$@)
+$(TILE_STAMPS)/recovery_gds: $(TILE_DIR)/7_recovery.def $(GDS_INPUTS) FORCE
+	$(call write_stamp)
+
+$(TILE_DIR)/7_recovery.gds: $(TILE_STAMPS)/recovery_gds
+	$(call stream_gds,$(TILE),$(TILE_DIR)/7_recovery.def,$@)
 
 # The recovered tile's timing views, each corner in a session of its own,
 # beside the closed abstract
@@ -97,21 +100,30 @@ $(TOP_DIR)/7_recovery.def: $(TOP_STAMPS)/recovery
 	$(call recovery_checks,$(TOP_RECOVERY_ENV) BASE=6_final_tile,flow/top/recovery.tcl,$(TOP_RECOVERY_LOGS),7_recovery,7_recovery)
 
 $(TOP_DIR)/7_recovery.gds: export GDS_ALLOW_EMPTY := fakeregfile_.*
-$(TOP_DIR)/7_recovery.gds: $(TOP_DIR)/7_recovery.def $(TILE_DIR)/7_recovery.gds $(TILE_RECOVERY_VIEWS)/$(TILE).lef \
-                           $(GDS_INPUTS)
-	$(call stream_gds,$(TOP),$<,$@,$(TILE_RECOVERY_VIEWS)/$(TILE).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(TILE_DIR)/7_recovery.gds)
+$(TOP_STAMPS)/recovery_gds: $(TOP_DIR)/7_recovery.def $(TILE_DIR)/7_recovery.gds \
+                               $(TILE_RECOVERY_VIEWS)/$(TILE).lef $(GDS_INPUTS) FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/7_recovery.gds: $(TOP_STAMPS)/recovery_gds
+	$(call stream_gds,$(TOP),$(TOP_DIR)/7_recovery.def,$@,$(TILE_RECOVERY_VIEWS)/$(TILE).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(TILE_DIR)/7_recovery.gds)
 
 # Vt reports: cells by flavour with the figures of each timing
 RECOVERY_VT_LIMITS := -limit 0.32
 
-$(TILE_DIR)/reports/7_recovery.vt.rpt: $(TILE_DIR)/7_recovery.def flow/scripts/vt_report.tcl
+$(TILE_STAMPS)/recovery_vt: $(TILE_DIR)/7_recovery.def $(TILE_DIR)/6_final.def flow/scripts/vt_report.tcl FORCE
+	$(call write_stamp)
+
+$(TILE_DIR)/reports/7_recovery.vt.rpt: $(TILE_STAMPS)/recovery_vt
 	tclsh flow/scripts/vt_report.tcl $(RECOVERY_VT_LIMITS) \
 	  -figures $(TILE_DIR)/reports/6_final $(TILE_DIR)/6_final.def \
 	  -rvt_floor 0.33 -figures $(TILE_DIR)/reports/7_recovery $(TILE_DIR)/7_recovery.def > $@ \
 	  || { cat $@; exit 1; }
 	cat $@
 
-$(TOP_DIR)/reports/7_recovery.vt.rpt: $(TOP_DIR)/7_recovery.def flow/scripts/vt_report.tcl
+$(TOP_STAMPS)/recovery_vt: $(TOP_DIR)/7_recovery.def $(TOP_DIR)/6_final.def flow/scripts/vt_report.tcl FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/reports/7_recovery.vt.rpt: $(TOP_STAMPS)/recovery_vt
 	tclsh flow/scripts/vt_report.tcl $(RECOVERY_VT_LIMITS) -macros "$(TILE) fakeregfile_128x64" \
 	  -figures $(TOP_DIR)/reports/6_final $(TOP_DIR)/6_final.def \
 	  -figures $(TOP_DIR)/reports/6_final_tile $(TOP_DIR)/6_final.def \

@@ -9,11 +9,13 @@ TOP_STAMPS := $(TOP_DIR)/stamps
 # as a hardened block with its own views.
 TOP_UNITS = $(filter-out rtl/tfu_pkg.sv rtl/tfu.sv, $(sort $(shell git ls-files 'rtl/*.sv')))
 TOP_SOURCES ?= rtl/tfu_pkg.sv $(TOP_UNITS) rtl/tfu.sv
-TOP_SDC_FUNC := constraints/tfu_func.sdc
-TOP_SDC_SHIFT := constraints/tfu_shift.sdc
+TOP_SDC_FUNC := $(CONSTRAINTS)/tfu_func.sdc
+TOP_SDC_SHIFT := $(CONSTRAINTS)/tfu_shift.sdc
 
-TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) PNR_HOOKS=$(TOP_PNR_HOOKS)
-TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl flow/top/macros.tcl $(LAYOUT_INPUTS) \
+TOP_GRADE_SETTINGS := $(wildcard flow/top/settings_$(GRADE).tcl)
+TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) PNR_HOOKS=$(TOP_PNR_HOOKS) \
+          GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
+TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl $(TOP_GRADE_SETTINGS) flow/top/macros.tcl $(LAYOUT_INPUTS) \
                     $(TILE_VIEW_FILES)
 TOP_ROUTE_INPUTS = $(TOP_LAYOUT_INPUTS) $(TOP_PNR_HOOKS) flow/top/clock.tcl
 
@@ -32,7 +34,7 @@ top-gds: $(TOP_DIR)/6_final.gds
 
 # Synthesis
 $(TOP_STAMPS)/synth: $(TOP_SOURCES) $(TOP_SDC_FUNC) $(SYNTH_TOP_INPUTS) flow/common/libraries.tcl \
-                     flow/top/settings.tcl $(TILE_VIEW_FILES) FORCE
+                     flow/top/settings.tcl $(TOP_GRADE_SETTINGS) $(TILE_VIEW_FILES) FORCE
 	$(call write_stamp)
 
 $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/synth
@@ -122,11 +124,17 @@ $(TOP_DIR)/6_final.def: $(TOP_STAMPS)/final
 # GDS with the tiles' own. The SRAM's view has no layout, so its cell stays
 # empty in the merge and is named to the merge as such.
 $(TOP_DIR)/6_final.gds: export GDS_ALLOW_EMPTY := fakeregfile_.*
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.gds $(GDS_INPUTS)
-	$(call stream_gds,$(TOP),$<,$@,$(TILE_VIEWS)/$(TILE).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(TILE_DIR)/6_final.gds)
+$(TOP_STAMPS)/gds: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.gds $(TILE_VIEWS)/$(TILE).lef $(GDS_INPUTS) FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds
+	$(call stream_gds,$(TOP),$(TOP_DIR)/6_final.def,$@,$(TILE_VIEWS)/$(TILE).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,$(TILE_DIR)/6_final.gds)
 
 # Parasitics of the closed top as sign-off extracts them
-$(TOP_DIR)/6_final.rcx.spef: $(TOP_DIR)/6_final.def $(TILE_VIEWS)/$(TILE).lef $(EXTRACT_INPUTS)
+$(TOP_STAMPS)/extract: $(TOP_DIR)/6_final.def $(TILE_VIEWS)/$(TILE).lef $(TOP_SDC_FUNC) $(EXTRACT_INPUTS) FORCE
+	$(call write_stamp)
+
+$(TOP_DIR)/6_final.rcx.spef: $(TOP_STAMPS)/extract
 	$(call extract_stage,$(TOP_ENV) SDC_FUNC=$(TOP_SDC_FUNC),6_final,$(TOP_DIR)/logs/6_final.extract.log)
 
 # Checks and pictures

@@ -3,7 +3,7 @@
 # The views read each level's recovered database. VIEW_STAGE=6_final takes
 # the routed one instead, for as long as recovery has not run.
 VIEW_STAGE ?= 7_recovery
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(BUILD_ROOT)/views/$(GRADE)
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -22,9 +22,10 @@ TOP_VT_REPORT := $(TOP_HANDOFF)/$(TOP)_vt.rpt
 # Sessions read the level's database through the flow's own set-up. The top
 # loads the tile's hand-off views, so that its model rests on the tile as
 # delivered.
-TILE_VIEW_ENV = DESIGN=$(TILE) RESULTS=$(TILE_DIR) LEVEL_DIR=flow/tile VIEW_STAGE=$(VIEW_STAGE)
+TILE_VIEW_ENV = DESIGN=$(TILE) RESULTS=$(TILE_DIR) LEVEL_DIR=flow/tile VIEW_STAGE=$(VIEW_STAGE) \
+                GRADE_SETTINGS=$(TILE_GRADE_SETTINGS)
 TOP_VIEW_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_HANDOFF) \
-               VIEW_STAGE=$(VIEW_STAGE)
+               VIEW_STAGE=$(VIEW_STAGE) GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
 
 .PHONY: views views-cases
 
@@ -50,7 +51,7 @@ for corner in $(VIEW_CORNERS); do \
 done
 for mode in $(VIEW_MODES); do \
   log=$(VIEWS_WORK)/logs/$(2)_$$mode.log; \
-  $(1) SDC_FUNC=constraints/$(2)_$$mode.sdc CORNER=SS VIEW_OUT=$(VIEWS_DIR)/$(2) VIEW_MODE=$$mode \
+  $(1) SDC_FUNC=$(CONSTRAINTS)/$(2)_$$mode.sdc CORNER=SS VIEW_OUT=$(VIEWS_DIR)/$(2) VIEW_MODE=$$mode \
     $(LAYOUT) flow/scripts/level_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 done
 endef
@@ -68,7 +69,7 @@ $(TILE_HANDOFF_FILES) &: $(VIEWS_WORK)/stamps/$(TILE)
 # Top, whose SS session also writes the abstract with its pin windows and
 # the slack of the paths through the SRAMs
 $(VIEWS_WORK)/stamps/$(TOP): $(TOP_DIR)/$(VIEW_STAGE).def $(TOP_DIR)/$(VIEW_STAGE).gds $(TILE_HANDOFF_FILES) \
-                             $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(COMMON_TCL) flow/top/settings.tcl \
+                             $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(COMMON_TCL) flow/top/settings.tcl $(TOP_GRADE_SETTINGS) \
                              $(LAYOUT_INPUTS) flow/scripts/level_views.tcl flow/scripts/pin_windows.tcl \
                              flow/scripts/abstract_pins.py FORCE
 	$(call write_stamp,$(VIEW_STAGE) $(VIEW_CORNERS))

@@ -27,6 +27,11 @@ source $common_dir/reports.tcl
 source $common_dir/scan_stitch.tcl
 source $level_dir/settings.tcl
 
+# A speed grade's own numbers over the level's
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 set_thread_count $::env(THREADS)
 file mkdir $results/reports
 

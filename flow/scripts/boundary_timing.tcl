@@ -8,6 +8,7 @@ set mode $::env(BOUNDARY_MODE)
 set tile_netlist $::env(TILE_NETLIST)
 set tile_spef $::env(TILE_SPEF)
 set count $::env(BOUNDARY_COUNT)
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 set_thread_count $::env(THREADS)
 file delete $::env(BOUNDARY_OUT)
 
@@ -38,9 +39,9 @@ if {$side eq "alone"} {
   link_design tfu_tile
   read_spef $tile_spef
   set ::clock_tree_built 1
-  read_sdc constraints/tfu_tile_$mode.sdc
+  read_sdc $constraints/tfu_tile_$mode.sdc
   set_propagated_clock [all_clocks]
-  lappend lines "# constraints constraints/tfu_tile_$mode.sdc"
+  lappend lines "# constraints $constraints/tfu_tile_$mode.sdc"
 }
 
 # The pair loaded as flat timing loads it, the tile's parasitics on each copy
@@ -64,9 +65,9 @@ if {$side eq "flat"} {
     read_spef -path $tile $tile_spef
   }
   set ::clock_tree_built 1
-  read_sdc constraints/tfu_$mode.sdc
+  read_sdc $constraints/tfu_$mode.sdc
   set_propagated_clock [all_clocks]
-  lappend lines "# top netlist $top_netlist" "# top parasitics $top_spef" "# constraints constraints/tfu_$mode.sdc" \
+  lappend lines "# top netlist $top_netlist" "# top parasitics $top_spef" "# constraints $constraints/tfu_$mode.sdc" \
     "# copies [join $tiles { }]"
 }
 

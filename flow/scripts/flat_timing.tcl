@@ -69,7 +69,8 @@ lappend lines "tile parasitics $tile_spef on each copy"
 # from the mean arrival at every register, the tiles' included, on the
 # extracted wires. Read ahead of the SPEF, they took a reference register
 # chosen on unextracted wires.
-set sdc constraints/tfu_$mode.sdc
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+set sdc $constraints/tfu_$mode.sdc
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc $::env(FLAT_SDC)
 }

@@ -70,11 +70,12 @@ def main():
     build = Path(os.environ.get("BUILD", "build"))
     flat = args.flat or build / "checks/flat_timing"
     args.out.mkdir(parents=True, exist_ok=True)
+    constraints = os.environ.get("CONSTRAINTS", "constraints")
     sram_lib = f"{os.environ['PLATFORM_DIR']}/lib/NLDM/fakeregfile_128x64.lib"
     levels = [
-        {"design": "tfu_tile", "stage": args.tile_stage, "sdc": "constraints/tfu_tile_func.sdc",
+        {"design": "tfu_tile", "stage": args.tile_stage, "sdc": f"{constraints}/tfu_tile_func.sdc",
          "libs": [], "vt": args.tile_vt},
-        {"design": "tfu", "stage": args.top_stage, "sdc": "constraints/tfu_func.sdc",
+        {"design": "tfu", "stage": args.top_stage, "sdc": f"{constraints}/tfu_func.sdc",
          "libs": [sram_lib, str(build / "tfu_tile/views/tfu_tile_$corner.lib")], "vt": None},
     ]
 

@@ -16,11 +16,11 @@ puts [format "routed: setup %.1f ps, hold %.1f ps, %d router markers" $setup $ho
 
 # ECO round on the routed wires, where slack or the router's markers call
 # for one
-if {$setup < 0 || $hold < $hold_margin / 2.0 || $markers > 0} {
+if {$setup < $setup_margin / 2.0 || $hold < $hold_margin / 2.0 || $markers > 0} {
   if {![run_hook repair_routed]} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

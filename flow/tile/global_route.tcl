@@ -19,11 +19,11 @@ global_route -start_incremental
 if {![run_hook repair_design]} {
   repair_design
 }
-repair_timing -setup
-if {[sta::worst_slack -max] < 0} {
+repair_timing -setup -setup_margin $setup_margin
+if {[sta::worst_slack -max] < $setup_margin} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [get_lib_cells $dont_use]
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,0 +1,12 @@
+# Tile layout settings of the 1.15 GHz grade, over settings.tcl
+
+# Repair
+#
+# The sRGB multiply-adds miss 870 ps by 36 ps as laid out for 943 ps, which
+# the default repair leaves near zero. Higher effort and a higher price on
+# speed take the slack further, since the tile's area is fixed anyway, and
+# a small margin keeps the miss within the range that repair closes best.
+set setup_margin 10
+set repair_effort high
+set repair_area_per_period 20
+set repair_close_reachable 1

@@ -1,0 +1,14 @@
+# Top layout settings of the 1.15 GHz grade, over settings.tcl
+
+# Repair
+#
+# At 870 ps the SRAM read bus to the far tiles, the request port into its
+# clock gates and tex_ready into the tiles miss by 20 to 31 ps as laid out
+# for 943 ps. A margin of 15 ps keeps the miss within the range that repair
+# closes best, and higher effort, a higher price on speed and wider rules
+# on long late nets take the slack further.
+set setup_margin 15
+set repair_effort high
+set repair_area_per_period 20
+set repair_close_reachable 1
+set repair_wide_late_nets 1

@@ -1,0 +1,96 @@
+include = "signoff/tfu_tile.limits.toml"
+name = "tfu_tile-1150"
+design = "designs/tfu_tile_1150.json"
+
+# The 1.15 GHz grade: the limits' clock bound is the 1.06 GHz grade's
+# 943 ps, and this grade's own clock is 870 ps
+[[goal]]
+figure = "period_ns"
+max = 0.870
+
+[files]
+synth = "build/1150/tfu_tile/1_synth.v"
+def = "build/1150/tfu_tile/6_final.def"
+gds = "build/1150/tfu_tile/6_final.gds"
+
+# The top level feeds the tile from M7 across its M6 supply pins, so the
+# drop is taken from those pins, which is what sign-off does for a block
+# with supply pins and no sources of its own.
+[power]
+mode = "func"
+
+# The chains are stitched after global placement, and scan_out, tied low in
+# the RTL, is rewired to the last flip-flop of each chain.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/1150/tfu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1150/tfu_tile_shift.sdc"]
+
+# Port budgets of the tile, derived from the top level's paths in
+# constraints/tfu_tile_func.sdc
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_word*"
+modes = ["func"]
+input_ns = [0.050, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.010, 0.265]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "texel_ready"
+modes = ["func"]
+input_ns = [0.010, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "texel_*"
+modes = ["func"]
+output_ns = [0.005, 0.405]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.570]
+load_ff = 4.0
+
+# Reset, scan_in and scan_en
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.005, 0.740]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,111 @@
+# The tile after leakage recovery: threshold-voltage swaps on the closed
+# database, with the sign-off settings of signoff/tfu_tile.toml
+include = "signoff/tfu_tile.limits.toml"
+name = "tfu_tile-1150-recovery"
+design = "designs/tfu_tile_1150.json"
+
+# The 1.15 GHz grade: the limits' clock bound is the 1.06 GHz grade's
+# 943 ps, and this grade's own clock is 870 ps
+[[goal]]
+figure = "period_ns"
+max = 0.870
+
+[files]
+synth = "build/1150/tfu_tile/1_synth.v"
+def = "build/1150/tfu_tile/7_recovery.def"
+gds = "build/1150/tfu_tile/7_recovery.gds"
+
+# A swap between flavours of one footprint changes masters only: cells
+# stay where they were, and every wire, via and fill shape stays on M1 to
+# M6. The clock tree's cells keep their masters and places.
+[frozen]
+start = "build/1150/tfu_tile/6_final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
+reason = "leakage recovery swaps masters between flavours of the same footprint"
+
+# Power of the closed tile's whole run (build/1150/signoff_tile_full, 9.438 mW,
+# of which 0.0111 mW leakage); recovery may not raise either
+[[goal]]
+figure = "power_mw"
+max = 9.438
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.01113
+
+[power]
+mode = "func"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/1150/tfu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1150/tfu_tile_shift.sdc"]
+
+# Port budgets of the tile, as in signoff/tfu_tile.toml
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_word*"
+modes = ["func"]
+input_ns = [0.050, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.010, 0.265]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "texel_ready"
+modes = ["func"]
+input_ns = [0.010, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "texel_*"
+modes = ["func"]
+output_ns = [0.005, 0.405]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.570]
+load_ff = 4.0
+
+# Reset, scan_in and scan_en
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.005, 0.740]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
