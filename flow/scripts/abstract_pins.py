@@ -86,10 +86,14 @@ def parse_rect(line):
     return tuple(to_dbu(word) for word in words[1:5])
 
 
-def obstructions(lines):
+def obstructions(lines, path):
     """Obstruction rectangles by layer, with the line range of the OBS block."""
-    start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
-    stop = next(index for index in range(start, len(lines)) if lines[index].strip() == "END")
+    start = next((index for index, line in enumerate(lines) if line.strip() == "OBS"), None)
+    if start is None:
+        sys.exit(f"abstract_pins: {path} has no OBS block")
+    stop = next((index for index in range(start, len(lines)) if lines[index].strip() == "END"), None)
+    if stop is None:
+        sys.exit(f"abstract_pins: the OBS block of {path} has no END")
     by_layer = defaultdict(list)
     layer = None
     for line in lines[start + 1:stop]:
@@ -104,7 +108,10 @@ def obstructions(lines):
 def check(lef, keepouts):
     """No obstruction inside a pin's keep-out."""
     lines = open(lef).read().splitlines()
-    _, _, by_layer = obstructions(lines)
+    _, _, by_layer = obstructions(lines, lef)
+    count = sum(len(pins) for pins in keepouts.values())
+    if not count:
+        sys.exit("abstract_pins: no pin keep-outs to check")
     blocked = 0
     for layer, pins in keepouts.items():
         for name, keepout in pins:
@@ -115,13 +122,12 @@ def check(lef, keepouts):
                     blocked += 1
     if blocked:
         sys.exit(f"abstract_pins: {blocked} obstructions inside pin keep-outs")
-    count = sum(len(pins) for pins in keepouts.values())
     print(f"abstract_pins: {count} pin keep-outs clear of obstructions")
 
 
 def rewrite(raw, windows, keepouts, caps, shapes, out):
     lines = open(raw).read().splitlines()
-    start, stop, by_layer = obstructions(lines)
+    start, stop, by_layer = obstructions(lines, raw)
 
     # Metal in the windows: a pin net's own joins its pin, any other stays
     # covered exactly, and none may lie in another net's keep-out
@@ -131,11 +137,13 @@ def rewrite(raw, windows, keepouts, caps, shapes, out):
             own_windows[name, layer].append(window)
     port_shapes = defaultdict(list)
     covered = defaultdict(list)
+    foreign = 0
     for net, layer, rect in shapes:
         for name, keepout in keepouts.get(layer, []):
             if net != name and overlaps(rect, keepout):
-                sys.exit(f"abstract_pins: {net} has metal inside the keep-out of pin {name} "
-                         f"on {layer} at {[to_micron(v) for v in rect]}")
+                print(f"FAIL  {net} has metal inside the keep-out of pin {name} "
+                      f"on {layer} at {[to_micron(v) for v in rect]}")
+                foreign += 1
         own = own_windows.get((net, layer), [])
         for window in own:
             if overlaps(rect, window):
@@ -143,6 +151,9 @@ def rewrite(raw, windows, keepouts, caps, shapes, out):
         for name, window in windows.get(layer, []):
             if overlaps(rect, window):
                 covered[layer].extend(subtract_all([intersect(rect, window)], own))
+
+    if foreign:
+        sys.exit(f"abstract_pins: {foreign} shapes of other nets inside pin keep-outs")
 
     # Obstructions less the windows
     kept = 0

@@ -221,7 +221,8 @@ if {[llength $unplaced]} {
 # Spacing of the pins
 #
 # Pins of different nets must stand at least two tracks apart along every
-# edge, since the abstract keeps other nets one track clear beside a pin.
+# edge, which leaves the chip's router a free track between neighbouring
+# pins.
 set edges [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

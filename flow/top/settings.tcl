@@ -46,11 +46,13 @@ set pin_layer_north_south M5
 set pin_layer_east_west M4
 
 # The hand-off abstract opens its cover 0.12 um around each pin on M5 and
-# M6, as the tile's does. Pins of different nets have a free M5 track
-# between them (pins.tcl), so another net must clear a whole track beside
-# a pin, as at the tile.
+# M6, as the tile's does. The keep-out that the macro's own metal of other
+# nets must clear runs straight ahead of a pin alone: 0.048 um of overshoot
+# that the cap leaves the chip's wire, and M5's 0.024 um end-of-line
+# spacing. M5's side spacing is the gap to the next track, so the macro's
+# metal there stays in the abstract as it is, with no side keep-out.
 set pin_window 0.12
-set pin_keepout_side 0.048
+set pin_keepout_side 0
 set pin_keepout_end 0.072
 set pin_sides {
   clk south
