@@ -98,7 +98,14 @@ Positions are the x of the pin's centre.
 Any two pins of different nets have at least one free M5 track between them, so no two stand less than 0.096 um apart from centre to centre.
 The tiles' scan ports are placed last, each on the track nearest its even share of the tile's middle half that has a free track on both sides.
 A port that would fall among the ``fill_data`` or ``req_data`` pins moves by up to 0.288 um this way (for example ``scan_in[15]`` at 340.140, two tracks west of ``fill_data[420]`` at 340.236).
-The abstract keeps other nets 0.048 um clear of each pin's sides and 0.072 um clear beyond its inner end, like the tile's abstract.
+Inside a window the abstract is open, except where the macro's own metal of another net lies, which stays covered as drawn.
+The chip's wire may run along a pin or land on it with an M5 to M6 via, and the 0.072 um cap of obstruction beyond the window holds the wire's end to at most 0.048 um past the pin's inner end.
+The views fail if the macro's metal of another net lies within 0.072 um straight ahead of a pin, which is that 0.048 um and M5's end-of-line spacing of 0.024 um.
+Beside a pin no such keep-out is needed.
+The pin, a chip wire on it and the via's M5 enclosure are all 0.024 um wide, and the gap to the next track is M5's side spacing of 0.024 um, so metal on the next track is legal for both the macro and the chip.
+The chip's router can use the tracks on both sides of a pin, and the abstract shows the macro's own metal there.
+The end-of-line keep-out of M5 reaches 0.02425 um beside a line end and counts only corners, so a corner of other metal on the next track within 0.048 um of a wire's end is the one case left to the chip's DRC of the merged GDS.
+The tile's abstract still keeps a side keep-out of 0.048 um, which the top was laid out against.
 
 Supply pins
 -----------
@@ -321,7 +328,7 @@ The stage's figures stand in ``LEVEL_vt.rpt`` of the hand-off views.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from their recovered databases (``7_recovery``) into ``build/views/tfu/`` and ``build/views/tfu_tile/``.
+``make views`` builds the hand-off views of both levels from their recovered databases (``7_recovery``) into ``build/views/GRADE/tfu/`` and ``build/views/GRADE/tfu_tile/``, where ``GRADE`` is 1060 for the 1.06 GHz grade and 1150 for the 1.15 GHz grade.
 ``make views VIEW_STAGE=6_final`` takes the routed databases instead.
 The views are never committed.
 
@@ -349,14 +356,61 @@ Each timing model is written in a layout session of its own, with that corner's 
 The sessions read the functional constraints without their ``set_driving_cell`` lines, since a model would otherwise count the clock port's driver into every arc.
 The top's models are written with the tile's models and the SRAM's view loaded.
 Every model is written from OpenROAD's extraction of its level, which is the one that sign-off makes, read ahead of the constraints, and the SPEF files delivered are that extraction.
-``make views`` then compares each model with the netlists and SPEF that it stands for, arc by arc at SS and FF, and fails past 5 ps or 2% of an arc longer than 250 ps.
+
+The same models serve scan shift, so no shift-mode model is delivered.
+Each ``scan_in`` pin has setup and hold arcs and each ``scan_out`` pin clock-to-output arcs, and these are the same paths with ``scan_en`` high as with it low.
+The kit's scan flip-flops carry an unconditional check on ``SI`` that is the worst of its ``SE`` conditions, so the check that binds is the same in both modes.
+``scan_en`` has a capacitance and no arc, since the constraints of both modes hold it constant.
+The model check below shows that the scan arcs agree with the netlists timed in shift mode.
+
+``make views`` then compares each model with the netlists and SPEF that it stands for, arc by arc, and fails past 5 ps or 2% of an arc longer than 250 ps.
+Every arc (setup, hold, clock to output late and early, and the clock pin's early and late arrival) is compared at SS, TT and FF in functional mode.
+In shift mode the scan ports' arcs are compared at the same corners, against the netlists timed with ``LEVEL_shift.sdc``, and a ``scan_in`` or ``scan_out`` pin that neither view times fails the check.
+The bound is the same at TT, because TT lies between SS and FF in every delay and slew that the models' tables hold.
 The tile's models are compared in the macro, at the slews and loads that its pins see there, and the macro's against both levels' netlists timed flat.
-In the closing run of release 1.1 the worst arc of the tile's models was 1.7 ps off and of the macro's 3.8 ps (``build/checks/models/*/report.txt``).
+The worst arcs of the 1.06 GHz grade's views in ``build/views/1060/`` are below, from ``make model-check MODEL_CHECK_DIR=build/h_models/check`` (``build/h_models/check/{recovered,macro}/report.txt``), each as the error and its bound in ps.
+The error is the model's slack less the netlist's, so a positive error is an optimistic model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - ``tfu_tile`` in ``tfu``
+     - ``tfu_tile`` alone
+     - ``tfu``
+   * - SS, functional
+     - +1.3 of 5.0, clock late
+     - -0.9 of 5.1, clock to output min
+     - -2.4 of 5.0, hold (``scan_in[4]``)
+   * - TT, functional
+     - -1.4 of 5.0, clock to output max
+     - -0.5 of 5.0, clock to output min
+     - -2.7 of 5.0, hold (``scan_in[4]``)
+   * - FF, functional
+     - -1.3 of 5.0, clock to output max
+     - -0.4 of 5.0, clock to output min
+     - -2.4 of 5.0, hold (``scan_in[4]``)
+   * - SS, shift
+     - +1.3 of 5.0, clock late
+     - -0.7 of 5.1, clock to output min
+     - -2.4 of 5.0, hold (``scan_in[4]``)
+   * - TT, shift
+     - -1.4 of 5.0, clock to output max
+     - -0.3 of 5.0, clock to output min
+     - -2.7 of 5.0, hold (``scan_in[4]``)
+   * - FF, shift
+     - -1.3 of 5.0, clock to output max
+     - -0.3 of 5.0, clock to output min
+     - -2.4 of 5.0, hold (``scan_in[4]``)
+
+The tile's worst arcs in the macro are at its clock pin and ``scan_out[0]``, and the macro's at ``scan_in[4]``.
+No arc is past its bound, and the closed pair (``make model-check-closed MODEL_CHECK_DIR=build/h_models/check``) gives the same worst errors to 0.1 ps.
 The kit has a single set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name, and only the cell libraries differ between corners.
 Each mode's SDC is written from a session at SS, with every port budget tied to a register at the mean clock arrival (``-reference_pin``), so that it times the netlist and SPEF without the sign-off helper that the source constraints call.
 
-The rule then checks that every file is there and not empty, reads every Liberty back and fails on any error, holds each Vt report to the limits above with every database's row and leakage present, and writes ``build/views/README.txt``.
+The rule then checks that every file is there and not empty, reads every Liberty back and fails on any error, holds each Vt report to the limits above with every database's row and leakage present, and writes ``build/views/GRADE/README.txt``.
 ``make views-cases`` shows the check failing on a cut Liberty, an empty abstract, a missing netlist and six faulty Vt reports, and the Vt report failing when a leakage figure is missing.
+``make model-check-cases`` shows the model check failing on copies of the tile's models with one pin's setup raised by 10 ps, as listed in ``tests/cases/models/raised_setup.txt``: ``lane_word[64]`` at SS and at TT in functional mode, and ``scan_in[0]`` at SS in shift mode.
 
 The SRAM has a typical view only, which serves at every corner with its cell delays derated by 10%.
 These figures rest on it and are estimates:
@@ -378,6 +432,6 @@ Not checked
 * The M9 supply straps are pins under the abstract's cover of M9, and landing a chip grid on them through that cover was not tried.
 * The kit gives no current-density limits, so electromigration was not checked.
 * The macro was signed off in R0 alone, with the drivers and loads above rather than the chip's.
-* The timing models were compared with timing of the netlists and SPEF at SS and FF in functional mode (``make model-check``), not at TT and not in shift mode.
+* In shift mode the timing models were compared on the scan ports alone (``make model-check``), and the other ports' arcs in functional mode only.
 * The switch of ``scan_en`` between shift and capture is timed in neither mode, and no test patterns were generated.
 * Power was analysed at TT alone.

@@ -6,6 +6,7 @@ source flow/common/libraries.tcl
 set session $::env(MODEL_SESSION)
 set view $::env(MODEL_VIEW)
 set corner $::env(MODEL_CORNER)
+set mode $::env(MODEL_MODE)
 set work [file dirname $::env(MODEL_TSV)]
 set top tfu
 set tile tfu_tile
@@ -119,7 +120,7 @@ if {$view eq "netlist" && $session eq $tile} {
 
 # Constraints
 #
-# In context both views read the top's functional constraints after the
+# In context both views read the top's constraints of the mode after the
 # tree. The model's session writes them out as resolved, with the port
 # budgets' reference pin, and the netlist's session reads that file, so
 # that both count the budgets from the same register.
@@ -142,7 +143,7 @@ if {$session eq "context"} {
     append dropped {|^\s*set_(driving_cell|load)\M}
   }
   set kept [lsearch -all -inline -not -regexp [split $sdc_text \n] $dropped]
-  set sdc $work/${session}_${view}_$corner.sdc
+  set sdc $work/${session}_${view}_${corner}_$mode.sdc
   set channel [open $sdc w]
   puts $channel [join $kept \n]
   close $channel
@@ -287,6 +288,7 @@ set channel [open $::env(MODEL_TSV).new w]
 puts $channel "# session $session"
 puts $channel "# view $view"
 puts $channel "# corner $corner"
+puts $channel "# mode $mode"
 puts $channel "# period [get_property $clock period]"
 puts $channel "# setup_uncertainty [dict get $uncertainty setup]"
 puts $channel "# hold_uncertainty [dict get $uncertainty hold]"

@@ -3,12 +3,19 @@
 
 import argparse
 import math
+import re
 import sys
 
 BOUND_PS = 5.0
 BOUND_SHARE = 0.02
 LONG_ARC_PS = 250.0
 WORST_SHOWN = 20
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+
+# Shift mode times the scan chains alone, so only the scan ports' arcs are
+# compared there
+SCAN_PORT = re.compile(r"^scan_(in|out|en)(\[\d+\])?$")
 
 
 class SessionError(Exception):
@@ -50,9 +57,11 @@ def read_session(path):
         raise SessionError(f"{path}: the session failed, {meta['fail']}")
     if not ended:
         raise SessionError(f"{path} has no end line, so its session did not finish")
-    for key in ("session", "view", "corner", "period"):
+    for key in ("session", "view", "corner", "mode", "period"):
         if key not in meta:
             raise SessionError(f"{path} gives no {key}")
+    if meta["corner"] not in CORNERS or meta["mode"] not in MODES:
+        raise SessionError(f"{path} is at an unknown corner or mode, {meta['corner']} {meta['mode']}")
     return {"path": path, "meta": meta, "inputs": inputs, "pins": pins, "clocks": clocks}
 
 
@@ -85,8 +94,9 @@ def clock_of(name, clocks):
 
 
 def compare(model, netlist, problems):
-    """Arcs of one corner: (class, pin, error, value, bound, model slack, netlist slack)."""
-    corner = model["meta"]["corner"]
+    """Arcs of one corner and mode: (class, pin, error, value, bound, model slack, netlist slack)."""
+    corner = f"{model['meta']['corner']} {model['meta']['mode']}"
+    scan_only = model["meta"]["mode"] == "shift"
     period = float(model["meta"]["period"])
     setup_margin = float(model["meta"].get("setup_uncertainty", 0))
     hold_margin = float(model["meta"].get("hold_uncertainty", 0))
@@ -96,6 +106,8 @@ def compare(model, netlist, problems):
     names = set(model["pins"]) | set(netlist["pins"])
     clock_pins = set(model["clocks"]) | set(netlist["clocks"])
     for name in sorted(names - clock_pins):
+        if scan_only and not SCAN_PORT.match(name.rpartition("/")[2]):
+            continue
         if name not in model["pins"] or name not in netlist["pins"]:
             view = "model" if name not in model["pins"] else "netlist"
             problems.append(f"{name} is missing from the {view} at {corner}")
@@ -117,6 +129,8 @@ def compare(model, netlist, problems):
             reference, _, _ = worst(netlist_row, delay)
             timed = [math.isfinite(slack), math.isfinite(reference)]
             if not any(timed):
+                if scan_only and not name.rpartition("/")[2].startswith("scan_en"):
+                    problems.append(f"{label} {corner} of scan port {name} is timed in neither view")
                 untimed.append(name)
                 continue
             if not all(timed):
@@ -182,7 +196,12 @@ def table_report(name, paths, lines, arc_lines):
             problems.append(str(error))
     by_corner = {}
     for session in sessions:
-        by_corner.setdefault(session["meta"]["corner"], {})[session["meta"]["view"]] = session
+        key = (MODES.index(session["meta"]["mode"]), CORNERS.index(session["meta"]["corner"]))
+        views = by_corner.setdefault(key, {})
+        if session["meta"]["view"] in views:
+            problems.append(f"{session['path']} repeats the {session['meta']['view']} at "
+                            f"{session['meta']['corner']} in {session['meta']['mode']} mode")
+        views[session["meta"]["view"]] = session
 
     lines.append(name)
     lines.append("")
@@ -191,21 +210,22 @@ def table_report(name, paths, lines, arc_lines):
         lines.append(f"  read {item}")
     for session in sessions:
         meta = session["meta"]
-        lines.append(f"  {meta['view']:<8s} {meta['corner']}  {session['path']}  "
+        lines.append(f"  {meta['view']:<8s} {meta['corner']} {meta['mode']:<5s}  {session['path']}  "
                      f"worst setup {float(meta['worst_setup']):.1f} ps, hold {float(meta['worst_hold']):.1f} ps")
     lines.append("")
 
     arcs = []
     untimed = {}
     figures = []
-    for corner in sorted(by_corner, reverse=True):
-        views = by_corner[corner]
+    titles = {key: f"{CORNERS[key[1]]} {MODES[key[0]]}" for key in by_corner}
+    for key in sorted(by_corner):
+        views = by_corner[key]
         if set(views) != {"model", "netlist"}:
-            problems.append(f"{corner} has no {'model' if 'model' not in views else 'netlist'} session")
+            problems.append(f"{titles[key]} has no {'model' if 'model' not in views else 'netlist'} session")
             continue
-        corner_arcs, untimed[corner] = compare(views["model"], views["netlist"], problems)
+        corner_arcs, untimed[titles[key]] = compare(views["model"], views["netlist"], problems)
         arcs += corner_arcs
-        figures += [(corner,) + row for row in clock_figures(views["model"], views["netlist"])]
+        figures += [(titles[key],) + row for row in clock_figures(views["model"], views["netlist"])]
     if not by_corner:
         problems.append("no session to compare")
 
@@ -217,20 +237,20 @@ def table_report(name, paths, lines, arc_lines):
     if any(clock["driver"] != name.rpartition("/")[2] for session in sessions
            for name, clock in session["clocks"].items()):
         labels += ["clock early", "clock late"]
-    expected = [f"{label} {corner}" for corner in sorted(by_corner, reverse=True) for label in labels]
-    lines.append(f"  {'class':<26s} {'arcs':>5s} {'worst_ps':>9s} {'worst':>7s} {'bound_ps':>8s}  "
+    expected = [f"{label} {titles[key]}" for key in sorted(by_corner) for label in labels]
+    lines.append(f"  {'class':<32s} {'arcs':>5s} {'worst_ps':>9s} {'worst':>7s} {'bound_ps':>8s}  "
                  f"{'result':<6s} pin")
     failed = 0
     for label in expected + [label for label in classes if label not in expected]:
         members = [arc for arc in arcs if arc[0] == label]
         if not members:
             problems.append(f"no arc of class {label}")
-            lines.append(f"  {label:<26s} {0:>5d} {'-':>9s} {'-':>7s} {'-':>8s}  FAIL")
+            lines.append(f"  {label:<32s} {0:>5d} {'-':>9s} {'-':>7s} {'-':>8s}  FAIL")
             continue
         past = [arc for arc in members if abs(arc[2]) > arc[4]]
         failed += len(past)
         top = max(members, key=lambda arc: abs(arc[2]) / arc[4])
-        lines.append(f"  {label:<26s} {len(members):>5d} {signed(top[2]):>9s} {share(top[2], top[3]):>7s} "
+        lines.append(f"  {label:<32s} {len(members):>5d} {signed(top[2]):>9s} {share(top[2], top[3]):>7s} "
                      f"{top[4]:>8.1f}  {'FAIL' if past else 'PASS':<6s} {top[1]}"
                      + (f"  ({len(past)} past the bound)" if past else ""))
     for corner, names in untimed.items():
@@ -240,10 +260,10 @@ def table_report(name, paths, lines, arc_lines):
     lines.append("")
 
     lines.append(f"  {WORST_SHOWN} worst arcs, by disagreement over bound")
-    lines.append(f"  {'class':<26s} {'pin':<38s} {'model_ps':>9s} {'netlist_ps':>10s} {'error_ps':>9s} "
+    lines.append(f"  {'class':<32s} {'pin':<38s} {'model_ps':>9s} {'netlist_ps':>10s} {'error_ps':>9s} "
                  f"{'value_ps':>9s} {'bound_ps':>8s}  result")
     for arc in sorted(arcs, key=lambda arc: -abs(arc[2]) / arc[4])[:WORST_SHOWN]:
-        lines.append(f"  {arc[0]:<26s} {arc[1]:<38s} {arc[5]:>9.1f} {arc[6]:>10.1f} {signed(arc[2]):>9s} "
+        lines.append(f"  {arc[0]:<32s} {arc[1]:<38s} {arc[5]:>9.1f} {arc[6]:>10.1f} {signed(arc[2]):>9s} "
                      f"{arc[3]:>9.1f} {arc[4]:>8.1f}  {'FAIL' if abs(arc[2]) > arc[4] else 'PASS'}")
     lines.append("")
 
@@ -252,11 +272,11 @@ def table_report(name, paths, lines, arc_lines):
         lines.append("  first cells in the block (in the model, at the model's pin) and the net's capacitance. The")
         lines.append("  wire outside the block is the same in both views, so the capacitances differ by the model")
         lines.append("  pin's capacitance less the block's own clock wire and pins.")
-        lines.append(f"  {'corner':<6s} {'pin':<22s} {'driver':<28s} {'late_model':>10s} {'late_netlist':>12s} "
+        lines.append(f"  {'corner':<10s} {'pin':<22s} {'driver':<28s} {'late_model':>10s} {'late_netlist':>12s} "
                      f"{'slew_model':>10s} {'slew_netlist':>12s} {'load_model':>10s} {'load_netlist':>12s} "
                      f"{'model_fF':>9s} {'netlist_fF':>10s}")
         for row in figures:
-            lines.append(f"  {row[0]:<6s} {row[1]:<22s} {row[2]:<28s} {row[3]:>10.1f} {row[4]:>12.1f} "
+            lines.append(f"  {row[0]:<10s} {row[1]:<22s} {row[2]:<28s} {row[3]:>10.1f} {row[4]:>12.1f} "
                          f"{row[5]:>10.1f} {row[6]:>12.1f} {row[7]:>10.1f} {row[8]:>12.1f} {row[9]:>9.3f} "
                          f"{row[10]:>10.3f}")
         lines.append("")
@@ -269,7 +289,7 @@ def table_report(name, paths, lines, arc_lines):
     lines.append("")
 
     for arc in sorted(arcs, key=lambda arc: (arc[0], arc[1])):
-        arc_lines.append(f"{'FAIL' if abs(arc[2]) > arc[4] else 'PASS'}  {arc[0]:<26s} {arc[1]:<38s} "
+        arc_lines.append(f"{'FAIL' if abs(arc[2]) > arc[4] else 'PASS'}  {arc[0]:<32s} {arc[1]:<38s} "
                          f"{signed(arc[2], 2):>9s} {arc[3]:>9.1f} {arc[4]:>6.1f}  {arc[5]:.2f} {arc[6]:.2f}")
     return verdict == "PASS"
 
@@ -278,7 +298,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--title", required=True)
     parser.add_argument("--table", nargs="+", action="append", required=True, metavar=("NAME", "TSV"),
-                        help="a table's name and its sessions' pin tables, model and netlist at each corner")
+                        help="a table's name and its sessions' pin tables, model and netlist at each corner and mode")
     parser.add_argument("--report", required=True)
     parser.add_argument("--arcs", required=True, help="every arc with its result")
     arguments = parser.parse_args()
