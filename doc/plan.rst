@@ -379,35 +379,224 @@ On the south edge, ``fill_data[64m+63:64m]`` faces the 10 um channel of SRAM ``m
 Tile port budgets
 -----------------
 
-The tile is timed on its own, so each of its ports gets the part of the cycle that the top's path leaves at the tile's edge.
-Every budget counts from the mean clock arrival at the tile's registers, as the top's do.
+The tile is signed off alone, so each of its ports gets the part of the cycle that the top leaves at the tile's edge.
+Every budget counts from the mean clock arrival at the tile's own registers.
+We check the budgets by timing the same pins twice, once in each of the eight copies with the macro flat and once in the tile alone with its own constraints, and we compare the two at the tile's boundary cells.
+
+At an input we compare the arrival at the output pin of each cell inside the tile that the port's net drives (the input buffers ``input*``).
+Flat, that arrival holds the top's real driver, wire and slew.
+Alone, it holds the budget, the driving cell (``BUFx2_ASAP7_75t_R``) and the same buffer.
+Past that pin the netlist and the parasitics are the tile's own on both sides, so the comparison covers everything that the budget stands for and nothing else.
+At an output we compare the required time at the input pin of the tile's last cell (the output buffers ``output*``), which takes the top's real load flat and the 4 fF load and the output budget alone.
+
+Flat figures count from the mean clock arrival at the copy's own registers, and alone figures from the mean at the tile's registers.
+An alone figure therefore contains the offset of the constraints' reference register from the mean (about 11 ps either way at SS), exactly as the tile's sign-off sees it.
+Flat, the top's port budgets take their reference register from all the macro's registers, while the top's sign-off counts from its own, so paths that start or end at a top port (``rst_n``, ``scan_in``, ``tex_ready``, ``tex_*``, ``scan_out``) are recounted from the mean of the top's own registers as in "Timing margins".
+
+``flow/scripts/tile_budgets.tcl`` takes both figures on sign-off's extraction (``STAGE.rcx.spef``), one corner a session in functional mode.
+Each figure is the worst over rising and falling transitions, latest and earliest at an input and the setup and hold required times at an output.
+``flow/scripts/tile_budgets.py`` then compares every pin of every copy with the same pin alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - budget (ps)
-     - derivation
-   * - ``lane_word``
-     - 630 in
-     - SRAM clock to output 240, up to 335 um of repeated wire 220, 8:1 word select 70, 5% OCV 27, skew between the SRAM clock pin and the tile's registers 40, and 30 in hand
-   * - other ``lane_*``
-     - 250 in
-     - crossbar slice registers just south of the tile, a buffer and a short wire
-   * - ``texel_ready``
-     - 540 in
-     - the top's 420 plus up to 230 um of repeated wire over the tile row
-   * - ``rst_n``, ``scan_in``
-     - 600 in
-     - the top's 450 plus the spine
-   * - ``texel_valid``, ``texel_data``
-     - 360 out
-     - the top's 330 plus a few micrometres up to the ports
-   * - ``scan_out``
-     - 570 out
-     - the top's 420 plus the spine
+   * - side
+     - input fails when
+     - output fails when
+   * - maximum
+     - flat latest + M > alone latest
+     - flat setup required - M < alone setup required
+   * - minimum
+     - flat earliest - M < alone earliest
+     - flat hold required + M > alone hold required
 
-The tile keeps 943 - 630 - 30 = 283 ps from its ``lane_word`` pins to the lane input registers, which sit along its south edge.
+Both sides are checked at SS and FF.
+A pin with no timed path is listed with its reason and counted per group.
+In the closed and recovered pairs these are ``lane_slot`` (tied off by the top), ``scan_en`` (held at 0 in functional mode on both sides) and ``texel_valid`` of tiles 1 to 7, whose net has no load in the top.
+A pin timed flat but not alone is a failure, since the tile's sign-off would not cover it.
+
+Margin
+~~~~~~
+
+Both sides use the same timer and the same extraction, so M only has to cover the disagreements that remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ps
+     - measured by
+   * - tile alone against its copies flat behind the boundary cells
+     - 3
+     - bound of ``make boundary-timing``
+   * - layout timer against sign-off's timer
+     - 3.8
+     - worst arc of the macro in ``make model-check``
+   * - guard
+     - 3.2
+     -
+   * - M
+     - 10
+     -
+
+The budget that just passes follows from the measured differences, because the alone figures move one for one with the budget.
+For a maximum budget it is the present budget plus the worst difference (flat later than alone at an input, flat required earlier at an output) plus M, rounded up to 5 ps.
+For a minimum budget it is the present budget plus the smallest difference on the hold side less M, rounded down to 5 ps.
+
+Budgets of the 1.06 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``make tile-budgets`` on the closed pair (``6_final``) and the recovered pair (``7_recovery``) with the grade's constraints.
+The maximum side is set at SS and the minimum side at FF, and the worst of the two pairs is given.
+A positive difference on the maximum side means that the top arrives later (or needs the data earlier) than the tile's sign-off assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - max difference (ps)
+     - margin left (ps)
+     - min difference (ps)
+     - margin left (ps)
+     - budget now max / min
+     - budget needed max / min
+   * - ``lane_word``
+     - +112.0
+     - -122.0
+     - +80.5
+     - +70.5
+     - 630 / 0
+     - 755 / 70
+   * - other ``lane_*``
+     - -0.8
+     - -9.2
+     - +32.9
+     - +22.9
+     - 250 / 0
+     - 260 / 20
+   * - ``texel_ready``
+     - +8.3
+     - -18.3
+     - +32.2
+     - +22.2
+     - 540 / 0
+     - 560 / 20
+   * - ``texel_valid``, ``texel_data``
+     - +11.4
+     - -21.4
+     - +22.7
+     - +12.7
+     - 360 / 0
+     - 385 / 10
+   * - ``rst_n``, ``scan_in``
+     - +80.4
+     - -90.4
+     - +24.4
+     - +14.4
+     - 600 / 0
+     - 695 / 10
+   * - ``scan_out``
+     - -17.5
+     - +7.5
+     - +35.8
+     - +25.8
+     - 570 / 0
+     - 565 / 25
+
+The recovered top sets every maximum row but ``texel_*`` and ``scan_out``.
+On the closed pair ``lane_word`` is 90.0 ps late (tile 7, ``input670``) and ``rst_n`` 36.1 ps, so the recovered top's longer wires add about 22 ps and 44 ps.
+The recovered pair also misses by 0.7 ps on the maximum side of ``rst_n`` at FF.
+The present budgets fail on every group but ``scan_out``, so the tile has to be closed again against the needed ones before they can be applied.
+
+Timed alone with the needed budgets (the tile's constraints with only the port delays changed), the tile keeps the following worst slack on the paths from or to each group.
+The closed and recovered tiles agree within 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``lane_word``
+     - -12.0
+     - +82.0
+   * - other ``lane_*``
+     - +353.6
+     - +31.5
+   * - ``texel_ready``
+     - +58.7
+     - +46.1
+   * - ``texel_valid``, ``texel_data``
+     - +298.9
+     - +56.7
+   * - ``rst_n``, ``scan_in``
+     - +50.6
+     - +22.1
+   * - ``scan_out``
+     - +156.0
+     - +78.8
+
+Only ``lane_word`` fails, by 12.0 ps into ``word_3`` of lane 1.
+
+Budgets of the 1.15 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No pair of this grade had been extracted yet, so the first proposal times the 1.06 GHz grade's databases with the 1.15 GHz constraints (``make tile-budgets GRADE=1150 TILE_DIR=build/tfu_tile TOP_DIR=build/tfu``).
+The flat arrivals and required times count from the copies' own registers and do not depend on the period, and the alone figures depend only on the budgets, so the needed budgets are those of the 1.06 GHz grade.
+``scan_en`` has a group of its own here, which is untimed on both sides and keeps its 300 ps for the layout's repairs.
+
+At the constraints now in ``constraints/1150`` the check fails only on ``lane_word``, whose 750 ps leaves 2.0 ps less than M on the recovered pair (tile 7, ``input548``), and the sign-off tables ``signoff/tfu_tile_1150*.toml`` agree with the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - budget now max / min
+     - budget needed max / min
+     - setup at SS with the needed budgets (ps)
+     - hold at FF with the needed budgets (ps)
+   * - ``lane_word``
+     - 750 / 50
+     - 755 / 70
+     - -85.0
+     - +82.0
+   * - other ``lane_*``
+     - 265 / 10
+     - 260 / 20
+     - +280.6
+     - +31.5
+   * - ``texel_ready``
+     - 570 / 10
+     - 560 / 20
+     - -14.3
+     - +46.1
+   * - ``texel_valid``, ``texel_data``
+     - 405 / 5
+     - 385 / 10
+     - +225.9
+     - +56.7
+   * - ``rst_n``, ``scan_in``
+     - 740 / -5
+     - 695 / 10
+     - -22.4
+     - +22.1
+   * - ``scan_en``
+     - 300 / 0
+     - untimed
+     - -
+     - -
+   * - ``scan_out``
+     - 570 / 0
+     - 565 / 25
+     - +83.0
+     - +78.8
+
+The slack columns time the 1.06 GHz tile alone at 870 ps, so they show how far that tile is from the grade rather than a tile of the grade.
+A tile of the grade must be 85 ps faster behind ``lane_word``, and 14.3 ps and 22.4 ps faster behind ``texel_ready`` and ``rst_n``.
+
+``make tile-budgets`` checks the closed and recovered pairs of the current grade, and also that the grade's ``[[timing.port]]`` tables in ``signoff/tfu_tile*.toml`` agree with the tile's constraints.
+It fails on any miss, on a missing or unfinished table, on an unparsed line, and on constraints that changed after the tile was timed alone.
+``make tile-budgets-cases`` times the tile alone with constraints that hold the needed budgets except ``lane_word``, which sits 20 ps under the 730 ps that the closed pair needs, and shows the check failing on ``lane_word`` by exactly 20.0 ps.
 
 SRAM read path
 --------------

@@ -35,8 +35,8 @@ sdc = ["constraints/1150/tfu_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/1150/tfu_tile_shift.sdc"]
 
-# Port budgets of the tile, derived from the top level's paths in
-# constraints/tfu_tile_func.sdc
+# Port budgets of the tile, as in constraints/1150/tfu_tile_func.sdc, which make tile-budgets
+# holds to the macro's flat timing
 
 [[timing.port]]
 name = "clk"
@@ -46,13 +46,13 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "lane_word*"
 modes = ["func"]
-input_ns = [0.050, 0.750]
+input_ns = [0.060, 0.755]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.010, 0.265]
+input_ns = [0.010, 0.270]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -64,26 +64,27 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "texel_*"
 modes = ["func"]
-output_ns = [0.005, 0.405]
+output_ns = [0.000, 0.400]
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.570]
+output_ns = [0.015, 0.575]
 load_ff = 4.0
 
-# Reset, scan_in and scan_en
+# scan_en, which only the layout's repairs time in this mode
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 
+# Reset and scan_in
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.005, 0.740]
+input_ns = [0.000, 0.705]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Scan shift at 100 MHz

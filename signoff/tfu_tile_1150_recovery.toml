@@ -61,13 +61,13 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "lane_word*"
 modes = ["func"]
-input_ns = [0.050, 0.750]
+input_ns = [0.060, 0.755]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.010, 0.265]
+input_ns = [0.010, 0.270]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -79,26 +79,27 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "texel_*"
 modes = ["func"]
-output_ns = [0.005, 0.405]
+output_ns = [0.000, 0.400]
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.570]
+output_ns = [0.015, 0.575]
 load_ff = 4.0
 
-# Reset, scan_in and scan_en
+# scan_en, which only the layout's repairs time in this mode
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 
+# Reset and scan_in
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.005, 0.740]
+input_ns = [0.000, 0.705]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Scan shift at 100 MHz

@@ -55,38 +55,45 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "lane_word*"
 modes = ["func"]
-input_ns = [0.0, 0.630]
+input_ns = [0.060, 0.765]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.010, 0.275]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "texel_ready"
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.010, 0.575]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "texel_*"
 modes = ["func"]
-output_ns = [0.0, 0.360]
+output_ns = [0.000, 0.400]
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.570]
+output_ns = [0.015, 0.580]
 load_ff = 4.0
 
-# Reset, scan_in and scan_en
+# scan_en, which only the layout's repairs time in this mode
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Reset and scan_in
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.000, 0.710]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Scan shift at 100 MHz

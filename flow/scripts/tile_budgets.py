@@ -96,15 +96,17 @@ def check_configs(configs, ports, clock_ports, delays, sdc, faults):
             if entry is None or budget is None:
                 faults.append(f"{config}: no func {key} for {name}")
                 continue
+            # Sign-off's rule: the constraints' maximum at least the
+            # table's, their minimum at most the table's
             low, high = (1000.0 * value for value in entry[key])
-            if abs(low - budget["min"]["value"]) > 0.01 or abs(high - budget["max"]["value"]) > 0.01:
+            if budget["max"]["value"] < high - 0.01 or budget["min"]["value"] > low + 0.01:
                 text = (f"{config}: \"{entry['name']}\" {key} [{low:g}, {high:g}] ps, {sdc} has "
                         f"[{budget['min']['value']:g}, {budget['max']['value']:g}]")
                 differ.setdefault(text, []).append(name)
         for text, names in differ.items():
             faults.append(f"{text} for {len(names)} ports ({names[0]} first)")
         count = sum(len(names) for names in differ.values())
-        lines.append(f"{config}: {len(ports) - len(clock_ports)} ports against {sdc}, {count} differ")
+        lines.append(f"{config}: {len(ports) - len(clock_ports)} ports against {sdc}, {count} outside the table")
     return lines
 
 
@@ -208,6 +210,8 @@ def main():
         used = alone["header"].get("constraints")
         if used != str(sdc):
             faults.append(f"{alone['path']}: timed alone with {used}, not with {sdc}")
+        elif sdc.exists() and sdc.stat().st_mtime > alone["path"].stat().st_mtime:
+            faults.append(f"{alone['path']}: {sdc} changed after the tile was timed alone")
         if not alone["header"].get("tile budgets", "").startswith("alone "):
             faults.append(f"{alone['path']}: not a table of the tile alone")
         for row in alone["rows"]:
