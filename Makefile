@@ -90,7 +90,7 @@ include flow/abstracts.mk
 # the count and fails if any step failed.
 CI_DIR := $(BUILD)/ci
 CI_STEPS := ci-model ci-cases ci-unit ci-lanes ci-bench-top ci-bench-tile ci-mutants ci-flow-tile ci-check-cases \
-            ci-top-early ci-docs
+            ci-top-early ci-flow-tile-1150 ci-top-early-1150 ci-docs
 
 ci-flow: tile-ci
 
@@ -141,6 +141,13 @@ ci-mutants:
 
 ci-top-early:
 	$(call ci_step,$(MAKE) --no-print-directory top-ci)
+
+# The 1.15 GHz grade, in its own build folder
+ci-flow-tile-1150:
+	$(call ci_step,$(MAKE) --no-print-directory GRADE=1150 tile-ci)
+
+ci-top-early-1150:
+	$(call ci_step,$(MAKE) --no-print-directory GRADE=1150 top-ci)
 
 ci-docs:
 	$(call ci_step,python3 flow/scripts/check_rst.py doc runs tools && $(MAKE) --no-print-directory docs-cases)

@@ -1,6 +1,6 @@
 # Macro abstracts of the two grades, and the cells that layout adds
 
-ABSTRACTS_DIR ?= $(BUILD_ROOT)/h_abstracts/$(GRADE)
+ABSTRACTS_DIR ?= $(BUILD)/abstracts
 ABSTRACT_CASES := tests/cases/abstracts
 
 .PHONY: abstract-macro abstract-compare abstract-compare-cases cell-kinds cell-kinds-cases
@@ -30,7 +30,7 @@ abstract-macro:
 # which must be interchangeable.
 ABSTRACT_A ?= $(BUILD_ROOT)/views/1060/$(TOP)/$(TOP).lef $(BUILD_ROOT)/views/1060/$(TILE)/$(TILE).lef
 ABSTRACT_B ?= $(BUILD_ROOT)/views/1150/$(TOP)/$(TOP).lef $(BUILD_ROOT)/views/1150/$(TILE)/$(TILE).lef
-ABSTRACT_COMPARE_DIR ?= $(BUILD_ROOT)/h_abstracts/compare
+ABSTRACT_COMPARE_DIR ?= $(BUILD_ROOT)/abstracts_compare
 
 abstract-compare:
 	@test $(words $(ABSTRACT_A)) -eq $(words $(ABSTRACT_B)) || \

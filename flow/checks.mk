@@ -11,7 +11,8 @@ CHECK_CASES := tests/cases/checks
 # Level figures read the flat sessions' reports, so they run last
 checks:
 	$(MAKE) --no-print-directory -k -j 1 scan-tile scan-top fourstate-tile fourstate-top flat-timing \
-	  flat-timing-recovery boundary-timing boundary-timing-recovery model-check-closed macro-leakage level-figures
+	  flat-timing-recovery boundary-timing boundary-timing-recovery model-check-closed tile-budgets macro-leakage \
+	  cell-kinds level-figures
 
 # Scan flush of the routed netlists. SCAN_TOP_NETLIST can name an earlier
 # stage of the top while it is being laid out.
@@ -165,7 +166,8 @@ boundary-timing:
 
 # The recovered pair with the layout tool's own SPEF on the flat side, as
 # flat timing read it in release 1.0, where tile 1 lost 10 ps of setup
-checks-cases: boundary-cases model-check-cases macro-leakage-cases
+checks-cases: boundary-cases model-check-cases macro-leakage-cases tile-budgets-cases abstract-compare-cases \
+              cell-kinds-cases
 
 boundary-cases:
 	@mkdir -p $(CASES_DIR)
@@ -179,13 +181,28 @@ boundary-cases:
 # recovered top's own, against release 1.0's, which this script read as
 # 92.10 uW on that release's databases. LEAKAGE_BASELINE can name another
 # build folder to time beside this one.
+#
+# The 1.15 GHz grade's bound is its own closed pair's figure, and the
+# 1.06 GHz grade's recovered pair stands beside it in the table, unbounded.
 MACRO_LEAKAGE_LIMIT_UW := 92.10
 LEAKAGE_BASELINE ?=
 
+ifeq ($(GRADE),1060)
 macro-leakage:
 	LAYOUT="$(LAYOUT)" python3 flow/scripts/macro_leakage.py --build current=$(BUILD) \
 	  $(if $(LEAKAGE_BASELINE),--build baseline=$(LEAKAGE_BASELINE)) \
 	  --limit-uw $(MACRO_LEAKAGE_LIMIT_UW) --out $(CHECKS_DIR)/leakage
+else
+macro-leakage:
+	LAYOUT="$(LAYOUT)" python3 flow/scripts/macro_leakage.py --build closed=$(BUILD) --stage 6_final \
+	  --out $(CHECKS_DIR)/leakage_closed
+	limit=$$(awk '$$1 == "closed" && NF >= 5 {print $$5}' $(CHECKS_DIR)/leakage_closed/report.txt); \
+	  test -n "$$limit" || { echo "FAIL no closed figure in $(CHECKS_DIR)/leakage_closed/report.txt"; exit 1; }; \
+	  LAYOUT="$(LAYOUT)" python3 flow/scripts/macro_leakage.py --build current=$(BUILD) \
+	    --build g1060=$(BUILD_ROOT) \
+	    --limit-uw $(if $(filter command line,$(origin MACRO_LEAKAGE_LIMIT_UW)),$(MACRO_LEAKAGE_LIMIT_UW),$$limit) \
+	    --out $(CHECKS_DIR)/leakage
+endif
 
 # The leakage check against a limit under the macro's figure
 macro-leakage-cases:

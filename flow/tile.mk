@@ -179,7 +179,7 @@ tile-equiv: $(TILE_DIR)/1_synth.v $(EQUIV_INPUTS)
 	  $(TILE_DIR)/equiv $(TILE_SOURCES)
 
 tile-early: $(TILE_DIR)/3_place.def
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --early $(TILE_DIR)/3_place.def \
+	$(SIGNOFF) run signoff/$(TILE)$(CONFIG_SUFFIX).toml -j $(THREADS) --early $(TILE_DIR)/3_place.def \
 	  --out $(TILE_DIR)/signoff_early
 
 tile-check: $(TILE_DIR)/3_place.def

@@ -139,7 +139,7 @@ $(TOP_DIR)/6_final.rcx.spef: $(TOP_STAMPS)/extract
 
 # Checks and pictures
 top-early: $(TOP_DIR)/3_place.def
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_DIR)/3_place.def \
+	$(SIGNOFF) run signoff/$(TOP)$(CONFIG_SUFFIX).toml -j $(THREADS) --early $(TOP_DIR)/3_place.def \
 	  --out $(TOP_DIR)/signoff_early
 
 top-check: $(TOP_DIR)/3_place.def
