@@ -82,6 +82,26 @@ modes = ["func"]
 output_ns = [0.015, 0.580]
 load_ff = 4.0
 
+# Lane inputs and texel_ready in shift mode, at their functional
+# minimums (constraints/tfu_tile_shift.sdc)
+[[timing.port]]
+name = "lane_word*"
+modes = ["shift"]
+input_ns = [0.060, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.010, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "texel_ready"
+modes = ["shift"]
+input_ns = [0.010, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
 # scan_en, which only the layout's repairs time in this mode
 [[timing.port]]
 name = "scan_en"

@@ -50,7 +50,7 @@ set_output_delay {*}$outside -min 0 [get_ports {texel_valid texel_data*}]
 
 # Reset and scan
 set_input_delay {*}$outside -max 705 [get_ports {rst_n scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
+set_input_delay {*}$outside -min 5 [get_ports {rst_n scan_in*}]
 
 # scan_en is held at 0 above and timed in shift mode. This budget only
 # steers the layout's repairs, which time it free of the case analysis. At

@@ -5,8 +5,10 @@
 # The sRGB multiply-adds miss 870 ps by 36 ps as laid out for 943 ps, which
 # the default repair leaves near zero. Higher effort and a higher price on
 # speed take the slack further, since the tile's area is fixed anyway, and
-# a small margin keeps the miss within the range that repair closes best.
-set setup_margin 10
+# a margin of 20 ps leaves the flat timing of the recovered pair its 10 ps
+# (doc/plan.rst, "Timing margins") while keeping the miss within the range
+# that repair closes best.
+set setup_margin 20
 set repair_effort high
 set repair_area_per_period 20
 set repair_close_reachable 1
