@@ -752,6 +752,49 @@ Every one of these now reads sign-off's extraction (``STAGE.rcx.spef``, from ``f
 
 After recovery the paths that bind further swaps are the tile's sRGB conversion paths at 15.1 ps and the top's SRAM read bus into the tiles at 27.0 ps (``reports/7_recovery.binding.rpt`` of each level).
 
+The 1.15 GHz grade
+------------------
+
+The 1.15 GHz grade is the same macro clocked at 870 ps, for a product bin that needs more texture rate.
+It keeps the RTL (frozen at afe8bb7), the latency in cycles, the outlines of tile and macro, the macro's pins and the top's port budgets, which are the neighbours' clock-to-output and wire times and do not scale with the period.
+It builds from ``constraints/1150/`` and ``flow/*/settings_1150.tcl`` into ``build/1150/`` (``make GRADE=1150``), and no result of the 1.06 GHz grade reads a file of it.
+Its sign-off configurations are ``signoff/*_1150*.toml``, with the design files ``designs/*_1150.json`` at 870 ps, so that the testbench and the workload behind power and IR drop run at the grade's clock.
+
+Timed at 870 ps, the released layout misses by up to 36 ps (``runs/grade_1150.rst``).
+The classes and what the grade does about each are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - worst at 870 ps
+     - means
+   * - tile sRGB multiply-adds
+     - -36.3 ps
+     - the tile's repairs aim 20 ps past the clock at high effort, with SLVT allowed up to the flow's 30% stop, a higher price on speed in area (the outline is fixed and has room) and repair of every end within reach, not only the worst
+   * - other tile lane paths
+     - -32.8 ps
+     - as above
+   * - SRAM read bus into the tiles
+     - -30.3 ps
+     - most of it came from the tile's own part behind ``lane_word``, which had 140 ps under the old 630 ps budget; under the new budget of 755 ps the tile keeps 85 ps there, the input registers stand at the pins, and the top repairs the bus with SLVT and wider rules on long late nets
+   * - ``req_valid`` into the request queue's clock gates
+     - -31.0 ps
+     - top repair at high effort with SLVT, the gates' enables being the only failing ends of the class
+   * - ``tex_ready`` and ``rst_n`` into the tiles
+     - -24.1 and -8.0 ps
+     - top repair, and the tile's budgets for ``texel_ready`` and ``rst_n`` now follow the top's real arrivals
+   * - other top paths
+     - -20.4 ps
+     - top repair 15 ps past the clock
+
+The top keeps its floorplan: the SRAMs' places, the spine and the tiles' pins do not move, since the classes above close without it.
+The clock tree keeps one buffer on each tile's clock pin, as in the 1.06 GHz grade.
+Scan stays at 100 MHz in shift mode and is timed as before.
+
+A margin of 15 ps at the top and 20 ps at the tile keeps the miss that repair starts from under 4% of the period, which is where the layout tool's repair closes best, while the recovered pair still keeps the 10 ps that flat timing asks for.
+``scan_en``, which only the layout's repairs time in functional mode, has a budget of 300 ps in the grade's tile constraints, because at the reset's budget its paths to the clock gates' SE pins missed 870 ps by 50 ps and took the repair's effort from the functional paths.
+
 RTL freeze
 ----------
 

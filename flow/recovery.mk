@@ -110,7 +110,7 @@ $(TOP_DIR)/7_recovery.gds: $(TOP_STAMPS)/recovery_gds
 # Vt reports: cells by flavour with the figures of each timing
 RECOVERY_VT_LIMITS := -limit 0.32
 
-$(TILE_STAMPS)/recovery_vt: $(TILE_DIR)/7_recovery.def $(TILE_DIR)/6_final.def flow/scripts/vt_report.tcl FORCE
+$(TILE_STAMPS)/recovery_vt: $(TILE_DIR)/7_recovery.def $(TILE_DIR)/6_final.def $(TILE_STAMPS)/recovery flow/scripts/vt_report.tcl FORCE
 	$(call write_stamp)
 
 $(TILE_DIR)/reports/7_recovery.vt.rpt: $(TILE_STAMPS)/recovery_vt
@@ -120,7 +120,7 @@ $(TILE_DIR)/reports/7_recovery.vt.rpt: $(TILE_STAMPS)/recovery_vt
 	  || { cat $@; exit 1; }
 	cat $@
 
-$(TOP_STAMPS)/recovery_vt: $(TOP_DIR)/7_recovery.def $(TOP_DIR)/6_final.def flow/scripts/vt_report.tcl FORCE
+$(TOP_STAMPS)/recovery_vt: $(TOP_DIR)/7_recovery.def $(TOP_DIR)/6_final.def $(TOP_STAMPS)/recovery flow/scripts/vt_report.tcl FORCE
 	$(call write_stamp)
 
 $(TOP_DIR)/reports/7_recovery.vt.rpt: $(TOP_STAMPS)/recovery_vt
