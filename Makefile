@@ -223,18 +223,21 @@ check-cases:
 
 # Sign-off from a clean checkout
 #
-# Each grade in turn: both levels to GDS with their leakage recovery, the
-# sign-off command's whole run on each of the grade's four configurations
-# (each level's tile first, since the top's levels check reads the tile's
-# report), the project's own checks and the hand-off views; then the
-# comparison of the two grades' abstracts. Every step runs even after a
-# failure, so that a run shows all that is open, and the target fails if
-# any step failed. The layout runs at a pinned thread count, since its
-# results repeat exactly only at a fixed count, and SIGNOFF_ARGS can add
-# --record or --release to every whole run.
+# Both grades' layouts side by side (each level to GDS with its leakage
+# recovery), then the sign-off command's whole run on each grade's four
+# configurations one at a time (each level's tile first, since the top's
+# levels check reads the tile's report), while the project's own checks
+# and the hand-off views of each grade run beside them at fewer threads;
+# then the comparison of the two grades' abstracts. Every step runs even
+# after a failure, so that a run shows all that is open, and the target
+# fails if any step failed. The layout runs at a pinned thread count,
+# since its results repeat exactly only at a fixed count, and SIGNOFF_ARGS
+# can add --record or --release to every whole run. signoff-grade does all
+# of this for the current GRADE alone.
 SIGNOFF_GRADES := 1060 1150
 SIGNOFF_DIR := $(BUILD)/signoff_steps
 SIGNOFF_THREADS := 8
+SIGNOFF_CHECK_THREADS := 4
 SIGNOFF_JOBS := 12
 SIGNOFF_ARGS ?=
 CONFIG_SUFFIX := $(if $(filter 1060,$(GRADE)),,_$(GRADE))
@@ -242,33 +245,58 @@ SIGNOFF_RUNS := tfu_tile$(CONFIG_SUFFIX):signoff_tile_full tfu$(CONFIG_SUFFIX):s
                 tfu_tile$(CONFIG_SUFFIX)_recovery:signoff_tile_recovery tfu$(CONFIG_SUFFIX)_recovery:signoff_top_recovery
 SIGNOFF_RESULTS := $(BUILD_ROOT)/signoff_results
 
-.PHONY: signoff signoff-grade
+.PHONY: signoff signoff-grade signoff-layout signoff-runs signoff-checks
 signoff:
 	@rm -f $(SIGNOFF_RESULTS)
 	@mkdir -p $(BUILD_ROOT)
 	@for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade \
-	    || echo "FAIL grade $$grade" >> $(SIGNOFF_RESULTS); \
-	done
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-layout & \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do wait -n || true; done
+	@{ for grade in $(SIGNOFF_GRADES); do \
+	     $(MAKE) --no-print-directory GRADE=$$grade THREADS=$(SIGNOFF_CHECK_THREADS) signoff-checks; \
+	   done; } & \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-runs; \
+	done; \
+	wait
 	@$(MAKE) --no-print-directory abstract-compare || echo "FAIL abstract comparison" >> $(SIGNOFF_RESULTS)
+	@for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-results || echo "FAIL grade $$grade" >> $(SIGNOFF_RESULTS); \
+	done
 	@touch $(SIGNOFF_RESULTS)
 	@cat $(SIGNOFF_RESULTS)
 	@test ! -s $(SIGNOFF_RESULTS)
 
 signoff-grade:
+	@$(MAKE) --no-print-directory signoff-layout
+	@$(MAKE) --no-print-directory signoff-runs
+	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) signoff-checks
+	@$(MAKE) --no-print-directory signoff-results
+
+# The steps, each adding a line to the grade's results when it fails
+signoff-layout:
 	@rm -rf $(SIGNOFF_DIR)
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "grade $(GRADE): layout, sign-off of $(foreach run,$(SIGNOFF_RUNS),$(firstword $(subst :, ,$(run)))), checks, views"
 	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) tile-gds tile-views top-gds recovery \
-	  || echo "FAIL layout" >> $(SIGNOFF_DIR)/results
+	  > $(SIGNOFF_DIR)/layout.log 2>&1 || { tail -20 $(SIGNOFF_DIR)/layout.log; echo "FAIL layout" >> $(SIGNOFF_DIR)/results; }
+
+signoff-runs:
 	@for run in $(SIGNOFF_RUNS); do \
 	  config=$${run%%:*}; out=$${run##*:}; \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/$$out \
 	    | tee $(SIGNOFF_DIR)/$$config.log | tail -3 \
 	    || echo "FAIL signoff $$config" >> $(SIGNOFF_DIR)/results; \
 	done
-	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) checks || echo "FAIL own checks" >> $(SIGNOFF_DIR)/results
-	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) views || echo "FAIL views" >> $(SIGNOFF_DIR)/results
+
+signoff-checks:
+	@$(MAKE) --no-print-directory checks > $(SIGNOFF_DIR)/checks.log 2>&1 \
+	  || { grep -E '^(FAIL|PASS)' $(SIGNOFF_DIR)/checks.log | tail -20; echo "FAIL own checks" >> $(SIGNOFF_DIR)/results; }
+	@$(MAKE) --no-print-directory views > $(SIGNOFF_DIR)/views.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_DIR)/views.log; echo "FAIL views" >> $(SIGNOFF_DIR)/results; }
+
+signoff-results:
 	@touch $(SIGNOFF_DIR)/results
 	@sed 's/^/grade $(GRADE): /' $(SIGNOFF_DIR)/results
 	@test ! -s $(SIGNOFF_DIR)/results
