@@ -105,7 +105,8 @@ Beside a pin no such keep-out is needed.
 The pin, a chip wire on it and the via's M5 enclosure are all 0.024 um wide, and the gap to the next track is M5's side spacing of 0.024 um, so metal on the next track is legal for both the macro and the chip.
 The chip's router can use the tracks on both sides of a pin, and the abstract shows the macro's own metal there.
 The end-of-line keep-out of M5 reaches 0.02425 um beside a line end and counts only corners, so a corner of other metal on the next track within 0.048 um of a wire's end is the one case left to the chip's DRC of the merged GDS.
-The tile's abstract still keeps a side keep-out of 0.048 um, which the top was laid out against.
+The 1.06 GHz tile's abstract still keeps a side keep-out of 0.048 um, which its layout meets and the top was laid out against.
+The 1.15 GHz tile's router ran two wires of other nets on the track next to a pin, which M5's side spacing allows, so that grade's tile checks the end-of-line keep-out alone, like the macro, and its abstract covers that metal as drawn.
 
 Supply pins
 -----------

@@ -12,3 +12,11 @@ set setup_margin 20
 set repair_effort high
 set repair_area_per_period 20
 set repair_close_reachable 1
+
+# Pins
+#
+# At 870 ps the router ran two wires of other nets on the track next to a
+# pin, which M5's side spacing allows. The abstract covers that metal as
+# drawn, so the grade checks only the end-of-line keep-out, as the macro's
+# abstract does (doc/integration.rst, "Pins").
+set pin_keepout_side 0
