@@ -125,3 +125,104 @@ Not checked
 The top's drc ran the deck on the 153 of 765 windows that the sign-off command samples.
 Mutant 29 is caught only by the bound checks of the extra bench, which does not count at a release.
 The models were compared at SS and FF in functional mode, not at TT and not in shift mode.
+
+Release table
+-------------
+
+This is the table that the README carried for release 1.1, beside the figures of release 1.0.
+
+The RTL is unchanged from release 1.0 (frozen at afe8bb7), and so is the tile's routed database.
+This release recovers leakage with margins derived from measured disagreements instead of trial (``doc/plan.rst``, "Timing margins"), and the macro now holds those margins when it is timed flat, as the chip team will time it.
+Flat timing, the timing views and the recovery stage used to read the layout tool's own parasitics or to read them after the constraints, which put a path inside a tile 10 ps worse flat than alone and the top 13 ps better in recovery than in sign-off.
+All of them now read sign-off's extraction first, and three checks hold the result: the tile alone against its eight copies flat, each timing model against the netlists and parasitics it stands for, and flat timing of the recovered pair against bounds of +10 ps setup and +5 ps hold (``in_context.rst``).
+The top was laid out again, because its south-edge pins no longer stand on neighbouring tracks and its tile views changed.
+The hand-off views now include a Vt report of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.0
+     - release 1.1
+     - source
+   * - setup at SS, tile closed / recovered
+     - 0 ps
+     - +36.8 / +11.1 ps
+     - +36.8 / +15.3 ps
+     - sign-off
+   * - setup at SS, top closed / recovered
+     - 0 ps
+     - +36.1 / +23.7 ps
+     - +43.5 / +27.0 ps
+     - sign-off
+   * - hold, worst corner, tile / top, recovered
+     - 0 ps
+     - +10.9 / +8.9 ps
+     - +10.9 / +8.9 ps
+     - sign-off
+   * - flat timing of the closed pair, setup at SS / hold
+     - 0 ps
+     - +26.0 / +10.1 ps
+     - +36.7 / +8.9 ps
+     - ``make checks``
+   * - flat timing of the recovered pair, setup at SS / hold
+     - +10 / +5 ps
+     - +0.9 / +9.9 ps
+     - +15.1 / +8.9 ps
+     - ``make checks``
+   * - tile alone against flat, worst of 100 endpoints in 8 copies, closed / recovered
+     - 3 ps
+     - 10.35 ps
+     - 0.03 / 0.39 ps
+     - ``make checks``
+   * - timing models against netlists, worst arc, tile / macro
+     - 5 ps or 2%
+     - not checked
+     - 1.7 / 3.8 ps
+     - ``make views``
+   * - recovery margin, setup, tile / top
+     -
+     - 10 / 40 ps
+     - 14 / 25 ps
+     - ``doc/plan.rst``
+   * - RVT share, tile / top's own cells, recovered
+     - 33% at least
+     - 80.1% / 88.2%
+     - 79.6% / 89.6%
+     - ``make recovery``
+   * - SLVT share, top's own cells, closed / recovered
+     - 32% at most
+     - 12.8% / 3.3%
+     - 4.4% / 0.9%
+     - ``make recovery``
+   * - leakage at TT of the macro's own cells (8 tiles + top)
+     - release 1.0's
+     - 92.10 uW (8 x 6.68 + 38.66)
+     - 71.12 uW (8 x 6.76 + 17.03)
+     - ``make checks``
+   * - leakage at TT, recovered tile / whole macro
+     - 1.054 mW for the macro
+     - 7.32 / 1,054 uW
+     - 7.41 / 1,043 uW
+     - sign-off
+   * - power on the workload at TT, recovered tile / macro
+     -
+     - 9.37 / 139.7 mW
+     - 9.37 / 139.6 mW
+     - sign-off
+   * - static IR drop, top recovered (VDD)
+     - 2%
+     - 1.57%
+     - 1.48%
+     - sign-off
+   * - die area, tile / top
+     - 4,950 / 71,100 um2
+     - 4,930 / 70,960 um2
+     - 4,930 / 70,960 um2
+     - sign-off
+   * - placed cells, tile / top's own / macro
+     - about 226,000
+     - 23,001 / 35,119 / 219,127
+     - 23,001 / 33,854 / 217,862
+     - sign-off
