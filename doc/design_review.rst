@@ -109,3 +109,48 @@ Release 1.0 was read again against its own records before leakage recovery was p
      - minor
      - Both documents corrected.
      - ``ci-docs``: every document under ``doc/``, ``runs/`` and ``tools/`` parses without error or warning, and ``make docs-cases`` shows the check failing on a broken table
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read against its records in the same way before the 1.15 GHz grade was planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R-1.1-1
+     - The tile timed ``lane_word`` against a 630 ps input budget, while the top's path from the SRAMs reached the pin up to 88 ps later at SS, so the tile's own sign-off did not cover the paths behind its lane inputs.
+     - serious
+     - Every tile budget now follows from flat timing of the macro: each port's first or last cell in the eight copies is compared with the tile alone, at SS and FF on both pairs, with a margin of 10 ps (:doc:`plan`, "Tile port budgets"). ``lane_word`` takes 765 ps at 1.06 GHz and 755 ps at 1.15 GHz, and the tile was laid out again against the new budgets in both grades.
+     - ``make tile-budgets`` in both grades; ``make checks-cases`` shows it failing on constraints whose ``lane_word`` budget sits 20 ps inside what the macro needs
+   * - R-1.1-2
+     - The model check compared the views at SS and FF in functional mode only.
+     - moderate
+     - The check compares every delivered corner (SS, TT, FF) in functional mode and the scan ports' arcs in shift mode, in both grades.
+     - ``make model-check`` and ``model-check-closed``; ``make model-check-cases`` fails on a raised setup arc at SS, at TT and on ``scan_in`` in shift mode
+   * - R-1.1-3
+     - The macro's abstract kept other nets 0.048 um from each pin's sides, which blocked the neighbouring track at every pin once pins stood two tracks apart.
+     - minor
+     - The side keep-out is gone from the macro's abstract, since M5's side spacing is the gap to the next track; the end-of-line keep-out of 0.072 um stays (:doc:`integration`, "Pins").
+     - ``abstract_pins.py --check`` in the views, and ``make check-cases`` with metal straight ahead of a pin, which fails, and on the next track, which passes
+   * - R-1.1-4
+     - The top grew from 16,994 synthesized cells to 33,854 placed, and no document said what the added cells were.
+     - minor
+     - ``flow/scripts/cell_kinds.py`` sorts each level's cells into those kept from synthesis and those that layout added, by kind, and the sizes table of :doc:`plan` gives them for both levels and both grades.
+     - ``make cell-kinds`` in ``make checks``; ``make cell-kinds-cases`` fails on a cut netlist and a cut DEF
+   * - R-1.1-5
+     - A new checkout re-extracted the tile, whose SPEF then differed in its date line alone, and the top was laid out again from it.
+     - minor
+     - The GDS, extraction, view constraints and Vt report steps run on content stamps, like every other stage.
+     - a second ``make tile-gds top-gds`` in a new checkout of the same commit changes no stamp
+   * - R-1.1-6
+     - Once the functional minimums of the lane inputs rose above 0, the tile's repairs stopped padding the lane words' paths into the D pins, and in shift mode, whose constraints kept a minimum of 0, hold failed by 29 ps at SS.
+     - serious
+     - The shift constraints take the functional minimums of the lane inputs and ``texel_ready``, which the top drives from the same registers in both modes.
+     - the recovery stage's timing of both modes at every corner, and sign-off's ``slack`` check of each tile configuration
