@@ -25,6 +25,12 @@ foreach inst [$block getInsts] {
 set core_width [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {2 * int(ceil($core_width * $core_aspect / $row_height / 2))}]
+
+# A grade that must fit another's outline names its rows and sites
+if {[info exists core_sites]} {
+  set sites $core_sites
+  set rows $core_rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "cell area %.1f um2, core %.3f x %.3f um, %d rows of %d sites" \
