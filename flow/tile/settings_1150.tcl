@@ -3,9 +3,9 @@
 # Floorplan
 #
 # The outline of the 1.06 GHz tile (57.78 by 85.32 um), so that either
-# grade's tile fits the same macro. Synthesis at 870 ps gives 3.6% more
-# cell area, which the utilization of 0.62 would have turned into a larger
-# tile.
+# grade's tile fits the same macro. Synthesis at 870 ps gives 3.8% more
+# cell area (2,922 against 2,816 um2), which the utilization of 0.62 would
+# have turned into a larger tile.
 set core_sites 1020
 set core_rows 306
 
