@@ -12,7 +12,7 @@
 # fail it at once.
 #
 # The tile keeps 943 - 765 - 30 = 148 ps for lane_word from its pin to
-# the lane input register, and 943 - 400 - 30 = 513 ps from a register to
+# the lane input register, and 943 - 435 - 30 = 478 ps from a register to
 # texel_*.
 
 # Clock
@@ -42,17 +42,17 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 765 [get_ports lane_word*]
 set_input_delay {*}$outside -min 60 [get_ports lane_word*]
 set lane_controls [get_ports {lane_pass lane_last lane_valid* lane_slot* lane_offset* lane_desc*}]
-set_input_delay {*}$outside -max 275 $lane_controls
+set_input_delay {*}$outside -max 295 $lane_controls
 set_input_delay {*}$outside -min 10 $lane_controls
 
 # Texel outputs and their ready
 set_input_delay {*}$outside -max 575 [get_ports texel_ready]
 set_input_delay {*}$outside -min 10 [get_ports texel_ready]
-set_output_delay {*}$outside -max 400 [get_ports {texel_valid texel_data*}]
+set_output_delay {*}$outside -max 435 [get_ports {texel_valid texel_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {texel_valid texel_data*}]
 
 # Reset and scan
-set_input_delay {*}$outside -max 710 [get_ports {rst_n scan_in*}]
+set_input_delay {*}$outside -max 725 [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
 
 # scan_en is held at 0 above and timed in shift mode. This budget only
@@ -60,5 +60,5 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
 # and stays at release 1.1's 600 ps.
 set_input_delay {*}$outside -max 600 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_output_delay {*}$outside -max 580 [get_ports scan_out*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 15 [get_ports scan_out*]

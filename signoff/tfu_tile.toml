@@ -45,7 +45,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.010, 0.275]
+input_ns = [0.010, 0.295]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -57,13 +57,13 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "texel_*"
 modes = ["func"]
-output_ns = [0.000, 0.400]
+output_ns = [0.000, 0.435]
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.015, 0.580]
+output_ns = [0.015, 0.600]
 load_ff = 4.0
 
 # Lane inputs and texel_ready in shift mode, at their functional
@@ -97,7 +97,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.000, 0.710]
+input_ns = [0.000, 0.725]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Scan shift at 100 MHz

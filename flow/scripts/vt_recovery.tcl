@@ -236,7 +236,8 @@ proc kept_by_pattern {name} {
 
 # Cells on the paths of recovery_kept_ports, up to and including the
 # registers at either end, so that the level's timing view keeps its port
-# arcs
+# arcs, and on the paths into and out of the macros of
+# recovery_kept_macros, whose port budgets assume the closed level's
 proc interface_cells {} {
   set inputs {}
   set outputs {}
@@ -246,6 +247,21 @@ proc interface_cells {} {
         lappend inputs $port
       } else {
         lappend outputs $port
+      }
+    }
+  }
+  foreach inst [get_cells -quiet *] {
+    if {[get_property $inst ref_name] ni $::recovery_kept_macros} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst] {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend outputs $pin
+      } else {
+        lappend inputs $pin
       }
     }
   }

@@ -15,11 +15,14 @@ set recovery_guard 1
 
 # Paths from and to these ports keep their cells' flavours, so that the
 # tile's timing view keeps the port arcs that the top was closed with. The
-# port budgets are estimates of the top's paths, and the top's tex_ready
-# path missed by 28 ps at SS when the tile spent its texel_ready slack.
+# top's tex_ready path missed by 28 ps at SS when the tile spent its
+# texel_ready slack.
 # scan_en is left out, since it is held in functional mode and shifts at
 # 100 MHz.
 set recovery_kept_ports {lane_* texel_* rst_n scan_in* scan_out*}
+
+# The tile holds no macro
+set recovery_kept_macros {}
 
 # Instances whose flavour stays, by name pattern. Clock cells and
 # registers stay in any case.

@@ -19,6 +19,12 @@ set recovery_guard 2
 # the specification's, which sign-off holds it to, so none is kept.
 set recovery_kept_ports {}
 
+# Masters whose pins' paths keep their cells' flavours. The tiles were
+# signed off against port budgets that the closed top meets, and swaps on
+# the SRAM read bus once took lane_word 116 ps later than the closed top
+# delivers it (make tile-budgets).
+set recovery_kept_macros {tfu_tile}
+
 # Instances whose flavour stays, by name pattern. Clock cells and
 # registers stay in any case.
 set recovery_keep {}
