@@ -26,10 +26,11 @@ abstract-macro:
 # Abstract comparison
 #
 # Each abstract of ABSTRACT_A against the one in the same place of
-# ABSTRACT_B: by default the macro's and the tile's of the two grades,
-# which must be interchangeable.
-ABSTRACT_A ?= $(BUILD_ROOT)/views/1060/$(TOP)/$(TOP).lef $(BUILD_ROOT)/views/1060/$(TILE)/$(TILE).lef
-ABSTRACT_B ?= $(BUILD_ROOT)/views/1150/$(TOP)/$(TOP).lef $(BUILD_ROOT)/views/1150/$(TILE)/$(TILE).lef
+# ABSTRACT_B: by default the macro's of the two grades, which must be
+# interchangeable. The tiles inside may differ, since the chip never sees
+# them.
+ABSTRACT_A ?= $(BUILD_ROOT)/views/1060/$(TOP)/$(TOP).lef
+ABSTRACT_B ?= $(BUILD_ROOT)/views/1150/$(TOP)/$(TOP).lef
 ABSTRACT_COMPARE_DIR ?= $(BUILD_ROOT)/abstracts_compare
 
 abstract-compare:

@@ -135,16 +135,32 @@ def rewrite(raw, windows, keepouts, caps, shapes, out):
     for layer, pins in windows.items():
         for name, window in pins:
             own_windows[name, layer].append(window)
+    pin_layers = defaultdict(set)
+    pin = None
+    for line in lines[:start]:
+        words = line.split()
+        if len(words) == 2 and words[0] == "PIN":
+            pin = words[1]
+        elif words[:1] == ["LAYER"] and pin is not None:
+            pin_layers[pin].add(words[1])
+
+    # The pin's own net on another layer (a via landing, a wire's jog) stays
+    # covered, so that every pin keeps the shape of its own layer alone, on
+    # which the top aligns the tile's pins with its tracks
     port_shapes = defaultdict(list)
     covered = defaultdict(list)
     foreign = 0
     for net, layer, rect in shapes:
+        if layer not in pin_layers[net]:
+            for window in own_windows.get((net, layer), []):
+                if overlaps(rect, window):
+                    covered[layer].append(intersect(rect, window))
         for name, keepout in keepouts.get(layer, []):
             if net != name and overlaps(rect, keepout):
                 print(f"FAIL  {net} has metal inside the keep-out of pin {name} "
                       f"on {layer} at {[to_micron(v) for v in rect]}")
                 foreign += 1
-        own = own_windows.get((net, layer), [])
+        own = own_windows.get((net, layer), []) if layer in pin_layers[net] else []
         for window in own:
             if overlaps(rect, window):
                 port_shapes[net].append((layer, intersect(rect, window)))
