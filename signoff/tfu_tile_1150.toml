@@ -73,7 +73,7 @@ modes = ["func"]
 output_ns = [0.015, 0.575]
 load_ff = 4.0
 
-# Lane inputs and texel_ready in shift mode, at their functional
+# Lane inputs, texel_ready and rst_n in shift mode, at their functional
 # minimums (constraints/1150/tfu_tile_shift.sdc)
 [[timing.port]]
 name = "lane_word*"
@@ -91,6 +91,12 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "texel_ready"
 modes = ["shift"]
 input_ns = [0.010, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.005, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 # scan_en, which only the layout's repairs time in this mode

@@ -24,15 +24,16 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
 reason = "leakage recovery swaps masters between flavours of the same footprint"
 
-# Power of the closed tile's whole run (build/1150/signoff_tile_full, 9.438 mW,
-# of which 0.0111 mW leakage); recovery may not raise either
+# Power of the closed tile as sign-off reads it (10.465 mW, of which
+# 0.0418 mW leakage, from signoff run --only power on build/1150/tfu_tile/
+# 6_final); recovery may not raise either
 [[goal]]
 figure = "power_mw"
-max = 9.438
+max = 10.465
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.01113
+max = 0.04180
 
 [power]
 mode = "func"
@@ -88,7 +89,7 @@ modes = ["func"]
 output_ns = [0.015, 0.575]
 load_ff = 4.0
 
-# Lane inputs and texel_ready in shift mode, at their functional
+# Lane inputs, texel_ready and rst_n in shift mode, at their functional
 # minimums (constraints/1150/tfu_tile_shift.sdc)
 [[timing.port]]
 name = "lane_word*"
@@ -106,6 +107,12 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "texel_ready"
 modes = ["shift"]
 input_ns = [0.010, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.005, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 # scan_en, which only the layout's repairs time in this mode

@@ -28,13 +28,14 @@ set shifted [delete_from_list $inputs [get_ports scan_en]]
 set_input_delay {*}$outside -max 5000 $shifted
 set_input_delay {*}$outside -min 0 $shifted
 
-# The top drives the lane inputs and texel_ready from the same registers
-# over the same wires in both modes, so their earliest arrivals are the
-# functional ones that make tile-budgets holds. At 0 the lane words' short
-# paths into the flip-flops' D pins failed hold here, since the repairs,
-# run on the functional budgets, no longer pad them.
+# The top drives the lane inputs, texel_ready and rst_n over the same
+# paths in both modes, so their earliest arrivals are the functional ones
+# that make tile-budgets holds. At 0 the lane words' short paths into the
+# flip-flops' D pins failed hold here, since the repairs, run on the
+# functional budgets, no longer pad them.
 set_input_delay {*}$outside -min 60 [get_ports lane_word*]
 set_input_delay {*}$outside -min 10 [get_ports {lane_pass lane_last lane_valid* lane_slot* lane_offset* lane_desc*}]
 set_input_delay {*}$outside -min 10 [get_ports texel_ready]
+set_input_delay {*}$outside -min 5 [get_ports rst_n]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -34,15 +34,16 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bound checks and the proof of mutant 27 (`make mutant-checks`), the tile's flow through global placement with its equivalence proof, early sign-off and floorplan check, the flow's own failing cases, the top's flow through global placement with its early sign-off, and a parse of every document under `doc/`, `runs/` and `tools/` with its failing case.
-It took 15 minutes on a clean clone of bf65288 with an empty HOME.
+It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bound checks and the proof of mutant 27 (`make mutant-checks`), the flow's own failing cases, a parse of every document under `doc/`, `runs/` and `tools/` with its failing case, and for each grade the tile's flow through global placement with its equivalence proof, early sign-off and floorplan check, and the top's flow through global placement with its early sign-off.
 
-`make signoff` rebuilds both levels to GDS with their leakage recovery at eight threads, runs the sign-off command whole on the four configurations (`signoff/tfu_tile.toml`, `tfu.toml`, `tfu_tile_recovery.toml`, `tfu_recovery.toml`), then the own checks and the hand-off views; `SIGNOFF_ARGS=--release` applies the release bars to each run.
-It took 83 minutes in release 1.1's closing run ([runs/release_1_1.rst](runs/release_1_1.rst)).
-Other targets: `make tile-gds` and `make top-gds` (every stage's database under `build/`), `make recovery` (the `7_recovery` stage of both levels), `make views` (hand-off views of both levels under `build/views/` with their Vt reports and the model check, see [doc/integration.rst](doc/integration.rst)), `make checks` and `make checks-cases`.
+The two speed grades build side by side from the same RTL.
+`GRADE=1060` (the default) is the 1.06 GHz grade, from `constraints/` into `build/`, and `GRADE=1150` the 1.15 GHz grade, from `constraints/1150/` and the `settings_1150.tcl` files into `build/1150/`, with its sign-off configurations named `*_1150*.toml`.
+`make signoff` lays out both grades (every level to GDS with its leakage recovery, at eight threads), runs the sign-off command whole on the eight configurations one at a time while each grade's own checks and hand-off views run beside them, and compares the two grades' macro abstracts; `SIGNOFF_ARGS=--release` applies the release bars to each run.
+`make signoff-grade GRADE=...` does the same for one grade.
+Other targets, each for the current grade: `make tile-gds` and `make top-gds` (every stage's database), `make recovery` (the `7_recovery` stage of both levels), `make views` (hand-off views of both levels under `build/views/GRADE/` with their Vt reports and the model check, see [doc/integration.rst](doc/integration.rst)), `make checks` and `make checks-cases`.
 
-`make checks` runs scan flush at both levels, the four-state reset check, flat timing of the closed pair and of the recovered pair (the latter against +10 ps of setup and +5 ps of hold), the tile alone against its eight copies flat for both pairs, the model check of the closed pair, the leakage of the macro's own cells against release 1.0's, and the level figures.
-`make checks-cases` shows each of these checks failing on an input that must fail it.
+`make checks` runs scan flush at both levels, the four-state reset check, flat timing of the closed pair and of the recovered pair (the latter against +10 ps of setup and +5 ps of hold), the tile alone against its eight copies flat for both pairs, the model check of the closed pair, the tile's port budgets against the macro flat (`make tile-budgets`), the leakage of the macro's own cells (against release 1.0's at 1.06 GHz and against the grade's own closed pair at 1.15 GHz), the cells that layout adds by kind, and the level figures.
+`make checks-cases` shows each of these checks failing on an input that must fail it, and `make abstract-compare` compares the two grades' macro abstracts.
 
 ## Layout of the repository
 
@@ -52,9 +53,10 @@ Other targets: `make tile-gds` and `make top-gds` (every stage's database under 
 | `tb/` | the top-level testbench and the SRAM's behavioural model |
 | `model/` | the bit-exact reference model, the sRGB coefficient fit and the case generator |
 | `tests/` | generated cases, unit harnesses and the flow checks' failing inputs |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, the 1.15 GHz grade's in `constraints/1150/` |
 | `flow/` | layout scripts by level, shared Tcl and the flow's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of both grades, the specification's limits and the pending list |
+| `designs/` | the tile's design file and both levels' design files at 870 ps |
 | `doc/` | specification, interface, design review |
 | `runs/` | run records and layout pictures |
