@@ -64,3 +64,70 @@ The whole macro read -36.3 ps with 2,306 endpoints failing, and the tile alone -
 Of the top's ports, ``rst_n`` read -8.0 ps into the tiles' reset register, ``tex_ready`` -24.1 ps and ``req_valid`` -31.0 ps, and every other port kept over 100 ps.
 The tile's ``lane_word`` inputs kept +40.0 ps against the old 630 ps budget, which the new budgets replace (doc/plan.rst, "Tile port budgets").
 The sRGB class is 4.2% of the period, the SRAM read bus 3.5%, and the released tile closed with no SLVT and the top with 4.4%, so the cap of 32% leaves room for both.
+
+Tile
+----
+
+The tile took nine runs of the flow at 870 ps, each judged at its routed database by the layout tool's timer.
+The first, with the 1.06 GHz grade's settings, routed at +0.8 ps with 9.4% SLVT, which leaves nothing for leakage recovery or for the 10 ps that flat timing of the recovered pair needs.
+
+.. list-table:: Tile runs at 870 ps (setup and hold at SS and FF, layout tool's timer, routed)
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup SS
+     - hold FF
+     - SLVT
+     - what it showed
+   * - a
+     - none
+     - +0.8
+     - +9.4
+     - 9.4%
+     - closes, with no room
+   * - b
+     - repair aims 30 ps past the clock
+     - (stopped)
+     - 
+     - 
+     - after the tree -41.9 ps: the ends that repair chased were ``scan_en`` into the clock gates' SE pins, which only the layout's repairs time in functional mode, at the reset's budget of 600 ps
+   * - c
+     - high effort, a price on speed of 20, every reachable end
+     - (stopped)
+     - 
+     - 
+     - the same ``scan_en`` ends held the repair back
+   * - d
+     - ``scan_en`` budget 300 ps, ``lane_word`` 730 ps
+     - +2.2
+     - -10.1
+     - 25.2%
+     - the lane words' window (0 to 730 ps) too narrow for hold behind short input paths
+   * - e, f
+     - budgets with negative minimums
+     - (stopped)
+     - -52 to -20
+     - 
+     - negative minimums cannot be met beside the maxima at 870 ps
+   * - g
+     - budgets from the macro's flat timing (``doc/plan.rst``, "Tile port budgets")
+     - +7.6
+     - -1.3
+     - 18.3%
+     - ``rst_n`` into ``texel_valid`` short by 1.3 ps with a minimum of 0
+   * - i
+     - repair aims 20 ps past the clock, ``rst_n`` minimum 5 ps
+     - +2.9
+     - +5.9
+     - 9.8%
+     - the worst end is ``scan_in`` into a scan input, which sign-off does not time in functional mode; the first functional end is ``lane_word`` at +13.7 ps
+   * - final
+     - the 1.06 GHz outline of 1020 sites by 306 rows
+     - +6.3
+     - +8.6
+     - 12.7%
+     - the outline that run i took from its own utilization was 58.81 by 86.94 um, which the macro's row of tiles cannot take
+
+Run h was stopped for run i.
+In the final tile the sign-off command's timer reads +8.8 ps of setup (``lane_word`` against its 755 ps budget) and the recovery stage's +14.5 ps on the tile's register paths, in the sRGB units.
