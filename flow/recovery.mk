@@ -40,12 +40,14 @@ endef
 #
 # The closed database is timed first, since its figures give the floors
 # of the swaps and of the checks that follow them.
-TILE_RECOVERY_ENV = $(TILE_ENV) SDC_FUNC=$(TILE_SDC_FUNC) SDC_SHIFT=$(TILE_SDC_SHIFT)
+TILE_RECOVERY_GRADE_SETTINGS := $(wildcard flow/tile/recovery_settings_$(GRADE).tcl)
+TILE_RECOVERY_ENV = $(TILE_ENV) SDC_FUNC=$(TILE_SDC_FUNC) SDC_SHIFT=$(TILE_SDC_SHIFT) \
+                    RECOVERY_GRADE_SETTINGS=$(TILE_RECOVERY_GRADE_SETTINGS)
 TILE_RECOVERY_LOGS := $(TILE_DIR)/logs
 
 $(TILE_STAMPS)/recovery: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.rcx.spef $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT) \
                          $(TILE_LAYOUT_INPUTS) $(RECOVERY_INPUTS) $(EXTRACT_INPUTS) flow/tile/recovery.tcl \
-                         flow/tile/recovery_settings.tcl FORCE
+                         flow/tile/recovery_settings.tcl $(TILE_RECOVERY_GRADE_SETTINGS) FORCE
 	$(call write_stamp,$(RECOVERY_CORNERS))
 
 $(TILE_DIR)/7_recovery.def: $(TILE_STAMPS)/recovery
@@ -82,12 +84,14 @@ $(TILE_RECOVERY_VIEW_FILES) &: $(TILE_STAMPS)/recovery_views
 # Top level, timed with the recovered tile's views. Its closed database is
 # timed with both the closed views and the recovered ones: the first gives
 # the report's starting row, the second the floors.
-TOP_RECOVERY_ENV = $(TOP_ENV) TILE_VIEWS=$(TILE_RECOVERY_VIEWS) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT)
+TOP_RECOVERY_GRADE_SETTINGS := $(wildcard flow/top/recovery_settings_$(GRADE).tcl)
+TOP_RECOVERY_ENV = $(TOP_ENV) TILE_VIEWS=$(TILE_RECOVERY_VIEWS) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) \
+                   RECOVERY_GRADE_SETTINGS=$(TOP_RECOVERY_GRADE_SETTINGS)
 TOP_RECOVERY_LOGS := $(TOP_DIR)/logs
 
 $(TOP_STAMPS)/recovery: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.rcx.spef $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
                         $(TOP_LAYOUT_INPUTS) $(TILE_RECOVERY_VIEW_FILES) $(RECOVERY_INPUTS) $(EXTRACT_INPUTS) \
-                        flow/top/recovery.tcl flow/top/recovery_settings.tcl FORCE
+                        flow/top/recovery.tcl flow/top/recovery_settings.tcl $(TOP_RECOVERY_GRADE_SETTINGS) FORCE
 	$(call write_stamp,$(RECOVERY_CORNERS))
 
 $(TOP_DIR)/7_recovery.def: $(TOP_STAMPS)/recovery
