@@ -289,6 +289,7 @@ signoff-runs:
 	    | tee $(SIGNOFF_DIR)/$$config.log | tail -3 \
 	    || echo "FAIL signoff $$config" >> $(SIGNOFF_DIR)/results; \
 	done
+	@$(MAKE) --no-print-directory recovery-bounds || echo "FAIL recovery bounds" >> $(SIGNOFF_DIR)/results
 
 signoff-checks:
 	@$(MAKE) --no-print-directory checks > $(SIGNOFF_DIR)/checks.log 2>&1 \

@@ -167,7 +167,7 @@ boundary-timing:
 # The recovered pair with the layout tool's own SPEF on the flat side, as
 # flat timing read it in release 1.0, where tile 1 lost 10 ps of setup
 checks-cases: boundary-cases model-check-cases macro-leakage-cases tile-budgets-cases abstract-compare-cases \
-              cell-kinds-cases
+              cell-kinds-cases recovery-bounds-cases
 
 boundary-cases:
 	@mkdir -p $(CASES_DIR)
@@ -203,6 +203,32 @@ macro-leakage:
 	    --limit-uw $(if $(filter command line,$(origin MACRO_LEAKAGE_LIMIT_UW)),$(MACRO_LEAKAGE_LIMIT_UW),$$limit) \
 	    --out $(CHECKS_DIR)/leakage
 endif
+
+# Power and leakage of each recovered level against its closed level, from
+# the grade's whole sign-off runs, which make signoff runs first. Sign-off's
+# own goals bound the 1.15 GHz tile and both 1.06 GHz levels too; the
+# 1.15 GHz top's closed figures exist only once its tile's whole run does.
+RECOVERY_BOUNDS_CASES := tests/cases/recovery_bounds
+RECOVERY_BOUNDS_LEVELS = \
+  tile=$(BUILD)/signoff_tile_full/report.json,$(BUILD)/signoff_tile_recovery/report.json \
+  top=$(BUILD)/signoff_top_full/report.json,$(BUILD)/signoff_top_recovery/report.json
+
+.PHONY: recovery-bounds recovery-bounds-cases
+recovery-bounds:
+	python3 flow/scripts/recovery_bounds.py $(addprefix --level ,$(RECOVERY_BOUNDS_LEVELS)) \
+	  --out $(CHECKS_DIR)/recovery_bounds/report.txt
+
+# A recovered level whose power rose by 5 uW
+recovery-bounds-cases:
+	@mkdir -p $(CASES_DIR)
+	! python3 flow/scripts/recovery_bounds.py \
+	  --level tile=$(RECOVERY_BOUNDS_CASES)/closed.json,$(RECOVERY_BOUNDS_CASES)/recovered_power_up.json \
+	  --out $(CASES_DIR)/recovery_bounds/report.txt > $(CASES_DIR)/recovery_bounds.log 2>&1
+	grep -q '^FAIL tile power_mw 10.470000 recovered over 10.465000 closed' $(CASES_DIR)/recovery_bounds/report.txt
+	! python3 flow/scripts/recovery_bounds.py --level tile=$(RECOVERY_BOUNDS_CASES)/closed.json,missing.json \
+	  --out $(CASES_DIR)/recovery_bounds/missing.txt > $(CASES_DIR)/recovery_bounds_missing.log 2>&1
+	grep -q '^FAIL recovery bounds: .*missing.json' $(CASES_DIR)/recovery_bounds_missing.log
+	@echo "recovery-bounds-cases: the recovery bounds failed where they must"
 
 # The leakage check against a limit under the macro's figure
 macro-leakage-cases:

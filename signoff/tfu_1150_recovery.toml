@@ -29,21 +29,10 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "leakage recovery swaps masters between flavours of the same footprint"
 
-# Power of the closed top's whole run (build/1150/signoff_top_full, 140.51 mW,
-# of which 1.063 mW leakage); recovery may not raise either
-[[goal]]
-figure = "power_mw"
-max = 140.52
-
-[[goal]]
-figure = "leakage_power_mw"
-max = 1.063
-
-# Nor may the delivered macro leak more than release 1.0's recovered top
-# read in its whole run (1.054 mW)
-[[goal]]
-figure = "leakage_power_mw"
-max = 1.054
+# Recovery may not raise the closed top's power or leakage. The closed
+# top's figures come from its whole run, which needs the 1.15 GHz tile's
+# whole run first, so make recovery-bounds holds the two runs' reports to
+# it after both. The 1.06 GHz grade's bound of 1.054 mW does not apply.
 
 # The top's own four chains are stitched after global placement, and
 # scan_out[3:0], tied low in the RTL, is rewired to the last flip-flop of
