@@ -705,6 +705,10 @@ The disagreements were measured on the rebuilt pair (runs 15 to 18 in ``runs/REA
      - 7
      - ``flow/*/recovery_settings.tcl``
 
+At 1.15 GHz the tile keeps the same margins, and the top keeps 33 ps of setup instead of 25 ps.
+The fourth row is larger there: flat timing read ``req_valid`` into the request queue's clock gates 17.7 ps later than the top's own timing, against 10.6 ps at 1.06 GHz, and the recovered top first came out at +9.6 ps flat with the 25 ps margin (``make flat-timing-recovery`` on the grade's pair).
+The 1.15 GHz tile's own repair aims 20 ps past the clock, so its register paths keep 14.5 ps after recovery, over the 10 ps that flat timing asks for.
+
 The fourth row needs a word.
 Port budgets count from the register nearest the mean clock arrival.
 The top's sign-off sees the tiles as macros, so its mean is that of the top's 2,591 own registers (318.0 ps at SS), while flat timing of the macro averages all 18,711 registers, most of them in the tiles, whose clock arrives 12.4 ps later on average (328.7 ps for all, ``make flat-timing-recovery``).
