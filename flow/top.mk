@@ -148,16 +148,16 @@ top-check: $(TOP_DIR)/3_place.def
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 
 top-picture: $(TOP_DIR)/3_repair.def flow/top/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/3_repair.def PICTURE_PNG=runs/top_place.png TILE_VIEWS=$(TILE_VIEWS) \
+	PICTURE_DEF=$(TOP_DIR)/3_repair.def PICTURE_PNG=runs/top_place$(CONFIG_SUFFIX).png TILE_VIEWS=$(TILE_VIEWS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
 
 top-route-picture: $(TOP_DIR)/6_final.def flow/top/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=runs/top_route.png TILE_VIEWS=$(TILE_VIEWS) \
+	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=runs/top_route$(CONFIG_SUFFIX).png TILE_VIEWS=$(TILE_VIEWS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
 
 # The README's small picture of the recovered top, as the macro is delivered
 top-small-picture: $(TOP_DIR)/7_recovery.def flow/top/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/7_recovery.def PICTURE_PNG=runs/top_small.png PICTURE_WIDTH=800 TILE_VIEWS=$(TILE_VIEWS) \
+	PICTURE_DEF=$(TOP_DIR)/7_recovery.def PICTURE_PNG=runs/top_small$(CONFIG_SUFFIX).png PICTURE_WIDTH=800 TILE_VIEWS=$(TILE_VIEWS) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl
 
 # Longest SRAM reads on the routed wires
