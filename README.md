@@ -1,8 +1,9 @@
 # cozad-tfu: texel conversion stage
 
-The texel conversion stage of a GPU texture unit, as an ASAP7 hard macro at 1.06 GHz (943 ps).
+The texel conversion stage of a GPU texture unit, as an ASAP7 hard macro in two speed grades: 1.06 GHz (943 ps) and 1.15 GHz (870 ps).
 Cache line returns fill a 128-line staging buffer of eight SRAMs, and each request reads the sixteen texels of one quad's bilinear footprint, unpacks fourteen formats, converts them to FP16, linearizes sRGB colour and swizzles, giving sixteen RGBA FP16 texels a cycle.
 The macro is eight identical hardened tiles (`tfu_tile`, two lanes each) in a row along its north edge, over a spine (`tfu`) that holds the SRAMs, the request queue, the descriptor table, the pass scheduler and the crossbar.
+Both grades are built from the same RTL and have the same function, latency in cycles, outline, pins and port budgets, so that chip integration can place either one in the same spot ([doc/integration.rst](doc/integration.rst)).
 
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
