@@ -1,9 +1,15 @@
 Integration
 ===========
 
-The texel conversion stage is delivered as one ASAP7 hard macro, ``tfu``, with one clock (``clk``, 943 ps) and one synchronous reset (``rst_n``).
+The texel conversion stage is delivered as one ASAP7 hard macro, ``tfu``, with one clock (``clk``) and one synchronous reset (``rst_n``).
 It holds eight hardened tiles (``tfu_tile``) and eight staging SRAMs (``fakeregfile_128x64``), and its ports and transfers are described in :doc:`interface`.
 This document gives what the chip team needs to place, power, clock and time it.
+
+The macro comes in two speed grades, 1.06 GHz (``clk`` at 943 ps) and 1.15 GHz (870 ps).
+Both have the same outline, pins, port budgets and function, and take the same supply grid, so either can be placed in the same spot of the chip without a change to its floorplan or routing.
+``make abstract-compare`` holds the two grades' macro abstracts to the same outline, pins, layers and shapes.
+Each grade has its own views under ``build/views/1060/`` and ``build/views/1150/``, with its own timing models, netlist, parasitics and GDS.
+Unless a figure names the grade, it holds for both.
 
 Figures are cited with the run that produced them, as listed in the run table (``runs/README.rst``).
 Runs 19 to 22 are the whole sign-off runs of release 1.1's closing ``make signoff`` at commit bf65288: the tile (19), the top (20), the recovered tile (21) and the recovered top (22).
