@@ -51,9 +51,13 @@ read_extracted $results/6_final.spef
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "routed: setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d router markers, %d pins over slew or load limits" \
+  $setup $hold $markers $limits]
 
-if {$setup < $setup_margin / 2.0 || $hold < $hold_margin / 2.0 || $markers > 0} {
+# A long wire can leave a pin over its slew limit with timing met, as on
+# the 1.15 GHz top, so limits call for the round too
+if {$setup < $setup_margin / 2.0 || $hold < $hold_margin / 2.0 || $markers > 0 || $limits > 0} {
   if {![run_hook repair_routed]} {
     remove_fillers
     global_route -start_incremental
