@@ -781,10 +781,10 @@ The classes and what the grade does about each are below.
      - as above
    * - SRAM read bus into the tiles
      - -30.3 ps
-     - most of it came from the tile's own part behind ``lane_word``, which had 140 ps under the old 630 ps budget; under the new budget of 755 ps the tile keeps 85 ps there, the input registers stand at the pins, and the top repairs the bus with SLVT and wider rules on long late nets
+     - most of it came from the tile's own part behind ``lane_word``, which had 140 ps under the old 630 ps budget; under the new budget of 755 ps the tile keeps 85 ps there, and the top repairs the bus at high effort with wider rules on long late nets
    * - ``req_valid`` into the request queue's clock gates
      - -31.0 ps
-     - top repair at high effort with SLVT, the gates' enables being the only failing ends of the class
+     - top repair at high effort, the gates' enables being the only failing ends of the class
    * - ``tex_ready`` and ``rst_n`` into the tiles
      - -24.1 and -8.0 ps
      - top repair, and the tile's budgets for ``texel_ready`` and ``rst_n`` now follow the top's real arrivals
