@@ -224,10 +224,11 @@ check-cases:
 # Sign-off from a clean checkout
 #
 # Both grades' layouts side by side (each level to GDS with its leakage
-# recovery), then the sign-off command's whole run on each grade's four
-# configurations one at a time (each level's tile first, since the top's
-# levels check reads the tile's report), while the project's own checks
-# and the hand-off views of each grade run beside them at fewer threads;
+# recovery), and once the first grade's is done the sign-off command's
+# whole run on each of its four configurations one at a time (each level's
+# tile first, since the top's levels check reads the tile's report), then
+# the second grade's, while the project's own checks and the hand-off
+# views of each grade run beside them at fewer threads;
 # then the comparison of the two grades' abstracts. Every step runs even
 # after a failure, so that a run shows all that is open, and the target
 # fails if any step failed. The layout runs at a pinned thread count,
@@ -249,16 +250,14 @@ SIGNOFF_RESULTS := $(BUILD_ROOT)/signoff_results
 signoff:
 	@rm -f $(SIGNOFF_RESULTS)
 	@mkdir -p $(BUILD_ROOT)
-	@for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-layout & \
-	done; \
-	for grade in $(SIGNOFF_GRADES); do wait -n || true; done
-	@{ for grade in $(SIGNOFF_GRADES); do \
-	     $(MAKE) --no-print-directory GRADE=$$grade THREADS=$(SIGNOFF_CHECK_THREADS) signoff-checks; \
-	   done; } & \
-	for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-runs; \
-	done; \
+	@$(MAKE) --no-print-directory GRADE=$(lastword $(SIGNOFF_GRADES)) signoff-layout & later=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(firstword $(SIGNOFF_GRADES)) signoff-layout; \
+	$(MAKE) --no-print-directory GRADE=$(firstword $(SIGNOFF_GRADES)) THREADS=$(SIGNOFF_CHECK_THREADS) signoff-checks & \
+	checks=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(firstword $(SIGNOFF_GRADES)) signoff-runs; \
+	wait $$later || true; \
+	$(MAKE) --no-print-directory GRADE=$(lastword $(SIGNOFF_GRADES)) THREADS=$(SIGNOFF_CHECK_THREADS) signoff-checks & \
+	$(MAKE) --no-print-directory GRADE=$(lastword $(SIGNOFF_GRADES)) signoff-runs; \
 	wait
 	@$(MAKE) --no-print-directory abstract-compare || echo "FAIL abstract comparison" >> $(SIGNOFF_RESULTS)
 	@for grade in $(SIGNOFF_GRADES); do \

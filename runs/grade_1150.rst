@@ -131,3 +131,17 @@ The first, with the 1.06 GHz grade's settings, routed at +0.8 ps with 9.4% SLVT,
 
 Run h was stopped for run i.
 In the final tile the sign-off command's timer reads +8.8 ps of setup (``lane_word`` against its 755 ps budget) and the recovery stage's +14.5 ps on the tile's register paths, in the sRGB units.
+
+Top
+---
+
+The top kept the 1.06 GHz grade's floorplan, with the repair settings of ``flow/top/settings_1150.tcl`` (15 ps past the clock, high effort, a price on speed of 20, reachable ends, wider rules on long late nets).
+Its first two runs stopped at the floorplan: the tile of run i was larger than the row of tiles allows, and then the tile's abstract gave ``texel_data[12]`` an M6 jog of its own net inside the pin, so the top could not align the tile's pins with its M5 tracks.
+The abstract now keeps a pin's own net on other layers covered, and the pin holds the shapes of its own layer alone.
+The third run routed at +49.1 ps of setup and +8.5 ps of hold in the layout tool's timer, with no SLVT, because the new tile's short paths behind ``lane_word`` left the SRAM read bus with room.
+
+Sign-off's electrical check then found 37 pins over the slew limit (up to 426 ps against 320 ps at SS), which the final stage had not repaired, since its ECO round ran only for timing or router markers.
+The layout tool counts such pins only with their neighbours switching, and the 1.06 GHz top's round had brought 8,669 of them to none, so the final stage now runs its round every time.
+
+Recovery of the first closed pair left the macro at +9.6 ps of setup flat against the bound of 10 ps, on ``req_valid`` into the request queue's clock gates, which the top's own timing read 17.7 ps better.
+With the top's margin raised to 33 ps, an sRGB path of tile 1 read +9.9 ps flat where the tile's own timing read 14.5 ps, so the tile's margin went to 18 ps (``doc/plan.rst``, "Timing margins", gives the terms).
