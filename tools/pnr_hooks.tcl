@@ -22,9 +22,15 @@ proc hook_repair_settings {} {
   }
 }
 
-# -case_ports gives scan_en, held by case analysis, its buffer tree
+# -case_ports gives scan_en, held by case analysis, its buffer tree.
+# -slew_margin keeps the share of each slew limit that a level's settings
+# name (repair_slew_margin, in percent).
 proc hook_repair_design {} {
-  repair_design -case_ports
+  if {[info exists ::repair_slew_margin]} {
+    repair_design -case_ports -slew_margin $::repair_slew_margin
+  } else {
+    repair_design -case_ports
+  }
 }
 
 # Lines of what read_sdc printed that show a constraint matching nothing
