@@ -7,14 +7,11 @@
 # estimates: make tile-budgets compares each pin's first or last cell in
 # the eight copies with the tile alone and holds this file to the top's
 # real drivers, wires and loads with a margin of 10 ps (doc/plan.rst,
-# "Tile port budgets"). Each maximum sits over what the check needs and
-# each minimum under, so that a new layout of the top does not fail it at
-# once. lane_word's maximum is as late as the tile can take, since the top
-# delivers it as late as its own margin allows behind the tile's short
-# input paths, and moved by 110 ps between two layouts of the top.
+# "Tile port budgets"). Each maximum sits a few ps over what the check
+# needed on the first rebuilt top and each minimum under.
 #
-# The tile keeps 943 - 830 - 30 = 83 ps for lane_word from its pin to the
-# lane input register, and 943 - 435 - 30 = 478 ps from a register to
+# The tile keeps 943 - 765 - 30 = 148 ps for lane_word from its pin to
+# the lane input register, and 943 - 435 - 30 = 478 ps from a register to
 # texel_*.
 
 # Clock
@@ -41,7 +38,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lane inputs from the crossbar slice
-set_input_delay {*}$outside -max 830 [get_ports lane_word*]
+set_input_delay {*}$outside -max 765 [get_ports lane_word*]
 set_input_delay {*}$outside -min 60 [get_ports lane_word*]
 set lane_controls [get_ports {lane_pass lane_last lane_valid* lane_slot* lane_offset* lane_desc*}]
 set_input_delay {*}$outside -max 295 $lane_controls

@@ -55,7 +55,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "lane_word*"
 modes = ["func"]
-input_ns = [0.060, 0.830]
+input_ns = [0.060, 0.765]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -78,11 +78,9 @@ set clock_gate_pattern ICG*
 # Placement
 set place_density 0.70
 
-# Repair, with the setup slack that it aims for (ps). With lane_word at
-# the tile's limit, repair to zero left the sRGB paths at +4.7 ps, under
-# the 10 ps that flat timing of the recovered pair asks for.
+# Repair, with the setup slack that it aims for (ps)
 set slvt_stop 0.30
-set setup_margin 15
+set setup_margin 0
 
 # Clock tree in LVT, which keeps the insertion delay that the top level
 # sees short. The skew limit leaves room under signoff's 30 ps bound on

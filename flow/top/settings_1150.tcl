@@ -12,3 +12,11 @@ set repair_effort high
 set repair_area_per_period 20
 set repair_close_reachable 1
 set repair_wide_late_nets 1
+
+# Slew
+#
+# Sign-off's extraction found 37 pins of the routed top at up to 426 ps of
+# slew against the limit of 320 ps at SS, on long nets that the layout
+# tool's own timing read under the limit. Its repairs keep 30% of each
+# slew limit in hand.
+set repair_slew_margin 30
