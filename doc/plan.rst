@@ -443,160 +443,70 @@ The budget that just passes follows from the measured differences, because the a
 For a maximum budget it is the present budget plus the worst difference (flat later than alone at an input, flat required earlier at an output) plus M, rounded up to 5 ps.
 For a minimum budget it is the present budget plus the smallest difference on the hold side less M, rounded down to 5 ps.
 
-Budgets of the 1.06 GHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Budgets of both grades
+~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from ``make tile-budgets`` on the closed pair (``6_final``) and the recovered pair (``7_recovery``) with the grade's constraints.
-The maximum side is set at SS and the minimum side at FF, and the worst of the two pairs is given.
-A positive difference on the maximum side means that the top arrives later (or needs the data earlier) than the tile's sign-off assumes.
+The first measurement, on release 1.1's pair, showed the old budgets failing on every group but ``scan_out`` (``lane_word`` alone was 112 ps late on the recovered pair), and gave the needed budgets that both grades then took, with a few ps in hand on the maximum side.
+The 1.06 GHz tile and both grades' tops were then laid out again against them.
+Two lessons came out of the rebuilt pairs.
 
-.. list-table::
+The top's recovery first took ``lane_word`` 116 ps later than the closed top delivered it, because its swaps on the SRAM read bus saw only the tile's short paths behind the pins and not the budget.
+The top's recovery now keeps the flavours of every cell on the paths into and out of the tiles (``recovery_kept_macros`` in ``flow/top/recovery_settings.tcl``), so the recovered top meets the budgets exactly as the closed one does.
+
+The closed top itself holds no budget either, only its own margin behind the tile's model, and the rebuilt 1.06 GHz top delivers ``lane_word`` to tile 0 later than the 765 ps budget allows.
+A budget set as late as the tile could take it (830 ps) moved the miss into the top, whose SRAM read bus into tile 0 then failed by 175 ps at global route, so that grade went back to 765 ps and its miss stays open (see below).
+
+.. list-table:: Tile budgets and the margin left, from ``make tile-budgets`` on each grade's closed and recovered pairs (worst of both, maximum side at SS, minimum side at FF)
    :header-rows: 1
 
    * - port group
-     - max difference (ps)
-     - margin left (ps)
-     - min difference (ps)
-     - margin left (ps)
-     - budget now max / min
-     - budget needed max / min
+     - 1.06 GHz max / min (ps)
+     - left, max / min
+     - 1.15 GHz max / min (ps)
+     - left, max / min
    * - ``lane_word``
-     - +112.0
-     - -122.0
-     - +80.5
-     - +70.5
-     - 630 / 0
-     - 755 / 70
+     - 765 / 60
+     - -45.4 / +5.9
+     - 755 / 60
+     - -9.8 / -21.0
    * - other ``lane_*``
-     - -0.8
-     - -9.2
-     - +32.9
-     - +22.9
-     - 250 / 0
-     - 260 / 20
+     - 295 / 10
+     - +18.1 / +6.0
+     - 270 / 10
+     - -22.4 / +0.9
    * - ``texel_ready``
-     - +8.3
-     - -18.3
-     - +32.2
-     - +22.2
-     - 540 / 0
-     - 560 / 20
-   * - ``texel_valid``, ``texel_data``
-     - +11.4
-     - -21.4
-     - +22.7
-     - +12.7
-     - 360 / 0
-     - 385 / 10
-   * - ``rst_n``, ``scan_in``
-     - +80.4
-     - -90.4
-     - +24.4
-     - +14.4
-     - 600 / 0
-     - 695 / 10
-   * - ``scan_out``
-     - -17.5
-     - +7.5
-     - +35.8
-     - +25.8
-     - 570 / 0
-     - 565 / 25
-
-The recovered top sets every maximum row but ``texel_*`` and ``scan_out``.
-On the closed pair ``lane_word`` is 90.0 ps late (tile 7, ``input670``) and ``rst_n`` 36.1 ps, so the recovered top's longer wires add about 22 ps and 44 ps.
-The recovered pair also misses by 0.7 ps on the maximum side of ``rst_n`` at FF.
-The present budgets fail on every group but ``scan_out``, so the tile has to be closed again against the needed ones before they can be applied.
-
-Timed alone with the needed budgets (the tile's constraints with only the port delays changed), the tile keeps the following worst slack on the paths from or to each group.
-The closed and recovered tiles agree within 0.5 ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - port group
-     - setup at SS (ps)
-     - hold at FF (ps)
-   * - ``lane_word``
-     - -12.0
-     - +82.0
-   * - other ``lane_*``
-     - +353.6
-     - +31.5
-   * - ``texel_ready``
-     - +58.7
-     - +46.1
-   * - ``texel_valid``, ``texel_data``
-     - +298.9
-     - +56.7
-   * - ``rst_n``, ``scan_in``
-     - +50.6
-     - +22.1
-   * - ``scan_out``
-     - +156.0
-     - +78.8
-
-Only ``lane_word`` fails, by 12.0 ps into ``word_3`` of lane 1.
-
-Budgets of the 1.15 GHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-No pair of this grade had been extracted yet, so the first proposal times the 1.06 GHz grade's databases with the 1.15 GHz constraints (``make tile-budgets GRADE=1150 TILE_DIR=build/tfu_tile TOP_DIR=build/tfu``).
-The flat arrivals and required times count from the copies' own registers and do not depend on the period, and the alone figures depend only on the budgets, so the needed budgets are those of the 1.06 GHz grade.
-``scan_en`` has a group of its own here, which is untimed on both sides and keeps its 300 ps for the layout's repairs.
-
-At the constraints now in ``constraints/1150`` the check fails only on ``lane_word``, whose 750 ps leaves 2.0 ps less than M on the recovered pair (tile 7, ``input548``), and the sign-off tables ``signoff/tfu_tile_1150*.toml`` agree with the constraints.
-
-.. list-table::
-   :header-rows: 1
-
-   * - port group
-     - budget now max / min
-     - budget needed max / min
-     - setup at SS with the needed budgets (ps)
-     - hold at FF with the needed budgets (ps)
-   * - ``lane_word``
-     - 750 / 50
-     - 755 / 70
-     - -85.0
-     - +82.0
-   * - other ``lane_*``
-     - 265 / 10
-     - 260 / 20
-     - +280.6
-     - +31.5
-   * - ``texel_ready``
+     - 575 / 10
+     - +53.9 / +23.1
      - 570 / 10
-     - 560 / 20
-     - -14.3
-     - +46.1
+     - +42.5 / -3.4
    * - ``texel_valid``, ``texel_data``
-     - 405 / 5
-     - 385 / 10
-     - +225.9
-     - +56.7
+     - 435 / 0
+     - +29.7 / +15.2
+     - 400 / 0
+     - -10.8 / +16.6
    * - ``rst_n``, ``scan_in``
-     - 740 / -5
-     - 695 / 10
-     - -22.4
-     - +22.1
-   * - ``scan_en``
-     - 300 / 0
-     - untimed
-     - -
-     - -
+     - 725 / 0
+     - +75.0 / +14.0
+     - 705 / 5
+     - +30.4 / +3.2
    * - ``scan_out``
-     - 570 / 0
-     - 565 / 25
-     - +83.0
-     - +78.8
+     - 600 / 15
+     - +55.1 / +18.2
+     - 575 / 15
+     - +17.1 / +27.3
 
-The slack columns time the 1.06 GHz tile alone at 870 ps, so they show how far that tile is from the grade rather than a tile of the grade.
-A tile of the grade must be 85 ps faster behind ``lane_word``, and 14.3 ps and 22.4 ps faster behind ``texel_ready`` and ``rst_n``.
+``scan_en`` is untimed on both sides (held at 0) and keeps a budget for the layout's repairs alone (600 ps at 1.06 GHz, 300 ps at 1.15 GHz).
+At 1.06 GHz ``lane_word`` misses by 45.4 ps: the top delivers ``lane_word[60]`` of tile 0 35.4 ps later than the tile alone assumes, on both pairs.
+The tile closes ``lane_word`` with about 60 ps in hand at 765 ps, so the macro works flat (``make flat-timing`` passes), but the tile's own sign-off does not cover that path as the top drives it.
+Closing it needs the top to deliver the SRAM read bus to the far tiles about 45 ps earlier, with the budget as a constraint of the top's layout, which was not done.
+
+At 1.15 GHz the check fails on four groups of the final pair: ``lane_word`` by 9.8 ps on the maximum side (tile 7) and by 21.0 ps on the minimum side at FF (tile 7, the top's shortest path is 11 ps earlier than the tile alone assumes at its 60 ps minimum), the lane controls by 22.4 ps (``lane_valid[1]`` of tile 4), the texel outputs by 10.8 ps (``texel_data[6]`` of tile 3) and ``texel_ready``'s minimum by 3.4 ps.
+The grade's budgets were set from the first measurement on release 1.1's pair and the grade's first tiles, before this top existed, and its top, laid out with a slew margin of 30%, holds no budget, for the same reason as at 1.06 GHz.
+Both grades' figures come from the clean build of commit ad86760 (``make signoff``, ``build/checks/tile_budgets/report.txt`` of each grade).
 
 ``make tile-budgets`` checks the closed and recovered pairs of the current grade, and also that the grade's ``[[timing.port]]`` tables in ``signoff/tfu_tile*.toml`` agree with the tile's constraints.
 It fails on any miss, on a missing or unfinished table, on an unparsed line, and on constraints that changed after the tile was timed alone.
-``make tile-budgets-cases`` times the tile alone with constraints that hold the needed budgets except ``lane_word``, which sits 20 ps under the 730 ps that the closed pair needs, and shows the check failing on ``lane_word`` by exactly 20.0 ps.
+``make tile-budgets-cases`` times the tile alone with constraints whose ``lane_word`` budget sits 20 ps under the 730 ps that release 1.1's closed pair needed, and shows the check failing on ``lane_word``.
 
 SRAM read path
 --------------
