@@ -26,7 +26,7 @@ set core_width [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {2 * int(ceil($core_width * $core_aspect / $row_height / 2))}]
 
-# A grade that must fit another's outline names its rows and sites
+# Rows and sites named in the settings win, which keeps the outline fixed
 if {[info exists core_sites]} {
   set sites $core_sites
   set rows $core_rows

@@ -18,6 +18,13 @@ set core_utilization 0.62
 set utilization_tolerance 0.03
 set core_aspect 1.5
 set core_margin 1.35
+
+# Both grades keep release 1.1's outline (57.78 by 85.32 um), so that either
+# grade's tile fits the same macro. From the utilization alone the tile
+# came out 1,019 sites wide at 1.06 GHz once its budgets changed, which
+# moved every pin of the macro.
+set core_sites 1020
+set core_rows 306
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054

@@ -1,14 +1,5 @@
 # Tile layout settings of the 1.15 GHz grade, over settings.tcl
 
-# Floorplan
-#
-# The outline of the 1.06 GHz tile (57.78 by 85.32 um), so that either
-# grade's tile fits the same macro. Synthesis at 870 ps gives 3.8% more
-# cell area (2,922 against 2,816 um2), which the utilization of 0.62 would
-# have turned into a larger tile.
-set core_sites 1020
-set core_rows 306
-
 # Repair
 #
 # The sRGB multiply-adds miss 870 ps by 36 ps as laid out for 943 ps, which
