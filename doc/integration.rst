@@ -13,6 +13,7 @@ Unless a figure names the grade, it holds for both.
 
 Figures are cited with the run that produced them, as listed in the run table (``runs/README.rst``).
 Runs 19 to 22 are the whole sign-off runs of release 1.1's closing ``make signoff`` at commit bf65288: the tile (19), the top (20), the recovered tile (21) and the recovered top (22).
+They describe the released 1.06 GHz macro; release 1.2, which adds the 1.15 GHz grade and lays the 1.06 GHz grade out again against the new tile budgets, is not yet made (``runs/release_1_2.rst``), and its figures are given only where they name their run.
 The pin map is that of the top's floorplan stage, which every later stage keeps.
 
 Outline
@@ -375,7 +376,7 @@ Every arc (setup, hold, clock to output late and early, and the clock pin's earl
 In shift mode the scan ports' arcs are compared at the same corners, against the netlists timed with ``LEVEL_shift.sdc``, and a ``scan_in`` or ``scan_out`` pin that neither view times fails the check.
 The bound is the same at TT, because TT lies between SS and FF in every delay and slew that the models' tables hold.
 The tile's models are compared in the macro, at the slews and loads that its pins see there, and the macro's against both levels' netlists timed flat.
-The worst arcs of the 1.06 GHz grade's views in ``build/views/1060/`` are below, from ``make model-check MODEL_CHECK_DIR=build/h_models/check`` (``build/h_models/check/{recovered,macro}/report.txt``), each as the error and its bound in ps.
+The worst arcs of the 1.06 GHz grade's views are below, from ``make model-check`` on release 1.1's pair rebuilt from its files (``build/checks/models/{recovered,macro}/report.txt``), each as the error and its bound in ps.
 The error is the model's slack less the netlist's, so a positive error is an optimistic model.
 
 .. list-table::
@@ -411,7 +412,8 @@ The error is the model's slack less the netlist's, so a positive error is an opt
      - -2.4 of 5.0, hold (``scan_in[4]``)
 
 The tile's worst arcs in the macro are at its clock pin and ``scan_out[0]``, and the macro's at ``scan_in[4]``.
-No arc is past its bound, and the closed pair (``make model-check-closed MODEL_CHECK_DIR=build/h_models/check``) gives the same worst errors to 0.1 ps.
+No arc is past its bound, and the closed pair (``make model-check-closed``) gives the same worst errors to 0.1 ps.
+On the clean build of commit ad86760 both grades' model checks passed as well, with no arc past its bound (``runs/release_1_2.rst``).
 The kit has a single set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name, and only the cell libraries differ between corners.
 Each mode's SDC is written from a session at SS, with every port budget tied to a register at the mean clock arrival (``-reference_pin``), so that it times the netlist and SPEF without the sign-off helper that the source constraints call.
 

@@ -1,0 +1,54 @@
+Release 1.2: the first run of both grades
+=========================================
+
+Commit ad86760 was cloned into an empty folder and built with one ``make signoff SIGNOFF_ARGS="--release --record"``, which laid out both grades side by side, ran each grade's own checks and views, and compared the two grades' macro abstracts.
+The layouts of both grades differ from every recorded run, so the figures had to be recorded, but the sign-off command refuses ``--record`` together with ``--release``.
+Each of the eight runs ended at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, so no configuration was judged with the release bars, and release 1.2 was not made.
+A release therefore takes two runs of ``make signoff``: one with ``--record``, whose ``runs/signoff.csv`` is committed, and then one with ``--release`` from a clean checkout of that commit.
+
+Own checks of the clean build
+-----------------------------
+
+Both grades passed every own check but the tile's port budgets, and the comparison of the macro abstracts failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.06 GHz
+     - 1.15 GHz
+   * - scan flush, tile and top
+     - PASS (2 and 20 chains)
+     - PASS (2 and 20 chains)
+   * - reset from an unknown start, RTL and netlists
+     - PASS
+     - PASS
+   * - flat timing of the closed pair, setup at SS / hold at FF, functional mode
+     - PASS (+18.0 / +8.4 ps)
+     - PASS (+15.1 / +9.3 ps)
+   * - flat timing of the recovered pair, bounds +10 / +5 ps
+     - PASS (+15.0 / +8.4 ps)
+     - PASS (+15.1 / +9.7 ps)
+   * - tile alone against its eight copies, both pairs, 3 ps
+     - PASS
+     - PASS
+   * - model check, closed and recovered pairs and the macro, SS, TT and FF, both modes
+     - PASS
+     - PASS
+   * - tile port budgets, both pairs, M = 10 ps
+     - FAIL: ``lane_word`` of tile 0 45.4 ps short
+     - FAIL: four groups, up to 22.4 ps short
+   * - leakage at TT of the macro's own cells
+     - PASS (80.75 uW, limit 92.10 uW)
+     - PASS (219.25 uW, limit the closed pair's 354.82 uW)
+   * - level figures and the views
+     - PASS
+     - PASS
+   * - macro abstracts of the two grades
+     - FAIL: 1,822 pins one track apart
+     - 
+
+The tile budgets are discussed in ``doc/plan.rst``, "Tile port budgets".
+The abstract comparison failed because the 1.06 GHz tile came out 1,019 sites wide instead of release 1.1's 1,020 once its budgets changed, since its outline followed from the synthesized cell area.
+The macro then came out 498.528 um wide instead of 501.552 um, and every pin placed against the tiles moved.
+That is a change of the 1.06 GHz grade's outline, which must not happen, and commit 3f59087 fixes both grades' tiles at 1020 sites by 306 rows.
