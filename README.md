@@ -7,7 +7,14 @@ Both grades are built from the same RTL and have the same function, latency in c
 
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
-Both levels are signed off, closed and after leakage recovery, in release 1.1.
+Release 1.1 (1.06 GHz) is the released macro. Release 1.2, which adds the 1.15 GHz grade, is in progress and not released.
+
+## Release 1.2, in progress
+
+Release 1.2 adds a 1.15 GHz grade (870 ps) beside the 1.06 GHz one, with the same RTL, latency in cycles, outline, pins and port budgets, and derives every tile port budget from flat timing of the macro ([doc/plan.rst](doc/plan.rst), "Tile port budgets" and "The 1.15 GHz grade").
+The grade's record is [runs/grade_1150.rst](runs/grade_1150.rst), and what the release run found is in [runs/release_1_2.rst](runs/release_1_2.rst).
+
+RELEASE12_STATUS
 
 ## Earlier releases
 
@@ -40,6 +47,7 @@ It runs the model's self-checks, the unit harnesses, the testbench under `signof
 The two speed grades build side by side from the same RTL.
 `GRADE=1060` (the default) is the 1.06 GHz grade, from `constraints/` into `build/`, and `GRADE=1150` the 1.15 GHz grade, from `constraints/1150/` and the `settings_1150.tcl` files into `build/1150/`, with its sign-off configurations named `*_1150*.toml`.
 `make signoff` lays out both grades (every level to GDS with its leakage recovery, at eight threads), runs the sign-off command whole on the eight configurations one at a time while each grade's own checks and hand-off views run beside them, and compares the two grades' macro abstracts; `SIGNOFF_ARGS=--release` applies the release bars to each run.
+The release bars compare each run's figures with `runs/signoff.csv`, and the sign-off command refuses `--record` with `--release`, so after a layout changes a release takes a run with `SIGNOFF_ARGS=--record`, a commit of the recorded figures, and then the `--release` run from a clean checkout of that commit.
 `make signoff-grade GRADE=...` does the same for one grade.
 Other targets, each for the current grade: `make tile-gds` and `make top-gds` (every stage's database), `make recovery` (the `7_recovery` stage of both levels), `make views` (hand-off views of both levels under `build/views/GRADE/` with their Vt reports and the model check, see [doc/integration.rst](doc/integration.rst)), `make checks` and `make checks-cases`.
 
