@@ -145,3 +145,44 @@ The layout tool counts such pins only with their neighbours switching, and the 1
 
 Recovery of the first closed pair left the macro at +9.6 ps of setup flat against the bound of 10 ps, on ``req_valid`` into the request queue's clock gates, which the top's own timing read 17.7 ps better.
 With the top's margin raised to 33 ps, an sRGB path of tile 1 read +9.9 ps flat where the tile's own timing read 14.5 ps, so the tile's margin went to 18 ps (``doc/plan.rst``, "Timing margins", gives the terms).
+
+The layout of the clean build
+-----------------------------
+
+The first build of the grade from a clean checkout (commit ad86760, ``runs/release_1_2.rst``) added a slew margin of 30% to the top's repairs against the 37 pins over the limit.
+With it the SRAM read bus into tile 0 missed by 50.9 ps at global route, the route met at +4.2 ps, and the final stage's round on the routed wires brought the top to +14.7 ps of setup and +10.2 ps of hold in the layout tool's timer.
+
+.. list-table:: The grade's pair in the clean build (recovery stage's timing, which reads sign-off's extraction)
+   :header-rows: 1
+
+   * - figure
+     - tile closed
+     - tile recovered
+     - top closed
+     - top recovered
+   * - setup at SS, functional (ps)
+     - +8.9
+     - +8.9
+     - +22.5
+     - +22.5
+   * - hold at FF (ps)
+     - +6.2
+     - +6.2
+     - +3.8
+     - +3.8
+   * - RVT / LVT / SLVT of the level's own cells
+     - 61.8 / 25.5 / 12.7%
+     - 75.4 / 21.3 / 3.2%
+     - 64.9 / 32.3 / 2.8%
+     - 75.7 / 21.9 / 2.3%
+   * - leakage at TT of the level's own cells (uW)
+     - 38.3
+     - 21.9
+     - 48.6
+     - 43.7
+
+The tile's worst setup path is ``lane_word`` against its 755 ps budget, and its register paths keep +14.5 ps.
+SLVT went where the repairs needed it: 12.7% of the closed tile, in the sRGB units, and 2.8% of the closed top, and recovery took both back to 3.2% and 2.3%, well under the cap of 32%.
+Flat, the closed pair read +15.1 ps of setup at SS (``rst_n`` into tile 0's reset register) and +9.3 ps of hold at FF, and the recovered pair +15.1 ps and +9.7 ps, which meets the bounds of +10 ps and +5 ps.
+The macro's own cells leak 219.25 uW at TT after recovery against 354.82 uW closed, and the 1.06 GHz grade's 80.75 uW on the same build (``make macro-leakage``).
+The tile's sign-off run on this build gave SIGNOFF PASS with +8.8 ps of setup, +6.3 ps of hold, 10.465 mW on the workload and 0.31% of static drop.
