@@ -42,6 +42,103 @@ Sizes
    * - macro cells
      - 217,862 placed, the top's own and eight tiles (estimate about 226,000)
 
+The cells that layout adds to each level, by kind, come from ``make cell-kinds`` (``flow/scripts/cell_kinds.py``) on the recovered databases of the clean build of commit ad86760, which sorts the placed cells by their names and masters against the synthesized netlist.
+Recovery changes flavours only, so the closed databases give the same counts but for the Vt column.
+The 1.06 GHz tile of that build is one site narrower than the fixed outline that later commits keep, which moves a handful of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - tile, 1.06 GHz
+     - top's own, 1.06 GHz
+     - tile, 1.15 GHz
+     - top's own, 1.15 GHz
+   * - synthesized
+     - 21,468
+     - 16,991
+     - 22,597
+     - 17,041
+   * - removed by layout
+     - 600
+     - 160
+     - 4,116
+     - 4,237
+   * - kept, resized
+     - 803
+     - 1,991
+     - 745
+     - 1,312
+   * - kept, Vt changed only
+     - 4,258
+     - 1,853
+     - 4,332
+     - 1,931
+   * - kept, swapped to scan flip-flops
+     - 2,015
+     - 2,591
+     - 2,015
+     - 2,591
+   * - port buffers
+     - 309
+     - 1,834
+     - 309
+     - 1,879
+   * - repair_design buffers, timing-driven placement
+     - 272
+     - 5,541
+     - 269
+     - 0
+   * - repair_design buffers, repair stages
+     - 0
+     - 711
+     - 0
+     - 4,846
+   * - repair_timing buffers
+     - 652
+     - 488
+     - 344
+     - 5,754
+   * - repair_timing rebuilt logic
+     - 473
+     - 105
+     - 3,414
+     - 4,733
+   * - hold buffers
+     - 136
+     - 8,170
+     - 418
+     - 5,512
+   * - clock tree buffers
+     - 141
+     - 338
+     - 99
+     - 298
+   * - tie cells
+     - 0
+     - 526
+     - 0
+     - 526
+   * - other
+     - 0
+     - 2,567
+     - 0
+     - 5
+   * - added by layout
+     - 1,983
+     - 20,280
+     - 4,853
+     - 23,553
+   * - placed without fill, decap and tap cells
+     - 22,851
+     - 37,111
+     - 23,334
+     - 36,357
+
+The top grows from about 17,000 synthesized cells to 36,000 to 37,000 placed, mostly in repair buffers on the long wires of the spine, hold buffers behind the SRAMs' and tiles' short paths, and port buffers.
+At 1.15 GHz the repairs rebuild logic and add timing buffers instead of the timing-driven placement's buffers, and the top's hold buffers fall from 8,170 to 5,512.
+At 1.06 GHz 2,567 of the top's cells are buffers named ``wire*``, which the final stage's round on the routed wires puts on long wires at their limits, and which ``cell_kinds.py`` does not yet sort and lists as other.
+
 Staging buffer
 --------------
 
