@@ -127,7 +127,7 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
    * - R-1.1-1
      - The tile timed ``lane_word`` against a 630 ps input budget, while the top's path from the SRAMs reached the pin up to 88 ps later at SS, so the tile's own sign-off did not cover the paths behind its lane inputs.
      - serious
-     - Every tile budget now follows from flat timing of the macro: each port's first or last cell in the eight copies is compared with the tile alone, at SS and FF on both pairs, with a margin of 10 ps (:doc:`plan`, "Tile port budgets"). ``lane_word`` takes 830 ps at 1.06 GHz, as late as the tile can take it, and 755 ps at 1.15 GHz, and the tile was laid out again against the new budgets in both grades. The top's recovery keeps the flavours of the cells on every path into and out of the tiles, since its swaps took ``lane_word`` 116 ps later than the closed top delivers it.
+     - Every tile budget now follows from flat timing of the macro: each port's first or last cell in the eight copies is compared with the tile alone, at SS and FF on both pairs, with a margin of 10 ps (:doc:`plan`, "Tile port budgets"). ``lane_word`` takes 765 ps at 1.06 GHz and 755 ps at 1.15 GHz, and the tile was laid out again against the new budgets in both grades. The top's recovery keeps the flavours of the cells on every path into and out of the tiles, since its swaps took ``lane_word`` 116 ps later than the closed top delivers it. Open: the tops hold no budget, and on the clean build of ad86760 the check misses by 45.4 ps at 1.06 GHz (``lane_word`` into tile 0) and by up to 22.4 ps at 1.15 GHz.
      - ``make tile-budgets`` in both grades; ``make checks-cases`` shows it failing on constraints whose ``lane_word`` budget sits 20 ps inside what the macro needs
    * - R-1.1-2
      - The model check compared the views at SS and FF in functional mode only.
@@ -148,9 +148,14 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
      - A new checkout re-extracted the tile, whose SPEF then differed in its date line alone, and the top was laid out again from it.
      - minor
      - The GDS, extraction, view constraints and Vt report steps run on content stamps, like every other stage.
-     - a second ``make tile-gds top-gds`` in a new checkout of the same commit changes no stamp
+     - the 1.06 GHz tile built from a clean checkout of ad86760 came out byte for byte equal to the working build of the same files (``runs/release_1_2.rst``); a rerun in a new checkout was not timed stage by stage
    * - R-1.1-6
      - Once the functional minimums of the lane inputs rose above 0, the tile's repairs stopped padding the lane words' paths into the D pins, and in shift mode, whose constraints kept a minimum of 0, hold failed by 29 ps at SS.
      - serious
      - The shift constraints take the functional minimums of the lane inputs and ``texel_ready``, which the top drives from the same registers in both modes.
      - the recovery stage's timing of both modes at every corner, and sign-off's ``slack`` check of each tile configuration
+   * - R-1.1-7
+     - The 1.06 GHz tile's outline followed from its synthesized cell area, so when its budgets changed it came out one site narrower, the macro 3 um narrower, and 1,822 of the macro's pins one track away from the 1.15 GHz grade's.
+     - serious
+     - Both grades' tiles take release 1.1's 1020 sites by 306 rows from ``flow/tile/settings.tcl``.
+     - ``make abstract-compare``, which found it on the clean build of ad86760; the fix is in 3f59087, and its rerun is in ``runs/release_1_2.rst``
