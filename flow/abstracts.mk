@@ -19,7 +19,7 @@ abstract-macro:
 	$(TOP_VIEW_ENV) SDC_FUNC=$(ABSTRACT_WORK)/$(TOP)_view.sdc CORNER=SS VIEW_OUT=$(ABSTRACT_WORK) \
 	  VIEW_ABSTRACT=$(ABSTRACT_WORK)/$(TOP) $(LAYOUT) flow/scripts/level_views.tcl \
 	  > $(ABSTRACT_WORK)/$(TOP)_SS.log 2>&1 || { tail -20 $(ABSTRACT_WORK)/$(TOP)_SS.log; exit 1; }
-	python3 flow/scripts/abstract_pins.py $(ABSTRACT_WORK)/$(TOP).raw.lef $(ABSTRACT_WORK)/$(TOP).pins.tsv \
+	python3 flow/scripts/abstract_pins.py --cover-own $(ABSTRACT_WORK)/$(TOP).raw.lef $(ABSTRACT_WORK)/$(TOP).pins.tsv \
 	  $(ABSTRACTS_DIR)/$(TOP)/$(TOP).lef
 	python3 flow/scripts/abstract_pins.py --check $(ABSTRACTS_DIR)/$(TOP)/$(TOP).lef $(ABSTRACT_WORK)/$(TOP).pins.tsv
 

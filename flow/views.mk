@@ -67,7 +67,9 @@ $(TILE_HANDOFF_FILES) &: $(VIEWS_WORK)/stamps/$(TILE)
 	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).lef
 
 # Top, whose SS session also writes the abstract with its pin windows and
-# the slack of the paths through the SRAMs
+# the slack of the paths through the SRAMs. Its pins are the placed shapes
+# alone, with the macro's own wires in the windows covered, so that both
+# grades deliver the same pins.
 $(VIEWS_WORK)/stamps/$(TOP): $(TOP_DIR)/$(VIEW_STAGE).def $(TOP_DIR)/$(VIEW_STAGE).gds $(TILE_HANDOFF_FILES) \
                              $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(COMMON_TCL) flow/top/settings.tcl $(TOP_GRADE_SETTINGS) \
                              $(LAYOUT_INPUTS) flow/scripts/level_views.tcl flow/scripts/pin_windows.tcl \
@@ -77,7 +79,7 @@ $(VIEWS_WORK)/stamps/$(TOP): $(TOP_DIR)/$(VIEW_STAGE).def $(TOP_DIR)/$(VIEW_STAG
 $(TOP_HANDOFF_FILES) &: $(VIEWS_WORK)/stamps/$(TOP)
 	rm -f $(VIEWS_WORK)/$(TOP)_sram_*.txt $(VIEWS_WORK)/$(TOP).raw.lef $(VIEWS_WORK)/$(TOP).pins.tsv
 	$(call level_views,$(TOP_VIEW_ENV) VIEW_ABSTRACT=$(VIEWS_WORK)/$(TOP) VIEW_NOTES=$(VIEWS_WORK)/$(TOP)_sram,$(TOP),$(TOP_DIR),$(TOP_SDC_FUNC))
-	python3 flow/scripts/abstract_pins.py $(VIEWS_WORK)/$(TOP).raw.lef $(VIEWS_WORK)/$(TOP).pins.tsv \
+	python3 flow/scripts/abstract_pins.py --cover-own $(VIEWS_WORK)/$(TOP).raw.lef $(VIEWS_WORK)/$(TOP).pins.tsv \
 	  $(TOP_HANDOFF)/$(TOP).lef
 	python3 flow/scripts/abstract_pins.py --check $(TOP_HANDOFF)/$(TOP).lef $(VIEWS_WORK)/$(TOP).pins.tsv
 

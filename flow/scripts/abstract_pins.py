@@ -2,6 +2,7 @@
 """Open a LEF abstract's cover around each pin.
 
 Usage: abstract_pins.py RAW_LEF PINS_TSV OUT_LEF
+       abstract_pins.py --cover-own RAW_LEF PINS_TSV OUT_LEF
        abstract_pins.py --check LEF PINS_TSV
 """
 
@@ -105,10 +106,31 @@ def obstructions(lines, path):
     return start, stop, by_layer
 
 
-def check(lef, keepouts):
-    """No obstruction inside a pin's keep-out."""
+def pin_shapes(lines):
+    rects = defaultdict(list)
+    pin = None
+    layer = None
+    for line in lines:
+        words = line.split()
+        if len(words) == 2 and words[0] == "PIN":
+            pin = words[1]
+        elif words[:1] == ["OBS"]:
+            break
+        elif words[:1] == ["LAYER"] and pin is not None:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and pin is not None and layer is not None:
+            rects[pin, layer].append(parse_rect(line))
+    return rects
+
+
+def check(lef, keepouts, shapes=()):
+    """No obstruction inside a pin's keep-out, but for the pin's own net's
+    metal, which is covered where the pin is its placed shape alone."""
     lines = open(lef).read().splitlines()
     _, _, by_layer = obstructions(lines, lef)
+    own = defaultdict(list)
+    for net, layer, rect in shapes:
+        own[net, layer].append(rect)
     count = sum(len(pins) for pins in keepouts.values())
     if not count:
         sys.exit("abstract_pins: no pin keep-outs to check")
@@ -116,7 +138,7 @@ def check(lef, keepouts):
     for layer, pins in keepouts.items():
         for name, keepout in pins:
             for rect in by_layer.get(layer, []):
-                if overlaps(rect, keepout):
+                if overlaps(rect, keepout) and not any(overlaps(rect, metal) for metal in own[name, layer]):
                     print(f"FAIL  obstruction {[to_micron(v) for v in rect]} on {layer} "
                           f"inside the keep-out of pin {name}")
                     blocked += 1
@@ -125,12 +147,15 @@ def check(lef, keepouts):
     print(f"abstract_pins: {count} pin keep-outs clear of obstructions")
 
 
-def rewrite(raw, windows, keepouts, caps, shapes, out):
+def rewrite(raw, windows, keepouts, caps, shapes, out, cover_own=False):
     lines = open(raw).read().splitlines()
     start, stop, by_layer = obstructions(lines, raw)
 
     # Metal in the windows: a pin net's own joins its pin, any other stays
-    # covered exactly, and none may lie in another net's keep-out
+    # covered exactly, and none may lie in another net's keep-out. With
+    # cover_own the pin net's own metal stays covered too, outside the pin,
+    # so that every pin is its placed shape alone and every layout of the
+    # same floorplan gives the same pins.
     own_windows = defaultdict(list)
     for layer, pins in windows.items():
         for name, window in pins:
@@ -143,6 +168,7 @@ def rewrite(raw, windows, keepouts, caps, shapes, out):
             pin = words[1]
         elif words[:1] == ["LAYER"] and pin is not None:
             pin_layers[pin].add(words[1])
+    pin_rects = pin_shapes(lines[:start])
 
     # The pin's own net on another layer (a via landing, a wire's jog) stays
     # covered, so that every pin keeps the shape of its own layer alone, on
@@ -160,13 +186,14 @@ def rewrite(raw, windows, keepouts, caps, shapes, out):
                 print(f"FAIL  {net} has metal inside the keep-out of pin {name} "
                       f"on {layer} at {[to_micron(v) for v in rect]}")
                 foreign += 1
-        own = own_windows.get((net, layer), []) if layer in pin_layers[net] else []
+        own = own_windows.get((net, layer), []) if layer in pin_layers[net] and not cover_own else []
         for window in own:
             if overlaps(rect, window):
                 port_shapes[net].append((layer, intersect(rect, window)))
         for name, window in windows.get(layer, []):
             if overlaps(rect, window):
-                covered[layer].extend(subtract_all([intersect(rect, window)], own))
+                kept_open = pin_rects.get((net, layer), []) if cover_own else own
+                covered[layer].extend(subtract_all([intersect(rect, window)], kept_open))
 
     if foreign:
         sys.exit(f"abstract_pins: {foreign} shapes of other nets inside pin keep-outs")
@@ -218,11 +245,14 @@ def rewrite(raw, windows, keepouts, caps, shapes, out):
 
 def main(argv):
     if len(argv) == 4 and argv[1] == "--check":
-        _, keepouts, _, _ = read_pins(argv[3])
-        check(argv[2], keepouts)
+        _, keepouts, _, shapes = read_pins(argv[3])
+        check(argv[2], keepouts, shapes)
     elif len(argv) == 4:
         windows, keepouts, caps, shapes = read_pins(argv[2])
         rewrite(argv[1], windows, keepouts, caps, shapes, argv[3])
+    elif len(argv) == 5 and argv[1] == "--cover-own":
+        windows, keepouts, caps, shapes = read_pins(argv[3])
+        rewrite(argv[2], windows, keepouts, caps, shapes, argv[4], cover_own=True)
     else:
         sys.exit(__doc__)
 
