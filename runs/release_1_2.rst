@@ -52,3 +52,12 @@ The tile budgets are discussed in ``doc/plan.rst``, "Tile port budgets".
 The abstract comparison failed because the 1.06 GHz tile came out 1,019 sites wide instead of release 1.1's 1,020 once its budgets changed, since its outline followed from the synthesized cell area.
 The macro then came out 498.528 um wide instead of 501.552 um, and every pin placed against the tiles moved.
 That is a change of the 1.06 GHz grade's outline, which must not happen, and commit 3f59087 fixes both grades' tiles at 1020 sites by 306 rows.
+
+The fixed outline
+-----------------
+
+The same clone was brought to commit 3f59087, and the 1.06 GHz grade was laid out again in it (``make tile-gds tile-views top-gds recovery``, then ``make views``).
+The tile came out 57.78 by 85.32 um and the macro 501.552 by 141.48 um again, and the placed pins of both grades' tops are now the same, line for line in the DEF.
+``make abstract-compare`` still found 433 pins different, all by the metal of the macro's own wires that the abstract joined to each pin inside its window, which follows each layout.
+Since commit 986dc92 the macro's abstract keeps each pin as its placed shape alone and covers those wires, and the keep-out check accepts a pin's own net's metal.
+The views' abstract command of that commit, run by hand on both grades' raw abstracts in the clone, gave ``PASS same outline, class, 1883 pins with their 2532 shapes, and obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9``, with the SLVT implant covers noted as present in the 1.15 GHz abstract alone.
