@@ -14,10 +14,11 @@ Release 1.1 (1.06 GHz) is the released macro. Release 1.2, which adds the 1.15 G
 Release 1.2 adds a 1.15 GHz grade (870 ps) beside the 1.06 GHz one, with the same RTL, latency in cycles, outline, pins and port budgets, and derives every tile port budget from flat timing of the macro ([doc/plan.rst](doc/plan.rst), "Tile port budgets" and "The 1.15 GHz grade").
 The grade's record is [runs/grade_1150.rst](runs/grade_1150.rst), and what the release run found is in [runs/release_1_2.rst](runs/release_1_2.rst).
 
-State at the last commit: a `make signoff` from a clean checkout of ad86760 laid out both grades and ran their own checks, which all passed but the tile port budgets (the top delivers some tile inputs later than the tile's budgets allow, in both grades) and the comparison of the two grades' macro abstracts (the 1.06 GHz tile had come out one site narrower, fixed at 3f59087).
-Its eight sign-off runs were refused, because the sign-off command takes `--release` only against recorded figures and the layouts had changed, so none of the eight configurations is signed off with the release bars.
-Recording runs of the same build are listed in [runs/release_1_2.rst](runs/release_1_2.rst).
-Open: the tile budgets of both grades, a release run of all eight configurations, mutant 29 (caught only by the extra bench's bound checks, [doc/verification.rst](doc/verification.rst)) and the 153 of 765 windows of the top that the sign-off's drc samples.
+State at the last commit: a `make signoff` from a clean checkout of ad86760 laid out both grades and ran their own checks, which all passed but the tile port budgets (the top delivers some tile inputs later than the tile's budgets allow, in both grades) and the comparison of the two grades' macro abstracts.
+The comparison found the 1.06 GHz tile one site narrower, which commit 3f59087 fixes, and pins that carried each layout's own wires, which commit 986dc92 covers; on the same clone brought to those commits the two macro abstracts compare equal.
+The eight sign-off runs of that `make signoff` were refused, because the sign-off command takes `--release` only against recorded figures and the layouts had changed, so no configuration is signed off with the release bars yet.
+The recording runs of the same build, whole sign-off runs with `--record`, are listed in [runs/release_1_2.rst](runs/release_1_2.rst).
+Open: the tile budgets of both grades, a recording run and a release run of all eight configurations at one commit, mutant 29 (caught only by the extra bench's bound checks, [doc/verification.rst](doc/verification.rst)) and the 153 of 765 windows of the top that the sign-off's drc samples.
 
 ## Earlier releases
 
