@@ -105,7 +105,8 @@ Positions are the x of the pin's centre.
 Any two pins of different nets have at least one free M5 track between them, so no two stand less than 0.096 um apart from centre to centre.
 The tiles' scan ports are placed last, each on the track nearest its even share of the tile's middle half that has a free track on both sides.
 A port that would fall among the ``fill_data`` or ``req_data`` pins moves by up to 0.288 um this way (for example ``scan_in[15]`` at 340.140, two tracks west of ``fill_data[420]`` at 340.236).
-Inside a window the abstract is open, except where the macro's own metal of another net lies, which stays covered as drawn.
+Inside a window the abstract is open, except where the macro's own metal lies, of another net or of the pin's own net outside the pin, which stays covered as drawn.
+Each pin is thus its placed shape alone, the same in both grades, whatever the wires behind it (``make abstract-compare``).
 The chip's wire may run along a pin or land on it with an M5 to M6 via, and the 0.072 um cap of obstruction beyond the window holds the wire's end to at most 0.048 um past the pin's inner end.
 The views fail if the macro's metal of another net lies within 0.072 um straight ahead of a pin, which is that 0.048 um and M5's end-of-line spacing of 0.024 um.
 Beside a pin no such keep-out is needed.
