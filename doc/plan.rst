@@ -563,43 +563,45 @@ A budget set as late as the tile could take it (830 ps) moved the miss into the 
      - left, max / min
    * - ``lane_word``
      - 765 / 60
-     - -45.4 / +5.9
+     - +18.4 / +1.2
      - 755 / 60
      - -9.8 / -21.0
    * - other ``lane_*``
      - 295 / 10
-     - +18.1 / +6.0
+     - +30.4 / +1.6
      - 270 / 10
      - -22.4 / +0.9
    * - ``texel_ready``
      - 575 / 10
-     - +53.9 / +23.1
+     - +68.8 / +9.8
      - 570 / 10
      - +42.5 / -3.4
    * - ``texel_valid``, ``texel_data``
      - 435 / 0
-     - +29.7 / +15.2
+     - -5.6 / +9.6
      - 400 / 0
      - -10.8 / +16.6
    * - ``rst_n``, ``scan_in``
      - 725 / 0
-     - +75.0 / +14.0
+     - +65.4 / +2.8
      - 705 / 5
      - +30.4 / +3.2
    * - ``scan_out``
      - 600 / 15
-     - +55.1 / +18.2
+     - +42.9 / +32.5
      - 575 / 15
      - +17.1 / +27.3
 
 ``scan_en`` is untimed on both sides (held at 0) and keeps a budget for the layout's repairs alone (600 ps at 1.06 GHz, 300 ps at 1.15 GHz).
-At 1.06 GHz ``lane_word`` misses by 45.4 ps: the top delivers ``lane_word[60]`` of tile 0 35.4 ps later than the tile alone assumes, on both pairs.
-The tile closes ``lane_word`` with about 60 ps in hand at 765 ps, so the macro works flat (``make flat-timing`` passes), but the tile's own sign-off does not cover that path as the top drives it.
-Closing it needs the top to deliver the SRAM read bus to the far tiles about 45 ps earlier, with the budget as a constraint of the top's layout, which was not done.
+The 1.06 GHz figures are those of the grade laid out again at commit 3f59087 with the fixed outline, in the clean clone of ``runs/release_1_2.rst``.
+There the check misses on the texel outputs alone, by 5.6 ps (``texel_data[78]`` of tile 5, whose load in the top needs the data 4.4 ps earlier than the tile alone assumes), and ``lane_word`` keeps 18.4 ps.
+The same grade at the outline one site narrower (commit ad86760) had missed on ``lane_word`` into tile 0 by 45.4 ps instead, so the margins move by tens of ps from one layout of the top to the next.
+In every case the macro works flat (``make flat-timing`` passes), but the tile's own sign-off does not cover the missing path as the top drives it.
+Closing the check for good needs the budgets as constraints of the top's own layout, which was not done.
 
 At 1.15 GHz the check fails on four groups of the final pair: ``lane_word`` by 9.8 ps on the maximum side (tile 7) and by 21.0 ps on the minimum side at FF (tile 7, the top's shortest path is 11 ps earlier than the tile alone assumes at its 60 ps minimum), the lane controls by 22.4 ps (``lane_valid[1]`` of tile 4), the texel outputs by 10.8 ps (``texel_data[6]`` of tile 3) and ``texel_ready``'s minimum by 3.4 ps.
 The grade's budgets were set from the first measurement on release 1.1's pair and the grade's first tiles, before this top existed, and its top, laid out with a slew margin of 30%, holds no budget, for the same reason as at 1.06 GHz.
-Both grades' figures come from the clean build of commit ad86760 (``make signoff``, ``build/checks/tile_budgets/report.txt`` of each grade).
+The 1.15 GHz figures come from the clean build of commit ad86760 (``make signoff``, ``build/1150/checks/tile_budgets/report.txt``), whose 1.15 GHz layout the later commits change only in the wording of its settings and scripts, not in their values (not rebuilt to show it).
 
 ``make tile-budgets`` checks the closed and recovered pairs of the current grade, and also that the grade's ``[[timing.port]]`` tables in ``signoff/tfu_tile*.toml`` agree with the tile's constraints.
 It fails on any miss, on a missing or unfinished table, on an unparsed line, and on constraints that changed after the tile was timed alone.
