@@ -61,3 +61,5 @@ The tile came out 57.78 by 85.32 um and the macro 501.552 by 141.48 um again, an
 ``make abstract-compare`` still found 433 pins different, all by the metal of the macro's own wires that the abstract joined to each pin inside its window, which follows each layout.
 Since commit 986dc92 the macro's abstract keeps each pin as its placed shape alone and covers those wires, and the keep-out check accepts a pin's own net's metal.
 The views' abstract command of that commit, run by hand on both grades' raw abstracts in the clone, gave ``PASS same outline, class, 1883 pins with their 2532 shapes, and obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9``, with the SLVT implant covers noted as present in the 1.15 GHz abstract alone.
+
+In the same clone at 3f59087 the 1.06 GHz grade's own checks passed again but for the tile budgets: flat timing of the closed pair read +29.7 ps of setup at SS and +10.4 ps of hold at FF, of the recovered pair +15.1 ps and +10.4 ps, the boundary and model checks passed, the macro's own cells leak 78.15 uW at TT (limit 92.10 uW), and the budgets miss by 5.6 ps on one texel output of tile 5 (``doc/plan.rst``, "Tile port budgets").

@@ -18,6 +18,7 @@ State at the last commit: a `make signoff` from a clean checkout of ad86760 laid
 The comparison found the 1.06 GHz tile one site narrower, which commit 3f59087 fixes, and pins that carried each layout's own wires, which commit 986dc92 covers; on the same clone brought to those commits the two macro abstracts compare equal.
 The eight sign-off runs of that `make signoff` were refused, because the sign-off command takes `--release` only against recorded figures and the layouts had changed, so no configuration is signed off with the release bars yet.
 The recording runs of the same build, whole sign-off runs with `--record`, are listed in [runs/release_1_2.rst](runs/release_1_2.rst).
+At the fixed outline the 1.06 GHz grade's own checks pass but the tile budgets, which miss by 5.6 ps on one texel output.
 Open: the tile budgets of both grades, a recording run and a release run of all eight configurations at one commit, mutant 29 (caught only by the extra bench's bound checks, [doc/verification.rst](doc/verification.rst)) and the 153 of 765 windows of the top that the sign-off's drc samples.
 
 ## Earlier releases
