@@ -183,7 +183,7 @@ tile-early: $(TILE_DIR)/3_place.def
 	  --out $(TILE_DIR)/signoff_early
 
 tile-check: $(TILE_DIR)/3_place.def
-	CHECK_DEF=$(TILE_DIR)/3_place.def CHECK_SETTINGS=flow/tile/settings.tcl \
+	CHECK_DEF=$(TILE_DIR)/3_place.def CHECK_SETTINGS="flow/tile/settings.tcl $(TILE_GRADE_SETTINGS)" \
 	  CHECK_LIMITS=signoff/$(TILE).limits.toml \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 

@@ -8,7 +8,9 @@
 # with 1.
 
 source [file dirname [info script]]/../common/libraries.tcl
-source $::env(CHECK_SETTINGS)
+foreach settings $::env(CHECK_SETTINGS) {
+  source $settings
+}
 
 read_lef [tech_lef]
 foreach lef [concat [cell_lefs $all_vts] [macro_files lef]] {

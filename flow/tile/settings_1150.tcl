@@ -1,5 +1,12 @@
 # Tile layout settings of the 1.15 GHz grade, over settings.tcl
 
+# Floorplan
+#
+# Synthesis at 870 ps gives 3.8% more cell area (2,922 against 2,816 um2)
+# in the same fixed outline, so the floorplan check takes 0.66 as the
+# starting utilization.
+set core_utilization 0.66
+
 # Repair
 #
 # The sRGB multiply-adds miss 870 ps by 36 ps as laid out for 943 ps, which
