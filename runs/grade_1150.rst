@@ -187,4 +187,5 @@ Flat, the closed pair read +15.1 ps of setup at SS (``rst_n`` into tile 0's rese
 The macro's own cells leak 219.25 uW at TT after recovery against 354.82 uW closed, and the 1.06 GHz grade's 80.75 uW on the same build (``make macro-leakage``).
 The tile's sign-off run on this build gave SIGNOFF PASS with +8.8 ps of setup, +6.3 ps of hold, 10.465 mW on the workload and 0.31% of static drop (run 24 in ``README.rst``).
 The top's gave SIGNOFF PASS with +21.7 ps of setup, +4.5 ps of hold, no pin over its slew limit, 154.6 mW on the workload, 1.064 mW of leakage for the whole macro, 1.40% of static drop on VDD, and a clock tree of 312 ps of latency and 49.7 ps of skew (run 25).
+The recovered tile gave SIGNOFF PASS with the same slack, 10.32 mW and 22.9 uW of leakage against the closed tile's 41.8 uW (run 26).
 The workload takes 2,426 ns at 870 ps against 2,633 ns at 943 ps, with the same 13 cycles of latency and 100% of the lanes' throughput in the testbench.
