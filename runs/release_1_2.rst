@@ -63,3 +63,60 @@ Since commit 986dc92 the macro's abstract keeps each pin as its placed shape alo
 The views' abstract command of that commit, run by hand on both grades' raw abstracts in the clone, gave ``PASS same outline, class, 1883 pins with their 2532 shapes, and obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9``, with the SLVT implant covers noted as present in the 1.15 GHz abstract alone.
 
 In the same clone at 3f59087 the 1.06 GHz grade's own checks passed again but for the tile budgets: flat timing of the closed pair read +29.7 ps of setup at SS and +10.4 ps of hold at FF, of the recovered pair +15.1 ps and +10.4 ps, the boundary and model checks passed, the macro's own cells leak 78.15 uW at TT (limit 92.10 uW), and the budgets miss by 5.6 ps on one texel output of tile 5 (``doc/plan.rst``, "Tile port budgets").
+
+Recording runs
+--------------
+
+With the release bars refused, the build of ad86760 was signed off with whole runs that record their figures (``signoff run ... --record``), one at a time: the 1.06 GHz tile as it was built there (run 23), and the 1.15 GHz grade's four configurations (runs 24 to 27).
+Every one gave SIGNOFF PASS, with the ``record`` check not applicable because it wrote the figures instead of comparing them (``release_1_2_signoff.txt`` holds their last lines and run 25's per-check lines).
+The 1.06 GHz top of that build was not signed off, since its tile was the narrower one.
+``make recovery-bounds`` on the 1.15 GHz grade then held both recovered levels under their closed ones (tile 10.32 against 10.46 mW and 22.9 against 41.8 uW, top 153.4 against 154.6 mW and 1,057.8 against 1,063.8 uW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile (24)
+     - top (25)
+     - tile recovered (26)
+     - top recovered (27)
+   * - setup at SS, functional (ps)
+     - +8.8
+     - +21.7
+     - +8.8
+     - +21.7
+   * - hold, worst corner (ps)
+     - +6.3
+     - +4.5
+     - +6.3
+     - +4.5
+   * - power on the workload (mW)
+     - 10.46
+     - 154.6
+     - 10.32
+     - 153.4
+   * - leakage, whole level (uW)
+     - 41.8
+     - 1,063.8
+     - 22.9
+     - 1,057.8
+   * - static drop, VDD
+     - 0.31%
+     - 1.40%
+     - 0.31%
+     - 1.39%
+   * - die area (um2)
+     - 4,930
+     - 70,960
+     - 4,930
+     - 70,960
+
+The recorded figures of runs 23 to 27 are in ``signoff.csv``, beside release 1.1's rows of the 1.06 GHz top and recovered pair, which no run of this build replaced.
+
+Not checked
+-----------
+
+No configuration was judged with the release bars.
+The 1.06 GHz grade at the fixed outline was laid out and its own checks run, but of its sign-off only the tile's recording run was started in this work (run 28 when it finished).
+Its views' abstract and both grades' macro abstracts were rewritten by hand with the command of commit 986dc92, not by ``make views`` at that commit.
+The top's drc judged the 153 of 765 windows that the sign-off command samples, and mutant 29 is still caught only by the extra bench's bound checks.
