@@ -14,12 +14,30 @@ Release 1.1 (1.06 GHz) is the released macro. Release 1.2, which adds the 1.15 G
 Release 1.2 adds a 1.15 GHz grade (870 ps) beside the 1.06 GHz one, with the same RTL, latency in cycles, outline, pins and port budgets, and derives every tile port budget from flat timing of the macro ([doc/plan.rst](doc/plan.rst), "Tile port budgets" and "The 1.15 GHz grade").
 The grade's record is [runs/grade_1150.rst](runs/grade_1150.rst), and what the release run found is in [runs/release_1_2.rst](runs/release_1_2.rst).
 
-State at the last commit: a `make signoff` from a clean checkout of ad86760 laid out both grades and ran their own checks, which all passed but the tile port budgets (the top delivers some tile inputs later than the tile's budgets allow, in both grades) and the comparison of the two grades' macro abstracts.
-The comparison found the 1.06 GHz tile one site narrower, which commit 3f59087 fixes, and pins that carried each layout's own wires, which commit 986dc92 covers; on the same clone brought to those commits the two macro abstracts compare equal.
-The eight sign-off runs of that `make signoff` were refused, because the sign-off command takes `--release` only against recorded figures and the layouts had changed, so no configuration is signed off with the release bars yet.
-The recording runs of the same build, whole sign-off runs with `--record`, are listed in [runs/release_1_2.rst](runs/release_1_2.rst).
-At the fixed outline the 1.06 GHz grade's own checks pass but the tile budgets, which miss by 5.6 ps on one texel output.
-Open: the tile budgets of both grades, a recording run and a release run of all eight configurations at one commit, mutant 29 (caught only by the extra bench's bound checks, [doc/verification.rst](doc/verification.rst)) and the 153 of 765 windows of the top that the sign-off's drc samples.
+The 1.15 GHz grade's four configurations give SIGNOFF PASS at 870 ps in whole runs that record their figures (runs 24 to 27, on the clean build of ad86760), and its own checks pass but the tile port budgets.
+No configuration is signed off with the release bars yet: the `make signoff SIGNOFF_ARGS="--release --record"` of that build was refused by the sign-off command for all eight runs, since `--release` compares with recorded figures and the layouts had changed.
+The same run found the 1.06 GHz tile one site narrower and the pins of the two grades' macros apart; commits 3f59087 and 986dc92 fix both, and on that clone the two macro abstracts now compare equal and the 1.06 GHz grade's own checks pass but the tile budgets, which miss by 5.6 ps on one texel output.
+
+The two grades side by side, the 1.06 GHz grade as released in 1.1 (runs 19 to 22) and the 1.15 GHz grade from the recording runs of the clean build of ad86760 (runs 24 to 27), recovered unless named:
+
+| figure | 1.06 GHz (release 1.1) | 1.15 GHz (runs 24 to 27) |
+| --- | --- | --- |
+| clock | 943 ps | 870 ps |
+| setup at SS, tile / top, closed | +36.8 / +43.5 ps | +8.8 / +21.7 ps |
+| setup at SS, tile / top, recovered | +15.3 / +27.0 ps | +8.8 / +21.7 ps |
+| hold, worst corner, tile / top, recovered | +10.9 / +8.9 ps | +6.3 / +4.5 ps |
+| flat timing of the recovered pair, setup at SS / hold | +15.1 / +8.9 ps | +15.1 / +9.7 ps (`make checks`) |
+| SLVT / RVT, tile's cells, recovered | 0% / 79.6% | 3.2% / 75.4% |
+| SLVT / RVT, top's own cells, recovered | 0.9% / 89.6% | 2.3% / 75.7% |
+| power on the workload, tile / macro | 9.37 / 139.6 mW | 10.32 / 153.4 mW |
+| leakage at TT, macro's own cells | 71.12 uW | 219.25 uW (`make checks`) |
+| leakage at TT, whole macro | 1,043 uW | 1,058 uW |
+| static drop, top, VDD | 1.48% | 1.39% |
+| die area, tile / macro | 4,930 / 70,960 um2 | 4,930 / 70,960 um2 |
+| placed cells, tile / top's own | 23,001 / 33,854 | 23,334 / 36,357 |
+| latency, 13 cycles | 12.26 ns | 11.31 ns |
+
+Open: the tile budgets of both grades (the tops hold no budget, [doc/plan.rst](doc/plan.rst), "Tile port budgets"), the 1.06 GHz grade's whole sign-off runs at the fixed outline, a recording run and then a release run of all eight configurations at one commit, mutant 29 (caught only by the extra bench's bound checks, [doc/verification.rst](doc/verification.rst)) and the 153 of 765 windows of the top that the sign-off's drc samples.
 
 ## Earlier releases
 
