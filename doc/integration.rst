@@ -10,6 +10,7 @@ Both have the same outline, pins, port budgets and function, and take the same s
 ``make abstract-compare`` holds the two grades' macro abstracts to the same outline, pins, layers and shapes.
 Each grade has its own views under ``build/views/1060/`` and ``build/views/1150/``, with its own timing models, netlist, parasitics and GDS.
 Unless a figure names the grade, it holds for both.
+The 1.15 GHz grade's recording runs (runs 24 to 27, ``runs/release_1_2.rst``) give 153.4 mW on the workload at TT, 1.058 mW of leakage and 1.39% of static drop on VDD for the recovered macro, against release 1.1's 139.6 mW, 1.043 mW and 1.48%, so the chip's supply grid and its share of the power budget should allow for the faster grade.
 
 Figures are cited with the run that produced them, as listed in the run table (``runs/README.rst``).
 Runs 19 to 22 are the whole sign-off runs of release 1.1's closing ``make signoff`` at commit bf65288: the tile (19), the top (20), the recovered tile (21) and the recovered top (22).
