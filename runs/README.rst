@@ -329,8 +329,20 @@ Area is the die's.
      - 0
      - 70,960
      - :doc:`release_1_2`
+   * - 28
+     - 3f59087
+     - ``tfu_tile``
+     - whole run with ``--record``, fixed outline, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_2`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
 Runs 15 to 18 are the rebuilt pair of release 1.1, whose timing in context and recovery margins are in :doc:`in_context`, and runs 19 to 22 its closing run, in :doc:`release_1_1`.
 Runs 23 to 27 are whole sign-off runs with ``--record`` on the clean build of ad86760 (:doc:`release_1_2`): run 23 on the 1.06 GHz tile that came out one site narrower, which later commits no longer build, and runs 24 to 27 on the 1.15 GHz grade.
+Run 28 is the 1.06 GHz tile laid out again at the fixed outline of commit 3f59087 in the same clone, signed off there with ``--record``.

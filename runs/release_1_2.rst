@@ -111,12 +111,12 @@ The 1.06 GHz top of that build was not signed off, since its tile was the narrow
      - 4,930
      - 70,960
 
-The recorded figures of runs 23 to 27 are in ``signoff.csv``, beside release 1.1's rows of the 1.06 GHz top and recovered pair, which no run of this build replaced.
+``signoff.csv`` holds the recorded figures of runs 24 to 28 (run 28's replacing run 23's), beside release 1.1's rows of the 1.06 GHz top and recovered pair, which no run of this work replaced, so a release of the 1.06 GHz grade needs its own recording run first.
 
 Not checked
 -----------
 
 No configuration was judged with the release bars.
-The 1.06 GHz grade at the fixed outline was laid out and its own checks run, but of its sign-off only the tile's recording run was started in this work (run 28 when it finished).
+The 1.06 GHz grade at the fixed outline was laid out and its own checks run, and of its sign-off only the tile was run: SIGNOFF PASS with +20.1 ps of setup, +11.2 ps of hold, 9.41 mW and 11.9 uW of leakage (run 28, with ``--record``); its top and recovered pair were not signed off at that outline.
 Its views' abstract and both grades' macro abstracts were rewritten by hand with the command of commit 986dc92, not by ``make views`` at that commit.
 The top's drc judged the 153 of 765 windows that the sign-off command samples, and mutant 29 is still caught only by the extra bench's bound checks.

@@ -13,6 +13,34 @@ tfu,setup_slack_ns,0.043451
 tfu,synth_cells,16994
 tfu,timed_endpoints,16674
 tfu,wire_length_um,584293
+tfu-1150,bench_lane_throughput_pct,100
+tfu-1150,bench_latency_cycles,13
+tfu-1150,cell_area_um2,4685.31
+tfu-1150,core_area_um2,69575.3
+tfu-1150,die_area_um2,70959.6
+tfu-1150,excepted_endpoints,0
+tfu-1150,exceptions,2
+tfu-1150,hold_slack_ns,0.004464
+tfu-1150,period_ns,0.87
+tfu-1150,power_mw,154.579
+tfu-1150,setup_slack_ns,0.02167
+tfu-1150,synth_cells,17041
+tfu-1150,timed_endpoints,16674
+tfu-1150,wire_length_um,574181
+tfu-1150-recovery,bench_lane_throughput_pct,100
+tfu-1150-recovery,bench_latency_cycles,13
+tfu-1150-recovery,cell_area_um2,4685.31
+tfu-1150-recovery,core_area_um2,69575.3
+tfu-1150-recovery,die_area_um2,70959.6
+tfu-1150-recovery,excepted_endpoints,0
+tfu-1150-recovery,exceptions,2
+tfu-1150-recovery,hold_slack_ns,0.004464
+tfu-1150-recovery,period_ns,0.87
+tfu-1150-recovery,power_mw,153.381
+tfu-1150-recovery,setup_slack_ns,0.02167
+tfu-1150-recovery,synth_cells,17041
+tfu-1150-recovery,timed_endpoints,16674
+tfu-1150-recovery,wire_length_um,574181
 tfu-recovery,bench_lane_throughput_pct,100
 tfu-recovery,bench_latency_cycles,13
 tfu-recovery,cell_area_um2,4310.91
@@ -29,18 +57,46 @@ tfu-recovery,timed_endpoints,16674
 tfu-recovery,wire_length_um,584293
 tfu_tile,bench_lane_throughput_pct,100
 tfu_tile,bench_latency_cycles,13
-tfu_tile,cell_area_um2,2979.13
+tfu_tile,cell_area_um2,2945.54
 tfu_tile,core_area_um2,4550.71
 tfu_tile,die_area_um2,4929.79
 tfu_tile,excepted_endpoints,0
 tfu_tile,exceptions,2
-tfu_tile,hold_slack_ns,0.01089
+tfu_tile,hold_slack_ns,0.011205
 tfu_tile,period_ns,0.943
-tfu_tile,power_mw,9.43752
-tfu_tile,setup_slack_ns,0.036788
-tfu_tile,synth_cells,21551
+tfu_tile,power_mw,9.41391
+tfu_tile,setup_slack_ns,0.020093
+tfu_tile,synth_cells,21468
 tfu_tile,timed_endpoints,8358
-tfu_tile,wire_length_um,81192.8
+tfu_tile,wire_length_um,84345.4
+tfu_tile-1150,bench_lane_throughput_pct,100
+tfu_tile-1150,bench_latency_cycles,13
+tfu_tile-1150,cell_area_um2,3012.4
+tfu_tile-1150,core_area_um2,4550.71
+tfu_tile-1150,die_area_um2,4929.79
+tfu_tile-1150,excepted_endpoints,0
+tfu_tile-1150,exceptions,2
+tfu_tile-1150,hold_slack_ns,0.006309
+tfu_tile-1150,period_ns,0.87
+tfu_tile-1150,power_mw,10.4649
+tfu_tile-1150,setup_slack_ns,0.008778
+tfu_tile-1150,synth_cells,22597
+tfu_tile-1150,timed_endpoints,8358
+tfu_tile-1150,wire_length_um,81543.8
+tfu_tile-1150-recovery,bench_lane_throughput_pct,100
+tfu_tile-1150-recovery,bench_latency_cycles,13
+tfu_tile-1150-recovery,cell_area_um2,3012.4
+tfu_tile-1150-recovery,core_area_um2,4550.71
+tfu_tile-1150-recovery,die_area_um2,4929.79
+tfu_tile-1150-recovery,excepted_endpoints,0
+tfu_tile-1150-recovery,exceptions,2
+tfu_tile-1150-recovery,hold_slack_ns,0.006309
+tfu_tile-1150-recovery,period_ns,0.87
+tfu_tile-1150-recovery,power_mw,10.3215
+tfu_tile-1150-recovery,setup_slack_ns,0.008778
+tfu_tile-1150-recovery,synth_cells,22597
+tfu_tile-1150-recovery,timed_endpoints,8358
+tfu_tile-1150-recovery,wire_length_um,81543.8
 tfu_tile-recovery,bench_lane_throughput_pct,100
 tfu_tile-recovery,bench_latency_cycles,13
 tfu_tile-recovery,cell_area_um2,2979.13
