@@ -219,6 +219,18 @@ check-cases:
 	! $(OPENROAD) -no_init -no_splash -exit $(CASES)/top_pins.tcl > $(BUILD)/check_cases/top_pins.log 2>&1
 	grep -q 'closer than two tracks: tex_data\[0\] at 15.036 and tex_data\[1\] at 15.084 on the north edge' \
 	  $(BUILD)/check_cases/top_pins.log
+	python3 flow/scripts/budget_views.py --lib $(CASES)/budget_view.lib --slacks $(CASES)/budget_view_slacks.tsv \
+	  --corner SS --margin 10 --extra 3 --out $(BUILD)/check_cases/budget_view_ss.lib
+	grep -q 'values("19");' $(BUILD)/check_cases/budget_view_ss.lib
+	grep -q 'values("8,7",' $(BUILD)/check_cases/budget_view_ss.lib
+	grep -q 'values("132.381");' $(BUILD)/check_cases/budget_view_ss.lib
+	python3 flow/scripts/budget_views.py --lib $(CASES)/budget_view.lib --slacks $(CASES)/budget_view_slacks.tsv \
+	  --corner FF --margin 10 --extra 3 --out $(BUILD)/check_cases/budget_view_ff.lib
+	grep -q 'values("80");' $(BUILD)/check_cases/budget_view_ff.lib
+	! python3 flow/scripts/budget_views.py --lib $(CASES)/budget_view.lib --slacks $(CASES)/budget_view_missing.tsv \
+	  --corner SS --margin 10 --extra 3 --out $(BUILD)/check_cases/budget_view_missing.lib \
+	  > $(BUILD)/check_cases/budget_view_missing.log 2>&1
+	grep -q '1 timed ports have no arc to move' $(BUILD)/check_cases/budget_view_missing.log
 	@echo "check-cases: every check failed where it must"
 
 # Sign-off from a clean checkout

@@ -9,6 +9,13 @@ BUDGET_TILE_SDC ?= $(TILE_SDC_FUNC)
 # Margin on every boundary pin in ps (doc/plan.rst, "Tile port budgets")
 BUDGET_MARGIN ?= 10
 
+# What the budget views keep beyond the margin (E). None: the top's repairs
+# already aim their own margins past every requirement of the views (setup
+# 25 ps at 1.06 GHz and 15 ps at 1.15 GHz, hold 10 ps), and its final stage
+# repairs any path left under half of them (doc/plan.rst, "Tile port
+# budgets").
+BUDGET_VIEW_EXTRA ?= 0
+
 ifeq ($(GRADE),1060)
 TILE_BUDGET_CONFIGS := signoff/tfu_tile.toml signoff/tfu_tile_recovery.toml
 else
@@ -57,3 +64,28 @@ tile-budgets-cases:
 	grep '^FAIL 6_final:SS: g_tile\[[0-7]\]\.u_tile/lane_word\[[0-9]*\] at input[0-9]*/Y is .* short of M = 10 ps on the input budget of 710 ps' \
 	  $(BUDGET_DIR)/cases/report.txt
 	@echo "tile-budgets-cases: the budget check failed where it must"
+
+# Budget views for the top's layout: each corner's timing view of the tile,
+# its arcs at each port moved by the tile's own slack there (the tile alone
+# on its sign-off constraints) plus the margin and the layout's extra
+$(TILE_STAMPS)/budget_views: $(TILE_VIEW_FILES) $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.rcx.spef $(TILE_SDC_FUNC) \
+                             flow/scripts/port_slacks.tcl flow/scripts/budget_views.py flow/common/libraries.tcl FORCE
+	$(call write_stamp,$(TILE_CORNERS) margin $(BUDGET_MARGIN) extra $(BUDGET_VIEW_EXTRA))
+
+$(TILE_BUDGET_VIEW_FILES) &: $(TILE_STAMPS)/budget_views
+	rm -rf $(TILE_BUDGET_VIEWS)
+	mkdir -p $(TILE_BUDGET_VIEWS)/logs
+	for corner in $(TILE_CORNERS); do \
+	  log=$(TILE_BUDGET_VIEWS)/logs/slacks_$$corner.log; \
+	  SLACK_CORNER=$$corner SLACK_NETLIST=$(TILE_DIR)/6_final.v SLACK_SPEF=$(TILE_DIR)/6_final.rcx.spef \
+	  SLACK_SDC=$(TILE_SDC_FUNC) SLACK_TABLE=$(TILE_BUDGET_VIEWS)/slacks_$$corner.tsv \
+	    $(LAYOUT) flow/scripts/port_slacks.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -q '^port slacks: ' $$log || { echo "FAIL no port slacks in $$log"; exit 1; }; \
+	  python3 flow/scripts/budget_views.py --lib $(TILE_VIEWS)/$(TILE)_$${corner,,}.lib \
+	    --slacks $(TILE_BUDGET_VIEWS)/slacks_$$corner.tsv --corner $$corner \
+	    --margin $(BUDGET_MARGIN) --extra $(BUDGET_VIEW_EXTRA) --out $(TILE_BUDGET_VIEWS)/$(TILE)_$${corner,,}.lib \
+	    || exit 1; \
+	done
+
+.PHONY: budget-views
+budget-views: $(TILE_BUDGET_VIEW_FILES)

@@ -85,7 +85,7 @@ $(TILE_RECOVERY_VIEW_FILES) &: $(TILE_STAMPS)/recovery_views
 # timed with both the closed views and the recovered ones: the first gives
 # the report's starting row, the second the floors.
 TOP_RECOVERY_GRADE_SETTINGS := $(wildcard flow/top/recovery_settings_$(GRADE).tcl)
-TOP_RECOVERY_ENV = $(TOP_ENV) TILE_VIEWS=$(TILE_RECOVERY_VIEWS) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) \
+TOP_RECOVERY_ENV = $(TOP_ENV) TILE_VIEWS=$(TILE_RECOVERY_VIEWS) TILE_TIMING_VIEWS=$(TILE_RECOVERY_VIEWS) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) \
                    RECOVERY_GRADE_SETTINGS=$(TOP_RECOVERY_GRADE_SETTINGS)
 TOP_RECOVERY_LOGS := $(TOP_DIR)/logs
 

@@ -10,6 +10,12 @@ TILE_CORNERS := SS TT FF
 TILE_VIEW_FILES := $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
                    $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE).v $(TILE_VIEWS)/$(TILE).spef
 
+# Budget views: the timing views with every port held to its budget, for
+# the top's layout alone (flow/budgets.mk)
+TILE_BUDGET_VIEWS := $(TILE_DIR)/budget_views
+TILE_BUDGET_VIEW_FILES := $(TILE_BUDGET_VIEWS)/$(TILE)_ss.lib $(TILE_BUDGET_VIEWS)/$(TILE)_tt.lib \
+                          $(TILE_BUDGET_VIEWS)/$(TILE)_ff.lib
+
 # Sources in design order: package, the tile's own units, the tile. Only
 # committed files count, so that work in progress in the tree stays out.
 TILE_TOP_ONLY := tfu tfu_request tfu_desc_table tfu_pass_sched tfu_fill \
@@ -24,7 +30,9 @@ TILE_SDC_SHIFT := $(CONSTRAINTS)/tfu_tile_shift.sdc
 TILE_GRADE_SETTINGS := $(wildcard flow/tile/settings_$(GRADE).tcl)
 TILE_ENV = DESIGN=$(TILE) RESULTS=$(TILE_DIR) LEVEL_DIR=flow/tile GRADE_SETTINGS=$(TILE_GRADE_SETTINGS)
 COMMON_TCL := $(wildcard flow/common/*.tcl)
-TILE_LAYOUT_INPUTS = $(COMMON_TCL) flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) $(LAYOUT_INPUTS)
+# Every stage reads the functional constraints, so a change in them redoes
+# each stage even where the one before came out the same
+TILE_LAYOUT_INPUTS = $(COMMON_TCL) flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) $(LAYOUT_INPUTS) $(TILE_SDC_FUNC)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-repair tile-cts tile-global tile-route tile-final tile-gds tile-views \
         tile-equiv tile-early tile-check tile-vt tile-picture tile-route-picture tile-ci

@@ -13,10 +13,15 @@ TOP_SDC_FUNC := $(CONSTRAINTS)/tfu_func.sdc
 TOP_SDC_SHIFT := $(CONSTRAINTS)/tfu_shift.sdc
 
 TOP_GRADE_SETTINGS := $(wildcard flow/top/settings_$(GRADE).tcl)
-TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) PNR_HOOKS=$(TOP_PNR_HOOKS) \
-          GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
+TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) TILE_TIMING_VIEWS=$(TILE_VIEWS) \
+          PNR_HOOKS=$(TOP_PNR_HOOKS) GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
+# The layout's stages, from the floorplan to the final database, time the
+# tiles with their budget views, so that the top keeps every tile port
+# inside the tile's budgets with the budget check's margin. Synthesis,
+# extraction, recovery, the views and every check read the tile's own views.
+TOP_LAYOUT_ENV = $(TOP_ENV) TILE_TIMING_VIEWS=$(TILE_BUDGET_VIEWS)
 TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl $(TOP_GRADE_SETTINGS) flow/top/macros.tcl $(LAYOUT_INPUTS) \
-                    $(TILE_VIEW_FILES)
+                    $(TILE_VIEW_FILES) $(TILE_BUDGET_VIEW_FILES) $(TOP_SDC_FUNC)
 TOP_ROUTE_INPUTS = $(TOP_LAYOUT_INPUTS) $(TOP_PNR_HOOKS) flow/top/clock.tcl
 
 .PHONY: top-synth top-floorplan top-place top-repair top-cts top-global top-route top-final top-gds \
@@ -50,7 +55,7 @@ $(TOP_STAMPS)/floorplan: $(TOP_DIR)/1_synth.v $(TOP_SDC_FUNC) $(TOP_LAYOUT_INPUT
 	$(call write_stamp)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
-	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	$(TOP_LAYOUT_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/top/floorplan.tcl > $(TOP_DIR)/logs/2_floorplan.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/2_floorplan.log; exit 1; }
 
@@ -59,7 +64,7 @@ $(TOP_STAMPS)/scan: $(TOP_DIR)/2_floorplan.odb $(TOP_LAYOUT_INPUTS) flow/common/
 	$(call write_stamp)
 
 $(TOP_DIR)/2_scan.odb: $(TOP_STAMPS)/scan
-	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	$(TOP_LAYOUT_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/common/scan_swap.tcl > $(TOP_DIR)/logs/2_scan.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/2_scan.log; exit 1; }
 
@@ -68,7 +73,7 @@ $(TOP_STAMPS)/place: $(TOP_DIR)/2_scan.odb $(TOP_LAYOUT_INPUTS) flow/top/place.t
 	$(call write_stamp)
 
 $(TOP_DIR)/3_place.def: $(TOP_STAMPS)/place
-	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	$(TOP_LAYOUT_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/top/place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/3_place.log; exit 1; }
 	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/3_place.log
@@ -78,7 +83,7 @@ $(TOP_STAMPS)/repair: $(TOP_DIR)/3_place.def $(TOP_LAYOUT_INPUTS) flow/top/repai
 	$(call write_stamp)
 
 $(TOP_DIR)/3_repair.def: $(TOP_STAMPS)/repair
-	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	$(TOP_LAYOUT_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/top/repair.tcl > $(TOP_DIR)/logs/3_repair.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/3_repair.log; exit 1; }
 
@@ -87,7 +92,7 @@ $(TOP_STAMPS)/cts: $(TOP_DIR)/3_repair.def $(TOP_ROUTE_INPUTS) flow/top/cts.tcl 
 	$(call write_stamp)
 
 $(TOP_DIR)/4_cts.def: $(TOP_STAMPS)/cts
-	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	$(TOP_LAYOUT_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/top/cts.tcl > $(TOP_DIR)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/4_cts.log; exit 1; }
 	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/4_cts.log
@@ -97,7 +102,7 @@ $(TOP_STAMPS)/global: $(TOP_DIR)/4_cts.def $(TOP_ROUTE_INPUTS) flow/top/global_r
 	$(call write_stamp)
 
 $(TOP_DIR)/5_1_global.def: $(TOP_STAMPS)/global
-	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	$(TOP_LAYOUT_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/top/global_route.tcl > $(TOP_DIR)/logs/5_1_global.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/5_1_global.log; exit 1; }
 	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/5_1_global.log
@@ -106,7 +111,7 @@ $(TOP_STAMPS)/route: $(TOP_DIR)/5_1_global.def $(TOP_ROUTE_INPUTS) flow/top/deta
 	$(call write_stamp)
 
 $(TOP_DIR)/5_2_route.def: $(TOP_STAMPS)/route
-	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	$(TOP_LAYOUT_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/top/detail_route.tcl > $(TOP_DIR)/logs/5_2_route.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/5_2_route.log; exit 1; }
 	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/5_2_route.log
@@ -116,7 +121,7 @@ $(TOP_STAMPS)/final: $(TOP_DIR)/5_2_route.def $(TOP_ROUTE_INPUTS) flow/top/final
 	$(call write_stamp)
 
 $(TOP_DIR)/6_final.def: $(TOP_STAMPS)/final
-	$(TOP_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
+	$(TOP_LAYOUT_ENV) SDC_FUNC=$(TOP_DIR)/1_synth.sdc \
 	  $(LAYOUT) flow/top/final.tcl > $(TOP_DIR)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/6_final.log; exit 1; }
 	$(CHECK_LAYOUT_LOG) $(TOP_DIR)/logs/6_final.log

@@ -15,7 +15,7 @@ set macro_views {
   }
   tfu_tile {
     lef {$TILE_VIEWS/tfu_tile.lef}
-    lib {$TILE_VIEWS/tfu_tile_$corner.lib}
+    lib {$TILE_TIMING_VIEWS/tfu_tile_$corner.lib}
   }
 }
 
