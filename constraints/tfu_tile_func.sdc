@@ -7,12 +7,13 @@
 # estimates: make tile-budgets compares each pin's first or last cell in
 # the eight copies with the tile alone and holds this file to the top's
 # real drivers, wires and loads with a margin of 10 ps (doc/plan.rst,
-# "Tile port budgets"). Each maximum sits a few ps over what the check
-# needed on the first rebuilt top and each minimum under.
+# "Tile port budgets"). The top is laid out against the tile's budget
+# views, which hold each port to these budgets, so the top meets them by
+# construction.
 #
 # The tile keeps 943 - 765 - 30 = 148 ps for lane_word from its pin to
-# the lane input register, and 943 - 435 - 30 = 478 ps from a register to
-# texel_*.
+# the lane input register, and 943 - 500 - 30 = 413 ps from a register to
+# texel_*, where it has a few hundred ps to spare.
 
 # Clock
 create_clock -name clk -period 943 [get_ports clk]
@@ -39,16 +40,16 @@ set outside [at_mean_arrival clk]
 
 # Lane inputs from the crossbar slice
 set_input_delay {*}$outside -max 765 [get_ports lane_word*]
-set_input_delay {*}$outside -min 60 [get_ports lane_word*]
+set_input_delay {*}$outside -min 35 [get_ports lane_word*]
 set lane_controls [get_ports {lane_pass lane_last lane_valid* lane_slot* lane_offset* lane_desc*}]
 set_input_delay {*}$outside -max 295 $lane_controls
-set_input_delay {*}$outside -min 10 $lane_controls
+set_input_delay {*}$outside -min 5 $lane_controls
 
 # Texel outputs and their ready
-set_input_delay {*}$outside -max 575 [get_ports texel_ready]
-set_input_delay {*}$outside -min 10 [get_ports texel_ready]
-set_output_delay {*}$outside -max 435 [get_ports {texel_valid texel_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {texel_valid texel_data*}]
+set_input_delay {*}$outside -max 620 [get_ports texel_ready]
+set_input_delay {*}$outside -min -10 [get_ports texel_ready]
+set_output_delay {*}$outside -max 500 [get_ports {texel_valid texel_data*}]
+set_output_delay {*}$outside -min -30 [get_ports {texel_valid texel_data*}]
 
 # Reset and scan
 set_input_delay {*}$outside -max 725 [get_ports {rst_n scan_in*}]
@@ -59,5 +60,5 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
 # and stays at release 1.1's 600 ps.
 set_input_delay {*}$outside -max 600 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$outside -min 15 [get_ports scan_out*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
+set_output_delay {*}$outside -min -15 [get_ports scan_out*]

@@ -52,7 +52,8 @@ tile-budgets:
 	  $(addprefix --config ,$(TILE_BUDGET_CONFIGS)))
 
 # Tile constraints whose lane_word budget sits 20 ps under what the check
-# needs on the closed pair of the 1.06 GHz grade. The tile is timed alone
+# needs on the closed pair of the 1.06 GHz grade (664 ps), the others at
+# budgets that pass there. The tile is timed alone
 # with them here, and the flat tables are tile-budgets'.
 tile-budgets-cases:
 	@mkdir -p $(BUDGET_DIR)/cases
@@ -61,7 +62,7 @@ tile-budgets-cases:
 	  $(call budget_session,alone,6_final,$(corner),$(BUDGET_CASES)/tfu_tile_func.sdc,$(BUDGET_DIR)/cases/alone_6_final_$(corner).tsv);)
 	! $(call budget_check,$(BUDGET_CASES)/tfu_tile_func.sdc,$(BUDGET_DIR)/cases,$(BUDGET_DIR)/cases/report.txt,6_final,\
 	  --skip-configs) > $(BUDGET_DIR)/cases/check.log 2>&1
-	grep '^FAIL 6_final:SS: g_tile\[[0-7]\]\.u_tile/lane_word\[[0-9]*\] at input[0-9]*/Y is .* short of M = 10 ps on the input budget of 710 ps' \
+	grep '^FAIL 6_final:SS: g_tile\[[0-7]\]\.u_tile/lane_word\[[0-9]*\] at input[0-9]*/Y is .* short of M = 10 ps on the input budget of 645 ps' \
 	  $(BUDGET_DIR)/cases/report.txt
 	@echo "tile-budgets-cases: the budget check failed where it must"
 

@@ -39,31 +39,31 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "lane_word*"
 modes = ["func"]
-input_ns = [0.060, 0.765]
+input_ns = [0.035, 0.765]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.010, 0.295]
+input_ns = [0.005, 0.295]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "texel_ready"
 modes = ["func"]
-input_ns = [0.010, 0.575]
+input_ns = [-0.010, 0.620]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "texel_*"
 modes = ["func"]
-output_ns = [0.000, 0.435]
+output_ns = [-0.030, 0.500]
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.015, 0.600]
+output_ns = [-0.015, 0.650]
 load_ff = 4.0
 
 # Lane inputs and texel_ready in shift mode, at their functional
@@ -71,19 +71,19 @@ load_ff = 4.0
 [[timing.port]]
 name = "lane_word*"
 modes = ["shift"]
-input_ns = [0.060, 5.0]
+input_ns = [0.035, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "lane_*"
 modes = ["shift"]
-input_ns = [0.010, 5.0]
+input_ns = [0.005, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "texel_ready"
 modes = ["shift"]
-input_ns = [0.010, 5.0]
+input_ns = [-0.010, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 # scan_en, which only the layout's repairs time in this mode

@@ -62,31 +62,31 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "lane_word*"
 modes = ["func"]
-input_ns = [0.060, 0.755]
+input_ns = [0.040, 0.745]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.010, 0.270]
+input_ns = [0.005, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "texel_ready"
 modes = ["func"]
-input_ns = [0.010, 0.570]
+input_ns = [-0.010, 0.570]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "texel_*"
 modes = ["func"]
-output_ns = [0.000, 0.400]
+output_ns = [-0.030, 0.470]
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.015, 0.575]
+output_ns = [-0.005, 0.625]
 load_ff = 4.0
 
 # Lane inputs, texel_ready and rst_n in shift mode, at their functional
@@ -94,19 +94,19 @@ load_ff = 4.0
 [[timing.port]]
 name = "lane_word*"
 modes = ["shift"]
-input_ns = [0.060, 5.0]
+input_ns = [0.040, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "lane_*"
 modes = ["shift"]
-input_ns = [0.010, 5.0]
+input_ns = [0.005, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "texel_ready"
 modes = ["shift"]
-input_ns = [0.010, 5.0]
+input_ns = [-0.010, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -126,7 +126,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.005, 0.705]
+input_ns = [0.005, 0.680]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Scan shift at 100 MHz

@@ -33,9 +33,9 @@ set_input_delay {*}$outside -min 0 $shifted
 # that make tile-budgets holds. At 0 the lane words' short paths into the
 # flip-flops' D pins failed hold here, since the repairs, run on the
 # functional budgets, no longer pad them.
-set_input_delay {*}$outside -min 60 [get_ports lane_word*]
-set_input_delay {*}$outside -min 10 [get_ports {lane_pass lane_last lane_valid* lane_slot* lane_offset* lane_desc*}]
-set_input_delay {*}$outside -min 10 [get_ports texel_ready]
+set_input_delay {*}$outside -min 40 [get_ports lane_word*]
+set_input_delay {*}$outside -min 5 [get_ports {lane_pass lane_last lane_valid* lane_slot* lane_offset* lane_desc*}]
+set_input_delay {*}$outside -min -10 [get_ports texel_ready]
 set_input_delay {*}$outside -min 5 [get_ports rst_n]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

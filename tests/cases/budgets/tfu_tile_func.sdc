@@ -1,4 +1,4 @@
-# Tile, functional mode, at the budgets that pass the boundary check on the closed pair except lane_word, 20 ps under what it needs (730 ps)
+# Tile, functional mode, at the budgets that pass the boundary check on the closed pair except lane_word, 20 ps under what it needs (664 ps)
 
 # Clock
 create_clock -name clk -period 943 [get_ports clk]
@@ -24,21 +24,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lane inputs from the crossbar slice
-set_input_delay {*}$outside -max 710 [get_ports lane_word*]
-set_input_delay {*}$outside -min 70 [get_ports lane_word*]
+set_input_delay {*}$outside -max 645 [get_ports lane_word*]
+set_input_delay {*}$outside -min 35 [get_ports lane_word*]
 set lane_controls [get_ports {lane_pass lane_last lane_valid* lane_slot* lane_offset* lane_desc*}]
 set_input_delay {*}$outside -max 260 $lane_controls
-set_input_delay {*}$outside -min 20 $lane_controls
+set_input_delay {*}$outside -min 5 $lane_controls
 
 # Texel outputs and their ready
 set_input_delay {*}$outside -max 560 [get_ports texel_ready]
 set_input_delay {*}$outside -min 20 [get_ports texel_ready]
-set_output_delay {*}$outside -max 385 [get_ports {texel_valid texel_data*}]
-set_output_delay {*}$outside -min 10 [get_ports {texel_valid texel_data*}]
+set_output_delay {*}$outside -max 455 [get_ports {texel_valid texel_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {texel_valid texel_data*}]
 
 # Reset and scan. scan_en has the reset's budget for the layout, whose
 # repairs time it free of the case analysis above.
 set_input_delay {*}$outside -max 695 [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 10 [get_ports {rst_n scan_en scan_in*}]
-set_output_delay {*}$outside -max 565 [get_ports scan_out*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 25 [get_ports scan_out*]
