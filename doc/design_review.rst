@@ -127,7 +127,7 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
    * - R-1.1-1
      - The tile timed ``lane_word`` against a 630 ps input budget, while the top's path from the SRAMs reached the pin up to 88 ps later at SS, so the tile's own sign-off did not cover the paths behind its lane inputs.
      - serious
-     - Every tile budget now follows from flat timing of the macro: each port's first or last cell in the eight copies is compared with the tile alone, at SS and FF on both pairs, with a margin of 10 ps (:doc:`plan`, "Tile port budgets"). ``lane_word`` takes 765 ps at 1.06 GHz and 755 ps at 1.15 GHz, and the tile was laid out again against the new budgets in both grades. The top's recovery keeps the flavours of the cells on every path into and out of the tiles, since its swaps took ``lane_word`` 116 ps later than the closed top delivers it. Open: the tops hold no budget, and on the clean build of ad86760 the check misses by 45.4 ps at 1.06 GHz (``lane_word`` into tile 0) and by up to 22.4 ps at 1.15 GHz.
+     - Every tile budget now follows from flat timing of the macro: each port's first or last cell in the eight copies is compared with the tile alone, at SS and FF on both pairs, with a margin of 10 ps (:doc:`plan`, "Tile port budgets"). The top is now laid out against budget views of the tile, its own views with each port's arcs moved by the tile's slack there plus that margin, so it keeps every port inside the budgets by construction instead of by its own margin behind the tile's model, and the functional constraints are now an input of every layout stage. ``lane_word`` takes 765 / 35 ps at 1.06 GHz and 745 / 40 ps at 1.15 GHz; the other budgets give the top what its paths take where the tile has slack to spare. The top's recovery keeps the flavours of the cells on every path into and out of the tiles, since its swaps took ``lane_word`` 116 ps later than the closed top delivers it.
      - ``make tile-budgets`` in both grades; ``make checks-cases`` shows it failing on constraints whose ``lane_word`` budget sits 20 ps inside what the macro needs
    * - R-1.1-2
      - The model check compared the views at SS and FF in functional mode only.

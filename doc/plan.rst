@@ -540,20 +540,56 @@ The budget that just passes follows from the measured differences, because the a
 For a maximum budget it is the present budget plus the worst difference (flat later than alone at an input, flat required earlier at an output) plus M, rounded up to 5 ps.
 For a minimum budget it is the present budget plus the smallest difference on the hold side less M, rounded down to 5 ps.
 
+The top laid out against the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's own timing view tells the top only what the tile needs at each pin as laid out, and the tile usually needs less than its budget promises: its paths behind a pin have slack of their own.
+A top closed against that view can spend the tile's slack, so its arrivals moved by tens of ps from one layout of the top to the next and missed the budgets in both grades (the first rebuilt pairs below).
+The top's layout therefore times the tiles with budget views (``make budget-views``, ``build/GRADE/tfu_tile/budget_views/``).
+``flow/scripts/port_slacks.tcl`` times the tile alone on its sign-off constraints and its extraction, one corner a session, and takes each port's worst setup and hold slack.
+``flow/scripts/budget_views.py`` then moves every arc of the tile's view at that port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - moved by
+     - so that the top's layout needs
+   * - input, setup check
+     - later by setup slack + M + E
+     - the data at the pin M + E before the input budget
+   * - input, hold check
+     - later by hold slack + M + E
+     - the data to change no earlier than M + E after the minimum budget
+   * - output, clock to output, at SS and TT
+     - later by (setup slack + M + E) / 1.05
+     - its path from the pin to fit in the output budget less M + E
+   * - output, clock to output, at FF
+     - earlier by (hold slack + M + E) / 0.95
+     - its hold to hold with the output as early as the minimum budget allows, less M + E
+
+The divisions undo the top's 5% derate on the model's cell arcs; check values carry no derate.
+E, the views' own extra, is 0: the top's repairs already aim their margins past every requirement of the views (setup 25 ps at 1.06 GHz and 15 ps at 1.15 GHz, hold 10 ps), and its final stage repairs any path left under half of them.
+With E = 3 ps and the earlier minimum budgets, the second 1.06 GHz layout took 5,958 hold buffers in the tree stage, and with ``texel_ready`` at 575 ps it also unlocked SLVT (3,770 cells, 117.1 uW of the top's own leakage at TT against 28.9 uW in the layout kept; ``runs/release_1_2.rst``).
+Only the layout's stages from the floorplan to the final database read the budget views; synthesis, extraction, recovery (which keeps the flavours on the tiles' paths anyway), the hand-off views, sign-off and every check read the tile's own views.
+``make check-cases`` runs the generator on a two-pin block, checks the moved tables, and shows it failing on a timed port that the view lacks.
+
 Budgets of both grades
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The first measurement, on release 1.1's pair, showed the old budgets failing on every group but ``scan_out`` (``lane_word`` alone was 112 ps late on the recovered pair), and gave the needed budgets that both grades then took, with a few ps in hand on the maximum side.
-The 1.06 GHz tile and both grades' tops were then laid out again against them.
-Two lessons came out of the rebuilt pairs.
+The first measurement, on release 1.1's pair, showed the old budgets failing on every group but ``scan_out`` (``lane_word`` alone was 112 ps late on the recovered pair), and gave budgets that both grades took.
+The top's recovery then took ``lane_word`` 116 ps later than the closed top delivered it, because its swaps on the SRAM read bus saw only the tile's short paths behind the pins; it now keeps the flavours of every cell on the paths into and out of the tiles (``recovery_kept_macros`` in ``flow/top/recovery_settings.tcl``).
+Tops laid out against the tile's own views still missed: the 1.06 GHz grade by 5.6 ps on one texel output at commit 3f59087 (by 45.4 ps on ``lane_word`` at ad86760), the 1.15 GHz grade on four groups by up to 22.4 ps (``runs/release_1_2.rst``).
 
-The top's recovery first took ``lane_word`` 116 ps later than the closed top delivered it, because its swaps on the SRAM read bus saw only the tile's short paths behind the pins and not the budget.
-The top's recovery now keeps the flavours of every cell on the paths into and out of the tiles (``recovery_kept_macros`` in ``flow/top/recovery_settings.tcl``), so the recovered top meets the budgets exactly as the closed one does.
+The budgets now in the constraints follow from those misses, from the top's first layouts against the budget views, and from the tile's slack at each port (``port_slacks.tcl``):
 
-The closed top itself holds no budget either, only its own margin behind the tile's model, and the rebuilt 1.06 GHz top delivers ``lane_word`` to tile 0 later than the 765 ps budget allows.
-A budget set as late as the tile could take it (830 ps) moved the miss into the top, whose SRAM read bus into tile 0 then failed by 175 ps at global route, so that grade went back to 765 ps and its miss stays open (see below).
+- where the tile has hundreds of ps to spare (the texel outputs, ``scan_out``, ``texel_ready`` at 1.06 GHz, the lane controls at 1.15 GHz), the maximum gives the top what its paths take, since a top held to a tighter budget there unlocked SLVT for nothing (``texel_ready`` at 575 ps missed by 40 ps in the 1.06 GHz top's tree stage);
+- where the tile has hold slack to spare, the minimum goes down (to negative values at the outputs and ``texel_ready``), so that the top needs no hold buffers on those pins;
+- ``lane_word`` at 1.15 GHz has no slack to spare on either side: the tile needs about 90 ps from its pin to the lane input register, whose clock comes up to 27 ps before the registers' mean, and its hold repair slowed the same path whenever the minimum left the path's hold under the tile's 10 ps margin (755 / 30 ps left the tile at 0.0 ps of setup, and 765 ps unlocked SLVT for 45.5% of the tile's cells before the tree stage stopped on the cap).
+  The tile takes 745 / 40 ps, and the top, whose read bus reached the tiles at up to 720 ps in the first layouts against the budget views, delivers it inside that;
+- ``rst_n`` and ``scan_in`` at 1.15 GHz share one budget, and at 705 ps the tile's ``scan_in[1]`` path into its first scan register had 9 ps of setup, which stopped the final stage's hold repair on the same path and left its shift-mode hold at -0.3 ps at FF; 680 ps gives the tile 25 ps more while the top delivers both at up to 650 ps.
 
-.. list-table:: Tile budgets and the margin left, from ``make tile-budgets`` on each grade's closed and recovered pairs (worst of both, maximum side at SS, minimum side at FF)
+.. list-table:: Tile budgets and the margin left, from ``make tile-budgets`` on each grade's closed and recovered pairs (worst of both, maximum side at SS, minimum side at FF), laid out from commit a4be169 in the working build at 8 threads
    :header-rows: 1
 
    * - port group
@@ -562,50 +598,41 @@ A budget set as late as the tile could take it (830 ps) moved the miss into the 
      - 1.15 GHz max / min (ps)
      - left, max / min
    * - ``lane_word``
-     - 765 / 60
-     - +18.4 / +1.2
-     - 755 / 60
-     - -9.8 / -21.0
+     - 765 / 35
+     - +101.4 / +22.2
+     - 745 / 40
+     - +16.7 / +27.7
    * - other ``lane_*``
-     - 295 / 10
-     - +30.4 / +1.6
-     - 270 / 10
-     - -22.4 / +0.9
+     - 295 / 5
+     - +85.6 / +7.2
+     - 300 / 5
+     - +58.3 / +13.9
    * - ``texel_ready``
-     - 575 / 10
-     - +68.8 / +9.8
-     - 570 / 10
-     - +42.5 / -3.4
+     - 620 / -10
+     - +103.9 / +33.7
+     - 570 / -10
+     - +68.5 / +29.7
    * - ``texel_valid``, ``texel_data``
-     - 435 / 0
-     - -5.6 / +9.6
-     - 400 / 0
-     - -10.8 / +16.6
+     - 500 / -30
+     - +55.1 / +72.1
+     - 470 / -30
+     - +8.1 / +60.1
    * - ``rst_n``, ``scan_in``
      - 725 / 0
-     - +65.4 / +2.8
-     - 705 / 5
-     - +30.4 / +3.2
+     - +118.1 / +31.6
+     - 680 / 5
+     - +73.9 / +26.9
    * - ``scan_out``
-     - 600 / 15
-     - +42.9 / +32.5
-     - 575 / 15
-     - +17.1 / +27.3
+     - 650 / -15
+     - +68.8 / +72.7
+     - 625 / -5
+     - +32.8 / +66.4
 
 ``scan_en`` is untimed on both sides (held at 0) and keeps a budget for the layout's repairs alone (600 ps at 1.06 GHz, 300 ps at 1.15 GHz).
-The 1.06 GHz figures are those of the grade laid out again at commit 3f59087 with the fixed outline, in the clean clone of ``runs/release_1_2.rst``.
-There the check misses on the texel outputs alone, by 5.6 ps (``texel_data[78]`` of tile 5, whose load in the top needs the data 4.4 ps earlier than the tile alone assumes), and ``lane_word`` keeps 18.4 ps.
-The same grade at the outline one site narrower (commit ad86760) had missed on ``lane_word`` into tile 0 by 45.4 ps instead, so the margins move by tens of ps from one layout of the top to the next.
-In every case the macro works flat (``make flat-timing`` passes), but the tile's own sign-off does not cover the missing path as the top drives it.
-Closing the check for good needs the budgets as constraints of the top's own layout, which was not done.
-
-At 1.15 GHz the check fails on four groups of the final pair: ``lane_word`` by 9.8 ps on the maximum side (tile 7) and by 21.0 ps on the minimum side at FF (tile 7, the top's shortest path is 11 ps earlier than the tile alone assumes at its 60 ps minimum), the lane controls by 22.4 ps (``lane_valid[1]`` of tile 4), the texel outputs by 10.8 ps (``texel_data[6]`` of tile 3) and ``texel_ready``'s minimum by 3.4 ps.
-The grade's budgets were set from the first measurement on release 1.1's pair and the grade's first tiles, before this top existed, and its top, laid out with a slew margin of 30%, holds no budget, for the same reason as at 1.06 GHz.
-The 1.15 GHz figures come from the clean build of commit ad86760 (``make signoff``, ``build/1150/checks/tile_budgets/report.txt``), whose 1.15 GHz layout the later commits change only in the wording of its settings and scripts, not in their values (not rebuilt to show it).
 
 ``make tile-budgets`` checks the closed and recovered pairs of the current grade, and also that the grade's ``[[timing.port]]`` tables in ``signoff/tfu_tile*.toml`` agree with the tile's constraints.
 It fails on any miss, on a missing or unfinished table, on an unparsed line, and on constraints that changed after the tile was timed alone.
-``make tile-budgets-cases`` times the tile alone with constraints whose ``lane_word`` budget sits 20 ps under the 730 ps that release 1.1's closed pair needed, and shows the check failing on ``lane_word``.
+``make tile-budgets-cases`` times the tile alone with constraints whose ``lane_word`` budget sits 20 ps under the 664 ps that the 1.06 GHz grade's closed pair needs, the other budgets at values that pass there, and shows the check failing on ``lane_word``.
 
 SRAM read path
 --------------

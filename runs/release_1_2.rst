@@ -113,6 +113,40 @@ The 1.06 GHz top of that build was not signed off, since its tile was the narrow
 
 ``signoff.csv`` holds the recorded figures of runs 24 to 28 (run 28's replacing run 23's), beside release 1.1's rows of the 1.06 GHz top and recovered pair, which no run of this work replaced, so a release of the 1.06 GHz grade needs its own recording run first.
 
+Tile budgets held by the top
+----------------------------
+
+After this run the top's layout moved to the tile's budget views (``doc/plan.rst``, "Tile port budgets"), and both grades were laid out again in the working build at 8 threads, each attempt with ``make GRADE=G tile-gds tile-views top-gds recovery`` and judged by ``make tile-budgets`` and the stages' own reports.
+The layouts before the last ones were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade, attempt
+     - what changed
+     - what it gave
+   * - 1.06 GHz, 1
+     - budget views with E = 3 ps; ``lane_word`` 765 / 50, lane controls 295 / 5, texel outputs 450 / 0, ``scan_out`` 600 / 15 ps
+     - the final top 14.4 ps short of the views on the paths from the tiles to ``tex_data`` and ``scan_out`` (26.0 ps on sign-off's extraction)
+   * - 1.06 GHz, 2
+     - texel outputs 500 ps, ``scan_out`` 650 ps
+     - budgets passed, but the tree stage inserted 5,958 hold buffers and unlocked SLVT for ``texel_ready`` (40 ps short at 575 ps): 3,770 SLVT cells and 117.1 uW of own leakage (28.9 uW in the last attempt)
+   * - 1.06 GHz, 3
+     - E = 0; ``lane_word`` 765 / 35, ``texel_ready`` 620 / -10, texel outputs 500 / -30, ``scan_out`` 650 / -15 ps
+     - budgets passed on both pairs; the top at +30.1 ps setup and +9.7 ps hold against the views, 1.0% SLVT (kept)
+   * - 1.15 GHz, 1
+     - ``lane_word`` 765 / 30 ps, lane controls 300 / 5, ``texel_ready`` 570 / 0, texel outputs 430 / 0 ps
+     - the tile's tree stage stopped: repair gave 45.5% of the cells SLVT, over the flow's 30% stop
+   * - 1.15 GHz, 2
+     - ``lane_word`` 755 / 30, SLVT on the ``lane_word`` input buffers and registers after the tree
+     - the tile at 0.0 ps of setup on ``lane_word`` (its hold at SS held at 3.4 ps), SLVT taken back by later repairs; budgets passed with the top at +15.4 ps against the views
+   * - 1.15 GHz, 3
+     - ``lane_word`` 745 / 40 ps
+     - the tile at +3.4 ps setup but -0.3 ps of shift-mode hold at FF on ``scan_in[1]``, whose 705 ps budget left 9 ps of setup on the same path; budgets passed
+   * - 1.15 GHz, 4
+     - ``rst_n`` and ``scan_in`` 680 ps, no SLVT step
+     - the tile at +12.6 ps setup and +10.1 ps hold in its own timing, the top at +5.9 ps setup against the views after 50 rounds of the final stage (12.7% SLVT closed, 10.1% recovered); budgets passed on both pairs (kept)
+
 Not checked
 -----------
 
