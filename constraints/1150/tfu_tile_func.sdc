@@ -35,6 +35,13 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
 set_load 4 [all_outputs]
 
+# The texel outputs have hundreds of ps to spare, so repair left their
+# output buffers far from the pins, and the wire's slew at the pin (54 ps
+# at SS) then made the tile's view 10.5 ps off its netlist in the model
+# check (make model-check-closed, 120 arcs past the bound). A slew limit at
+# the pins keeps the buffers at them.
+set_max_transition 40 [get_ports {texel_valid texel_data*}]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
