@@ -340,9 +340,54 @@ Area is the die's.
      - 0
      - 4,930
      - :doc:`release_1_2`
+   * - 29
+     - a4be169
+     - ``tfu_tile``
+     - whole run with ``--record``, budget views, working build, SIGNOFF PASS
+     - +23.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_2`
+   * - 30
+     - a4be169
+     - ``tfu``
+     - whole run with ``--record``, budget views, working build, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_2`
+   * - 31
+     - a4be169
+     - ``tfu_tile`` recovered
+     - whole run with ``--record``, budget views, working build, SIGNOFF PASS
+     - +15.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_2`
+   * - 32
+     - a4be169
+     - ``tfu`` recovered
+     - whole run with ``--record``, budget views, working build, SIGNOFF PASS
+     - +27.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_2`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
 Runs 15 to 18 are the rebuilt pair of release 1.1, whose timing in context and recovery margins are in :doc:`in_context`, and runs 19 to 22 its closing run, in :doc:`release_1_1`.
 Runs 23 to 27 are whole sign-off runs with ``--record`` on the clean build of ad86760 (:doc:`release_1_2`): run 23 on the 1.06 GHz tile that came out one site narrower, which later commits no longer build, and runs 24 to 27 on the 1.15 GHz grade.
 Run 28 is the 1.06 GHz tile laid out again at the fixed outline of commit 3f59087 in the same clone, signed off there with ``--record``.
+Runs 29 to 32 are the 1.06 GHz grade laid out from commit a4be169, with the top against the tile's budget views and the new tile budgets, in the working build at 8 threads, signed off there with ``--record`` (:doc:`release_1_2`).

@@ -1,18 +1,18 @@
 name,figure,value
 tfu,bench_lane_throughput_pct,100
 tfu,bench_latency_cycles,13
-tfu,cell_area_um2,4310.91
+tfu,cell_area_um2,4374.17
 tfu,core_area_um2,69575.3
 tfu,die_area_um2,70959.6
 tfu,excepted_endpoints,0
 tfu,exceptions,2
-tfu,hold_slack_ns,0.008878
+tfu,hold_slack_ns,0.009639
 tfu,period_ns,0.943
-tfu,power_mw,140.513
-tfu,setup_slack_ns,0.043451
-tfu,synth_cells,16994
+tfu,power_mw,140.309
+tfu,setup_slack_ns,0.048948
+tfu,synth_cells,16940
 tfu,timed_endpoints,16674
-tfu,wire_length_um,584293
+tfu,wire_length_um,582582
 tfu-1150,bench_lane_throughput_pct,100
 tfu-1150,bench_latency_cycles,13
 tfu-1150,cell_area_um2,4685.31
@@ -43,32 +43,32 @@ tfu-1150-recovery,timed_endpoints,16674
 tfu-1150-recovery,wire_length_um,574181
 tfu-recovery,bench_lane_throughput_pct,100
 tfu-recovery,bench_latency_cycles,13
-tfu-recovery,cell_area_um2,4310.91
+tfu-recovery,cell_area_um2,4374.17
 tfu-recovery,core_area_um2,69575.3
 tfu-recovery,die_area_um2,70959.6
 tfu-recovery,excepted_endpoints,0
 tfu-recovery,exceptions,2
-tfu-recovery,hold_slack_ns,0.008932
+tfu-recovery,hold_slack_ns,0.009639
 tfu-recovery,period_ns,0.943
-tfu-recovery,power_mw,139.646
-tfu-recovery,setup_slack_ns,0.027018
-tfu-recovery,synth_cells,16994
+tfu-recovery,power_mw,139.678
+tfu-recovery,setup_slack_ns,0.027254
+tfu-recovery,synth_cells,16940
 tfu-recovery,timed_endpoints,16674
-tfu-recovery,wire_length_um,584293
+tfu-recovery,wire_length_um,582582
 tfu_tile,bench_lane_throughput_pct,100
 tfu_tile,bench_latency_cycles,13
-tfu_tile,cell_area_um2,2945.54
+tfu_tile,cell_area_um2,2951.34
 tfu_tile,core_area_um2,4550.71
 tfu_tile,die_area_um2,4929.79
 tfu_tile,excepted_endpoints,0
 tfu_tile,exceptions,2
-tfu_tile,hold_slack_ns,0.011205
+tfu_tile,hold_slack_ns,0.010411
 tfu_tile,period_ns,0.943
-tfu_tile,power_mw,9.41391
-tfu_tile,setup_slack_ns,0.020093
-tfu_tile,synth_cells,21468
+tfu_tile,power_mw,9.39332
+tfu_tile,setup_slack_ns,0.022992
+tfu_tile,synth_cells,21400
 tfu_tile,timed_endpoints,8358
-tfu_tile,wire_length_um,84345.4
+tfu_tile,wire_length_um,83864.8
 tfu_tile-1150,bench_lane_throughput_pct,100
 tfu_tile-1150,bench_latency_cycles,13
 tfu_tile-1150,cell_area_um2,3012.4
@@ -99,15 +99,15 @@ tfu_tile-1150-recovery,timed_endpoints,8358
 tfu_tile-1150-recovery,wire_length_um,81543.8
 tfu_tile-recovery,bench_lane_throughput_pct,100
 tfu_tile-recovery,bench_latency_cycles,13
-tfu_tile-recovery,cell_area_um2,2979.13
+tfu_tile-recovery,cell_area_um2,2951.34
 tfu_tile-recovery,core_area_um2,4550.71
 tfu_tile-recovery,die_area_um2,4929.79
 tfu_tile-recovery,excepted_endpoints,0
 tfu_tile-recovery,exceptions,2
-tfu_tile-recovery,hold_slack_ns,0.01089
+tfu_tile-recovery,hold_slack_ns,0.010411
 tfu_tile-recovery,period_ns,0.943
-tfu_tile-recovery,power_mw,9.36832
-tfu_tile-recovery,setup_slack_ns,0.015328
-tfu_tile-recovery,synth_cells,21551
+tfu_tile-recovery,power_mw,9.3183
+tfu_tile-recovery,setup_slack_ns,0.015084
+tfu_tile-recovery,synth_cells,21400
 tfu_tile-recovery,timed_endpoints,8358
-tfu_tile-recovery,wire_length_um,81192.8
+tfu_tile-recovery,wire_length_um,83864.8
