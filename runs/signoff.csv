@@ -71,18 +71,18 @@ tfu_tile,timed_endpoints,8358
 tfu_tile,wire_length_um,83864.8
 tfu_tile-1150,bench_lane_throughput_pct,100
 tfu_tile-1150,bench_latency_cycles,13
-tfu_tile-1150,cell_area_um2,3012.4
+tfu_tile-1150,cell_area_um2,3172.05
 tfu_tile-1150,core_area_um2,4550.71
 tfu_tile-1150,die_area_um2,4929.79
 tfu_tile-1150,excepted_endpoints,0
 tfu_tile-1150,exceptions,2
-tfu_tile-1150,hold_slack_ns,0.006309
+tfu_tile-1150,hold_slack_ns,0.007083
 tfu_tile-1150,period_ns,0.87
-tfu_tile-1150,power_mw,10.4649
-tfu_tile-1150,setup_slack_ns,0.008778
-tfu_tile-1150,synth_cells,22597
+tfu_tile-1150,power_mw,10.7521
+tfu_tile-1150,setup_slack_ns,0.012034
+tfu_tile-1150,synth_cells,22592
 tfu_tile-1150,timed_endpoints,8358
-tfu_tile-1150,wire_length_um,81543.8
+tfu_tile-1150,wire_length_um,82128.9
 tfu_tile-1150-recovery,bench_lane_throughput_pct,100
 tfu_tile-1150-recovery,bench_latency_cycles,13
 tfu_tile-1150-recovery,cell_area_um2,3012.4
