@@ -24,16 +24,18 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
 reason = "leakage recovery swaps masters between flavours of the same footprint"
 
-# Power of the closed tile as sign-off reads it (10.465 mW, of which
-# 0.0418 mW leakage, from signoff run --only power on build/1150/tfu_tile/
-# 6_final); recovery may not raise either
+# Power of the closed tile as sign-off reads it (10.752 mW, of which
+# 0.0445 mW leakage, in the whole run of the tile laid out from commit
+# afa7ae6, run 33); recovery may not raise either. These follow the
+# closed tile's layout: make recovery-bounds holds the two runs' reports
+# to the same rule after every layout.
 [[goal]]
 figure = "power_mw"
-max = 10.465
+max = 10.752
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.04180
+max = 0.04449
 
 [power]
 mode = "func"
