@@ -395,10 +395,21 @@ Area is the die's.
      - 0
      - 4,930
      - :doc:`release_1_2`
+   * - 34
+     - d4f9450
+     - ``tfu_tile`` 1.15 GHz recovered
+     - whole run with ``--record``, working build, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_2`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
 Runs 15 to 18 are the rebuilt pair of release 1.1, whose timing in context and recovery margins are in :doc:`in_context`, and runs 19 to 22 its closing run, in :doc:`release_1_1`.
 Runs 23 to 27 are whole sign-off runs with ``--record`` on the clean build of ad86760 (:doc:`release_1_2`): run 23 on the 1.06 GHz tile that came out one site narrower, which later commits no longer build, and runs 24 to 27 on the 1.15 GHz grade.
 Run 28 is the 1.06 GHz tile laid out again at the fixed outline of commit 3f59087 in the same clone, signed off there with ``--record``.
-Runs 29 to 32 are the 1.06 GHz grade laid out from commit a4be169, with the top against the tile's budget views and the new tile budgets, in the working build at 8 threads, signed off there with ``--record`` (:doc:`release_1_2`), and run 33 the 1.15 GHz tile laid out from commit afa7ae6, likewise.
+Runs 29 to 32 are the 1.06 GHz grade laid out from commit a4be169, with the top against the tile's budget views and the new tile budgets, in the working build at 8 threads, signed off there with ``--record`` (:doc:`release_1_2`), and runs 33 and 34 the 1.15 GHz tile laid out from commit afa7ae6, closed and recovered, likewise (run 34 with the recovered tile's goals at run 33's closed figures).

@@ -145,12 +145,82 @@ The layouts before the last ones were not kept.
      - the tile at +3.4 ps setup but -0.3 ps of shift-mode hold at FF on ``scan_in[1]``, whose 705 ps budget left 9 ps of setup on the same path; budgets passed
    * - 1.15 GHz, 4
      - ``rst_n`` and ``scan_in`` 680 ps, no SLVT step
-     - the tile at +12.6 ps setup and +10.1 ps hold in its own timing, the top at +5.9 ps setup against the views after 50 rounds of the final stage (12.7% SLVT closed, 10.1% recovered); budgets passed on both pairs (kept)
+     - the tile at +12.6 ps setup and +10.1 ps hold in its own timing, the top at +5.9 ps setup against the views after 50 rounds of the final stage (12.7% SLVT closed, 10.1% recovered); budgets passed on both pairs, the model check failed (below)
+   * - 1.15 GHz, 5
+     - a 40 ps slew limit at the tile's texel outputs (commit afa7ae6)
+     - the tile at +10.8 ps setup and +7.7 ps hold, the top at +4.4 ps against the views; the model check passed, flat timing of the recovered pair gave +4.1 ps of setup against its bound of 10 ps (below)
+   * - 1.15 GHz, 6
+     - the top's layout margin at 30 ps (not kept)
+     - the final top 65.0 ps short of the views on ``lane_word`` (below)
+
+Recording runs of the 1.06 GHz grade
+------------------------------------
+
+The 1.06 GHz grade laid out from commit a4be169 (its fourth attempt above, kept) was signed off in the working build, one whole run at a time, with ``make GRADE=1060 signoff-runs SIGNOFF_ARGS=--record``, its own checks and views beside the runs at 4 threads (runs 29 to 32, excerpts in ``release_1_2_signoff.txt``).
+All four configurations gave SIGNOFF PASS, and the recovery bounds passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - setup at SS
+     - hold, worst corner
+     - power on the workload
+     - leakage at TT
+     - drop
+   * - 29
+     - ``tfu_tile``
+     - +23.0 ps
+     - +10.4 ps
+     - 9.39 mW
+     - 11.7 uW
+     - 0.22%
+   * - 30
+     - ``tfu``
+     - +48.9 ps
+     - +9.6 ps
+     - 140.3 mW
+     - 1,051 uW
+     - 1.75%
+   * - 31
+     - ``tfu_tile-recovery``
+     - +15.1 ps
+     - +10.4 ps
+     - 9.32 mW
+     - 7.9 uW
+     - 0.22%
+   * - 32
+     - ``tfu-recovery``
+     - +27.3 ps
+     - +9.6 ps
+     - 139.7 mW
+     - 1,048 uW
+     - 1.75%
+
+The own checks passed but one: the model check of the closed pair failed every session with ``build/tfu/6_final.rcx.spef is older than build/tfu/6_final.v``.
+The grade had been laid out a second time at the same files after the constraints became an input of every stage (commit e241481), which rewrote each stage's outputs with the same content; the extraction, which runs on content stamps, kept its earlier files, and the model check compares file dates.
+With both extractions made again (their content differs only in the SPEF's date line), ``make model-check-closed`` passed: 0 of 15,024 tile arcs and 0 of 11,514 macro arcs past their bounds.
+A clean build extracts after the netlist and does not meet this; a guard on content instead of dates is open.
+Flat timing of the recovered pair gave +13.2 ps of setup at SS and +9.7 ps of hold at FF, the tile budgets passed on both pairs, and the macro's own cells leak 83.76 uW at TT (bound 92.10 uW).
+The whole-macro leakage of the recovered top is 1,048 uW against release 1.1's 1,043 uW and the bound of 1,054 uW, and the top's drop rose from 1.48% to 1.75% (limit 2%).
+
+The 1.15 GHz grade at afa7ae6
+-----------------------------
+
+The first 1.15 GHz pair that met the budgets (attempt 4 above) failed the model check on 120 texel-output arcs of the tile, by up to 10.5 ps against a bound of 6.6 ps: with 470 ps of output budget the tile's output buffers stood far from the pins, and the wire's slew at a pin (54 ps at SS) was not in the view (32 ps).
+Commit afa7ae6 limits the slew at the texel pins to 40 ps; the tile then closed at +10.8 ps of setup and +7.7 ps of hold, the top at +4.4 ps against the budget views, and the model check of the closed pair passed.
+Flat timing of the recovered pair then failed its setup bound: +4.1 ps at SS on ``req_valid`` into the request queue's clock gates, against +10 ps (+4.0 ps on the closed pair).
+The top's own timing read the same path about 18 ps better, the difference that ``flow/top/recovery_settings_1150.tcl`` records, and its layout margin of 15 ps no longer left room for it once its repairs also held the tile budgets.
+A top laid out again with a layout margin of 30 ps instead of 15 ps, which would have left those paths about 28 ps of the top's own, came out far worse: the routed top missed the budget views by 28.5 ps, the final stage's first round fixed 12,864 pins over the layout tool's slew limits at a cost of 36 ps on the read bus into the far tiles, and the final top missed the views by 65.0 ps on ``lane_word`` into tiles 0 and 7, with 14.6% SLVT.
+That layout was dropped, the margin stays at 15 ps, and no 1.15 GHz top was signed off at this commit.
+The tile's layout is the one of run 33; its recovered run 34 first failed a goal of its configuration, which still held the closed power of the earlier layout (10.465 mW, against 10.551 mW recovered and 10.752 mW closed in run 33), and with the goals at run 33's figures (10.752 mW, 44.5 uW of leakage) the recovered tile gave SIGNOFF PASS (run 34: +12.0 ps setup, +7.1 ps hold, 10.551 mW, 22.3 uW).
 
 Not checked
 -----------
 
-No configuration was judged with the release bars.
-The 1.06 GHz grade at the fixed outline was laid out and its own checks run, and of its sign-off only the tile was run: SIGNOFF PASS with +20.1 ps of setup, +11.2 ps of hold, 9.41 mW and 11.9 uW of leakage (run 28, with ``--record``); its top and recovered pair were not signed off at that outline.
-Its views' abstract and both grades' macro abstracts were rewritten by hand with the command of commit 986dc92, not by ``make views`` at that commit.
+No configuration was judged with the release bars, and release 1.2 was not made.
+The recording runs 29 to 33 ran in the working build, not in a clean checkout; the 1.06 GHz grade's layouts there were made twice at the same files, and the second time gave the same final timing reports of both levels.
+The 1.15 GHz top at commit afa7ae6 was not signed off, and its tile budgets were not checked (its own checks were stopped for the margin attempt after flat timing, boundary timing and the model check); the budgets passed on the grade's pair of attempt 4, whose top was the same flow with the tile before the slew limit.
+Both grades' macro abstracts were not compared at these layouts (``make abstract-compare`` needs the 1.15 GHz views of a finished top).
 The top's drc judged the 153 of 765 windows that the sign-off command samples, and mutant 29 is still caught only by the extra bench's bound checks.

@@ -85,18 +85,18 @@ tfu_tile-1150,timed_endpoints,8358
 tfu_tile-1150,wire_length_um,82128.9
 tfu_tile-1150-recovery,bench_lane_throughput_pct,100
 tfu_tile-1150-recovery,bench_latency_cycles,13
-tfu_tile-1150-recovery,cell_area_um2,3012.4
+tfu_tile-1150-recovery,cell_area_um2,3172.05
 tfu_tile-1150-recovery,core_area_um2,4550.71
 tfu_tile-1150-recovery,die_area_um2,4929.79
 tfu_tile-1150-recovery,excepted_endpoints,0
 tfu_tile-1150-recovery,exceptions,2
-tfu_tile-1150-recovery,hold_slack_ns,0.006309
+tfu_tile-1150-recovery,hold_slack_ns,0.007083
 tfu_tile-1150-recovery,period_ns,0.87
-tfu_tile-1150-recovery,power_mw,10.3215
-tfu_tile-1150-recovery,setup_slack_ns,0.008778
-tfu_tile-1150-recovery,synth_cells,22597
+tfu_tile-1150-recovery,power_mw,10.5515
+tfu_tile-1150-recovery,setup_slack_ns,0.012034
+tfu_tile-1150-recovery,synth_cells,22592
 tfu_tile-1150-recovery,timed_endpoints,8358
-tfu_tile-1150-recovery,wire_length_um,81543.8
+tfu_tile-1150-recovery,wire_length_um,82128.9
 tfu_tile-recovery,bench_lane_throughput_pct,100
 tfu_tile-recovery,bench_latency_cycles,13
 tfu_tile-recovery,cell_area_um2,2951.34

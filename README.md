@@ -12,32 +12,30 @@ Release 1.1 (1.06 GHz) is the released macro. Release 1.2, which adds the 1.15 G
 ## Release 1.2, in progress
 
 Release 1.2 adds a 1.15 GHz grade (870 ps) beside the 1.06 GHz one, with the same RTL, latency in cycles, outline, pins and port budgets, and derives every tile port budget from flat timing of the macro ([doc/plan.rst](doc/plan.rst), "Tile port budgets" and "The 1.15 GHz grade").
-The grade's record is [runs/grade_1150.rst](runs/grade_1150.rst), and what the release run found is in [runs/release_1_2.rst](runs/release_1_2.rst).
+The grade's record is [runs/grade_1150.rst](runs/grade_1150.rst), and the release's runs are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
-The 1.15 GHz grade's four configurations give SIGNOFF PASS at 870 ps in whole runs that record their figures (runs 24 to 27, on the clean build of ad86760), and its own checks pass but the tile port budgets.
-No configuration is signed off with the release bars yet: the `make signoff SIGNOFF_ARGS="--release --record"` of that build was refused by the sign-off command for all eight runs, since `--release` compares with recorded figures and the layouts had changed.
-The same run found the 1.06 GHz tile one site narrower and the pins of the two grades' macros apart; commits 3f59087 and 986dc92 fix both, and on that clone the two macro abstracts now compare equal and the 1.06 GHz grade's own checks pass but the tile budgets, which miss by 5.6 ps on one texel output.
+Since commit e241481 the top is laid out against budget views of the tile, which hold every tile port to the tile's budgets with the budget check's margin, and since a4be169 both grades take budgets set from the tops so laid out; `make tile-budgets` passes on the closed and recovered pairs of the 1.06 GHz grade laid out from a4be169 and of the 1.15 GHz pair laid out before its tile's slew limit ([runs/release_1_2.rst](runs/release_1_2.rst), attempt 4).
+The 1.06 GHz grade, laid out from a4be169 (its RTL and its four configurations' bounds as released; the new tile budgets and the top's layout against the budget views changed its layouts and figures), gives SIGNOFF PASS on all four configurations in whole runs that record their figures (runs 29 to 32), and its own checks pass; the model check passed only once the extractions that an unchanged rerun had left dated before their netlists were made again (the check compares file dates, [runs/release_1_2.rst](runs/release_1_2.rst)).
+The 1.15 GHz grade laid out from commit afa7ae6, whose tile keeps a slew limit at its texel outputs so that its view matches its netlist, passes the model check, and its tile gives SIGNOFF PASS closed and recovered (runs 33 and 34, the latter with its configuration's power goals moved to run 33's closed figures); its top leaves +4.1 ps of flat setup on the recovered pair (`req_valid` into the request queue's clock gates) against the bound of +10 ps, and a top laid out with a 30 ps margin instead of 15 ps missed the tile budgets by 65 ps, so no 1.15 GHz top is signed off at this commit ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
-The two grades side by side, the 1.06 GHz grade as released in 1.1 (runs 19 to 22) and the 1.15 GHz grade from the recording runs of the clean build of ad86760 (runs 24 to 27), recovered unless named:
-
-| figure | 1.06 GHz (release 1.1) | 1.15 GHz (runs 24 to 27) |
+| figure | 1.06 GHz (runs 29 to 32) | 1.15 GHz (runs 24 to 27, layout of ad86760, before the budget views) |
 | --- | --- | --- |
 | clock | 943 ps | 870 ps |
-| setup at SS, tile / top, closed | +36.8 / +43.5 ps | +8.8 / +21.7 ps |
-| setup at SS, tile / top, recovered | +15.3 / +27.0 ps | +8.8 / +21.7 ps |
-| hold, worst corner, tile / top, recovered | +10.9 / +8.9 ps | +6.3 / +4.5 ps |
-| flat timing of the recovered pair, setup at SS / hold | +15.1 / +8.9 ps | +15.1 / +9.7 ps (`make checks`) |
-| SLVT / RVT, tile's cells, recovered | 0% / 79.6% | 3.2% / 75.4% |
-| SLVT / RVT, top's own cells, recovered | 0.9% / 89.6% | 2.3% / 75.7% |
-| power on the workload, tile / macro | 9.37 / 139.6 mW | 10.32 / 153.4 mW |
-| leakage at TT, macro's own cells | 71.12 uW | 219.25 uW (`make checks`) |
-| leakage at TT, whole macro | 1,043 uW | 1,058 uW |
-| static drop, top, VDD | 1.48% | 1.39% |
+| setup at SS, tile / top, closed | +23.0 / +48.9 ps | +8.8 / +21.7 ps |
+| setup at SS, tile / top, recovered | +15.1 / +27.3 ps | +8.8 / +21.7 ps |
+| hold, worst corner, tile / top, recovered | +10.4 / +9.6 ps | +6.3 / +4.5 ps |
+| flat timing of the recovered pair, setup at SS / hold | +13.2 / +9.7 ps (`make checks`) | +15.1 / +9.7 ps (`make checks`) |
+| SLVT / RVT, tile's cells, recovered | 0% / 76.5% | 3.2% / 75.4% |
+| SLVT / RVT, top's own cells, recovered | 1.0% / 81.7% | 2.3% / 75.7% |
+| power on the workload, tile / macro | 9.32 / 139.7 mW | 10.32 / 153.4 mW |
+| leakage at TT, macro's own cells | 83.76 uW (`make checks`) | 219.25 uW (`make checks`) |
+| leakage at TT, whole macro | 1,048 uW | 1,058 uW |
+| static drop, top, VDD | 1.75% | 1.39% |
 | die area, tile / macro | 4,930 / 70,960 um2 | 4,930 / 70,960 um2 |
-| placed cells, tile / top's own | 23,001 / 33,854 | 23,334 / 36,357 |
+| placed cells, tile / top's own | 22,785 / 33,750 | 23,334 / 36,357 |
 | latency, 13 cycles | 12.26 ns | 11.31 ns |
 
-Open: the tile budgets of both grades (the tops hold no budget, [doc/plan.rst](doc/plan.rst), "Tile port budgets"), the 1.06 GHz grade's whole sign-off runs at the fixed outline, a recording run and then a release run of all eight configurations at one commit, mutant 29 (caught only by the extra bench's bound checks, [doc/verification.rst](doc/verification.rst)) and the 153 of 765 windows of the top that the sign-off's drc samples.
+Open: the 1.15 GHz top (the flat setup of its recovered pair, then its whole runs and its recovered tile's at the layout that closes it), then a release run of all eight configurations from one clean checkout; the model check compares file dates, which a rerun of unchanged stages can leave out of order; mutant 29 (caught only by the extra bench's bound checks, [doc/verification.rst](doc/verification.rst)) and the 153 of 765 windows of the top that the sign-off's drc samples.
 
 ## Earlier releases
 
@@ -66,7 +64,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bound checks and the proof of mutant 27 (`make mutant-checks`), the flow's own failing cases, a parse of every document under `doc/`, `runs/` and `tools/` with its failing case, and for each grade the tile's flow through global placement with its equivalence proof, early sign-off and floorplan check, and the top's flow through global placement with its early sign-off.
-It took 40 minutes on a clean clone of 0b8973e with an empty HOME, with sign-off runs going on beside it on the same machine.
+It took 71 minutes on a clean clone of a4be169 with an empty HOME, at a lower priority than layout and sign-off runs going on beside it on the same machine.
 
 The two speed grades build side by side from the same RTL.
 `GRADE=1060` (the default) is the 1.06 GHz grade, from `constraints/` into `build/`, and `GRADE=1150` the 1.15 GHz grade, from `constraints/1150/` and the `settings_1150.tcl` files into `build/1150/`, with its sign-off configurations named `*_1150*.toml`.
