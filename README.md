@@ -71,7 +71,7 @@ The two speed grades build side by side from the same RTL.
 `make signoff` lays out both grades (every level to GDS with its leakage recovery, at eight threads), runs the sign-off command whole on the eight configurations one at a time while each grade's own checks and hand-off views run beside them, and compares the two grades' macro abstracts; `SIGNOFF_ARGS=--release` applies the release bars to each run.
 The release bars compare each run's figures with `runs/signoff.csv`, and the sign-off command refuses `--record` with `--release`, so after a layout changes a release takes a run with `SIGNOFF_ARGS=--record`, a commit of the recorded figures, and then the `--release` run from a clean checkout of that commit.
 `make signoff-grade GRADE=...` does the same for one grade.
-Other targets, each for the current grade: `make tile-gds` and `make top-gds` (every stage's database), `make recovery` (the `7_recovery` stage of both levels), `make views` (hand-off views of both levels under `build/views/GRADE/` with their Vt reports and the model check, see [doc/integration.rst](doc/integration.rst)), `make checks` and `make checks-cases`.
+Other targets, each for the current grade: `make tile-gds` and `make top-gds` (every stage's database), `make recovery` (the `7_recovery` stage of both levels), `make views` (hand-off views of both levels under `build/views/GRADE/` with their Vt reports and the model check, see [doc/integration.rst](doc/integration.rst)), `make budget-views` (the tile's budget views that the top's layout times the tiles with, [doc/plan.rst](doc/plan.rst), "Tile port budgets"), `make checks` and `make checks-cases`.
 
 `make checks` runs scan flush at both levels, the four-state reset check, flat timing of the closed pair and of the recovered pair (the latter against +10 ps of setup and +5 ps of hold), the tile alone against its eight copies flat for both pairs, the model check of the closed pair, the tile's port budgets against the macro flat (`make tile-budgets`), the leakage of the macro's own cells (against release 1.0's at 1.06 GHz and against the grade's own closed pair at 1.15 GHz), the cells that layout adds by kind, and the level figures.
 `make checks-cases` shows each of these checks failing on an input that must fail it, and `make abstract-compare` compares the two grades' macro abstracts.
