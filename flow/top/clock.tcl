@@ -2,8 +2,56 @@
 
 # Constraints once the tree stands. Reading them sources the platform's wire
 # values again, so the clock wires get their M5 estimate back afterwards.
+#
+# The top's port budgets count from the mean clock arrival at its own
+# registers, since the tiles' registers stand behind their views. Flat
+# timing of the macro counts them from the mean over all its registers, the
+# tiles' included, and where the tiles' registers see the clock later than
+# the top's own, every input arrives that much later there. The stages after
+# the tree therefore read each input's latest arrival input_allowance ps
+# later than the constraints give (settings.tcl). Earliest arrivals and the
+# outputs are read as given, since the later reference only eases them.
 proc read_top_constraints_after_tree {} {
-  read_constraints_after_tree
+  if {$::input_allowance == 0} {
+    read_constraints_after_tree
+  } else {
+    set ::input_allowance_count 0
+    rename ::set_input_delay ::set_input_delay_as_given
+    proc ::set_input_delay {args} {
+      set delay_at -1
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {$word in {-clock -reference_pin}} {
+          incr i
+        } elseif {![string is double -strict $word] && [string index $word 0] eq "-"} {
+          continue
+        } else {
+          set delay_at $i
+          break
+        }
+      }
+      if {$delay_at < 0} {
+        error "set_input_delay $args: no delay found for the input allowance"
+      }
+      if {"-max" in $args && "-min" ni $args} {
+        lset args $delay_at [expr {[lindex $args $delay_at] + $::input_allowance}]
+        incr ::input_allowance_count
+      } elseif {"-min" ni $args} {
+        error "set_input_delay $args: the input allowance needs -max and -min apart"
+      }
+      ::set_input_delay_as_given {*}$args
+    }
+    try {
+      read_constraints_after_tree
+    } finally {
+      rename ::set_input_delay {}
+      rename ::set_input_delay_as_given ::set_input_delay
+    }
+    if {$::input_allowance_count == 0} {
+      error "input allowance of $::input_allowance ps: the constraints set no latest input arrival"
+    }
+    puts "input allowance: $::input_allowance_count latest input arrivals read $::input_allowance ps later"
+  }
   set_wire_rc -clock -layer $::clock_wire_layer
 }
 

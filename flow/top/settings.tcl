@@ -132,6 +132,9 @@ set place_density 0.60
 # leakage recovery or for the flat timing of the routed pair.
 set slvt_stop 0.30
 set setup_margin 25
+# Latest input arrivals in the stages after the tree, read this much later
+# than the constraints give (clock.tcl, read_top_constraints_after_tree)
+set input_allowance 0
 
 # Clock tree in LVT, estimated and routed on M4 and above, where M5's
 # 19 ohm/um is the estimate in place of the platform's 51. 60 ps of slew at

@@ -20,3 +20,14 @@ set repair_wide_late_nets 1
 # tool's own timing read under the limit. Its repairs keep 30% of each
 # slew limit in hand.
 set repair_slew_margin 30
+
+# Input allowance
+#
+# Flat timing of the pair laid out from afa7ae6 counted the ports from a
+# mean clock arrival of 320.3 ps at SS over all the macro's registers,
+# against 298.1 ps over the top's own (make flat-timing-recovery), and read
+# req_valid into the request queue's clock gates at +4.1 ps against the
+# +10 ps bound. The layout's stages after the tree read every latest input
+# arrival those 22 ps later, so that the repairs keep the setup margin on
+# the input paths as flat timing counts them.
+set input_allowance 22
