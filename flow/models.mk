@@ -128,8 +128,20 @@ model_top_sdc = $(if $(filter func,$(1)),$(TOP_SDC_FUNC),$(TOP_SDC_SHIFT))
 model_case_fields = $(call model_case,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(word 4,$(1)))
 model_case_arc = setup $(1) $(2) +g_tile\[[0-7]\]\.u_tile/$(subst [,\[,$(subst ],\],$(3)))
 
+# Then the tile's closed parasitics with a record that names the top's DEF
+# instead of the tile's: the session must stop before it times anything.
+MODEL_OTHER_DIR = $(MODEL_CASE_DIR)/other_layout
+
 model-check-cases:
 	@test -n "$(MODEL_CASES)" || { echo "FAIL no case in $(MODEL_CASE_LIST)"; exit 1; }
 	@rm -rf $(MODEL_CASE_DIR)
 	$(foreach case,$(MODEL_CASES),$(call model_case_fields,$(subst :, ,$(case))))
-	@echo "model-check-cases: the model check failed where it must, in $(words $(MODEL_CASES)) cases"
+	@mkdir -p $(MODEL_OTHER_DIR)
+	cp $(TILE_DIR)/6_final.rcx.spef $(MODEL_OTHER_DIR)/$(TILE).rcx.spef
+	sha256sum $(TOP_DIR)/6_final.def > $(MODEL_OTHER_DIR)/$(TILE).rcx.spef.source
+	! MODEL_SESSION=$(TILE) MODEL_VIEW=netlist MODEL_CORNER=SS MODEL_MODE=func TILE_NETLIST=$(TILE_DIR)/6_final.v \
+	  TILE_SPEF=$(MODEL_OTHER_DIR)/$(TILE).rcx.spef MODEL_TSV=$(MODEL_OTHER_DIR)/$(TILE)_netlist_SS_func.tsv \
+	  timeout 900 $(LAYOUT) flow/scripts/model_check.tcl > $(MODEL_OTHER_DIR)/session.log 2>&1
+	grep -q 'FAIL $(MODEL_OTHER_DIR)/$(TILE).rcx.spef was extracted from another layout than $(TILE_DIR)/6_final.def' \
+	  $(MODEL_OTHER_DIR)/session.log
+	@echo "model-check-cases: the model check failed where it must, in $(words $(MODEL_CASES)) cases and on parasitics of another layout"

@@ -93,14 +93,26 @@ if {$session eq "context" && $view eq "model"} {
 # Parasitics ahead of the constraints, as sign-off reads them: the top's
 # own, and the tile's on each copy
 #
-# Parasitics older than their netlist, or naming a pin or node that it
-# lacks, fail the session: read_spef only warns, and the arcs would then
-# be timed on wires of an earlier layout.
+# Parasitics extracted from another layout than the netlist's stage, or
+# naming a pin or node that the netlist lacks, fail the session: read_spef
+# only warns, and the arcs would then be timed on wires of an earlier
+# layout. The extraction leaves the digest of the DEF it read beside the
+# parasitics (flow/scripts/extract.tcl), and the netlist's stage wrote its
+# DEF beside it, so the two are compared by content, not by file dates,
+# which a rerun of unchanged stages leaves out of order.
 proc read_parasitics {spef netlist args} {
-  if {[file mtime [need $spef]] < [file mtime $netlist]} {
-    fail "$spef is older than $netlist"
+  set source [need $spef.source]
+  set def [need [file rootname $netlist].def]
+  set channel [open $source]
+  set recorded [lindex [split [read $channel]] 0]
+  close $channel
+  if {![regexp {^[0-9a-f]{64}$} $recorded]} {
+    fail "$source holds no DEF digest"
   }
-  tee -variable messages [list read_spef {*}$args $spef]
+  if {$recorded ne [lindex [exec sha256sum $def] 0]} {
+    fail "$spef was extracted from another layout than $def"
+  }
+  tee -variable messages [list read_spef {*}$args [need $spef]]
   if {[regexp {has no (pin|node)|not found} $messages]} {
     fail "$spef does not match $netlist"
   }
