@@ -51,10 +51,11 @@ def read_pins(path):
     keepouts = defaultdict(list)
     caps = defaultdict(list)
     shapes = []
+    vias = []
     with open(path) as table:
         for number, line in enumerate(table, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7 or fields[0] not in ("window", "keepout", "cap", "shape"):
+            if len(fields) != 7 or fields[0] not in ("window", "keepout", "cap", "shape", "via"):
                 sys.exit(f"{path}:{number}: unreadable line")
             kind, name, layer = fields[:3]
             rect = tuple(int(value) for value in fields[3:])
@@ -64,11 +65,26 @@ def read_pins(path):
                 keepouts[layer].append((name, rect))
             elif kind == "cap":
                 caps[layer].append(rect)
+            elif kind == "via":
+                vias.append((name, layer, rect))
             else:
                 shapes.append((name, layer, rect))
     if not windows:
         sys.exit(f"{path}: no pin windows")
-    return windows, keepouts, caps, shapes
+    return windows, keepouts, caps, with_vias(shapes, vias)
+
+
+def with_vias(shapes, vias):
+    """The wire shapes, and the parts of each via's metal that its net's
+    wires on the same layer leave uncovered, such as the gap between two
+    wire pieces that the via joins."""
+    wires = defaultdict(list)
+    for net, layer, rect in shapes:
+        wires[net, layer].append(rect)
+    added = []
+    for net, layer, rect in vias:
+        added.extend((net, layer, piece) for piece in subtract_all([rect], wires[net, layer]))
+    return shapes + added
 
 
 def subtract_all(rects, cuts):

@@ -5,7 +5,8 @@
 # where the next level's via lands, and a keep-out on its own layer. Every
 # wire shape on those layers inside a window is listed with its net, so
 # that the script can open the cover there and add the pin net's own metal
-# to the pin.
+# to the pin, and so is the metal of every via there, which can join two
+# pieces of a wire that leave a gap between them.
 
 # A pin's box grown by side across it and by end into the die
 proc grown_pin_box {die box side end} {
@@ -97,21 +98,39 @@ proc write_pin_windows {path window keepout_side keepout_end {cap 0.072}} {
       $shapes begin $wire
       while {[$shapes next $shape]} {
         if {![$shape isVia]} {
-          lappend rects [list [[$shape getTechLayer] getName] \
+          lappend rects [list shape [[$shape getTechLayer] getName] \
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          continue
+        }
+        # A via's shape is the box around all its layers, placed where the
+        # via stands: each metal layer's box moves by the same offset
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bbox [$via getBBox]
+        set dx [expr {[$shape xMin] - [$bbox xMin]}]
+        set dy [expr {[$shape yMin] - [$bbox yMin]}]
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+          }
+          lappend rects [list via [$layer getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
         }
       }
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if {![$sbox isVia]} {
-          lappend rects [list [[$sbox getTechLayer] getName] \
+          lappend rects [list shape [[$sbox getTechLayer] getName] \
             [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
       }
     }
     foreach rect $rects {
-      lassign $rect layer x0 y0 x1 y1
+      lassign $rect kind layer x0 y0 x1 y1
       lassign $inner ix0 iy0 ix1 iy1
       if {$layer ni $pin_layers || ($x0 >= $ix0 && $y0 >= $iy0 && $x1 <= $ix1 && $y1 <= $iy1)} {
         continue
@@ -124,7 +143,7 @@ proc write_pin_windows {path window keepout_side keepout_end {cap 0.072}} {
         foreach item [dict get $bins $layer,$bin] {
           lassign $item item_layer wx0 wy0 wx1 wy1
           if {$x0 < $wx1 && $x1 > $wx0 && $y0 < $wy1 && $y1 > $wy0} {
-            puts $channel [join [list shape [$net getName] $layer $x0 $y0 $x1 $y1] "\t"]
+            puts $channel [join [list $kind [$net getName] $layer $x0 $y0 $x1 $y1] "\t"]
             set found 1
             break
           }
