@@ -71,20 +71,28 @@ def read_pins(path):
                 shapes.append((name, layer, rect))
     if not windows:
         sys.exit(f"{path}: no pin windows")
-    return windows, keepouts, caps, with_vias(shapes, vias)
+    return windows, keepouts, caps, shapes, bridges(shapes, vias)
 
 
-def with_vias(shapes, vias):
-    """The wire shapes, and the parts of each via's metal that its net's
-    wires on the same layer leave uncovered, such as the gap between two
-    wire pieces that the via joins."""
+def touches(a, b):
+    """Rectangles that overlap or share an edge."""
+    return a[0] <= b[2] and a[2] >= b[0] and a[1] <= b[3] and a[3] >= b[1]
+
+
+def bridges(shapes, vias):
+    """Each part of a via's metal that joins two wire pieces of its net on
+    the same layer across a gap that the wires leave between them. The
+    rest of a via's metal is left out, as it was before vias were listed,
+    so that a pin's outline does not move."""
     wires = defaultdict(list)
     for net, layer, rect in shapes:
         wires[net, layer].append(rect)
-    added = []
+    found = []
     for net, layer, rect in vias:
-        added.extend((net, layer, piece) for piece in subtract_all([rect], wires[net, layer]))
-    return shapes + added
+        for piece in subtract_all([rect], wires[net, layer]):
+            if sum(touches(piece, wire) for wire in wires[net, layer]) >= 2:
+                found.append((net, layer, piece))
+    return found
 
 
 def subtract_all(rects, cuts):
@@ -163,7 +171,7 @@ def check(lef, keepouts, shapes=()):
     print(f"abstract_pins: {count} pin keep-outs clear of obstructions")
 
 
-def rewrite(raw, windows, keepouts, caps, shapes, out, cover_own=False):
+def rewrite(raw, windows, keepouts, caps, shapes, joins, out, cover_own=False):
     lines = open(raw).read().splitlines()
     start, stop, by_layer = obstructions(lines, raw)
 
@@ -214,6 +222,15 @@ def rewrite(raw, windows, keepouts, caps, shapes, out, cover_own=False):
     if foreign:
         sys.exit(f"abstract_pins: {foreign} shapes of other nets inside pin keep-outs")
 
+    # Via metal that joins two pieces of a pin's own wire on the pin's layer
+    # joins the pin too, so that the pin has no gap where the metal has none
+    if not cover_own:
+        for net, layer, rect in joins:
+            if layer in pin_layers[net]:
+                for window in own_windows.get((net, layer), []):
+                    if overlaps(rect, window):
+                        port_shapes[net].append((layer, intersect(rect, window)))
+
     # Obstructions less the windows
     kept = 0
     obs = ["  OBS"]
@@ -261,14 +278,14 @@ def rewrite(raw, windows, keepouts, caps, shapes, out, cover_own=False):
 
 def main(argv):
     if len(argv) == 4 and argv[1] == "--check":
-        _, keepouts, _, shapes = read_pins(argv[3])
+        _, keepouts, _, shapes, _ = read_pins(argv[3])
         check(argv[2], keepouts, shapes)
     elif len(argv) == 4:
-        windows, keepouts, caps, shapes = read_pins(argv[2])
-        rewrite(argv[1], windows, keepouts, caps, shapes, argv[3])
+        windows, keepouts, caps, shapes, joins = read_pins(argv[2])
+        rewrite(argv[1], windows, keepouts, caps, shapes, joins, argv[3])
     elif len(argv) == 5 and argv[1] == "--cover-own":
-        windows, keepouts, caps, shapes = read_pins(argv[3])
-        rewrite(argv[2], windows, keepouts, caps, shapes, argv[4], cover_own=True)
+        windows, keepouts, caps, shapes, joins = read_pins(argv[3])
+        rewrite(argv[2], windows, keepouts, caps, shapes, joins, argv[4], cover_own=True)
     else:
         sys.exit(__doc__)
 
