@@ -159,3 +159,18 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
      - serious
      - Both grades' tiles take release 1.1's 1020 sites by 306 rows from ``flow/tile/settings.tcl``.
      - ``make abstract-compare``, which found it on the clean build of ad86760; the fix is in 3f59087, and its rerun is in ``runs/release_1_2.rst``
+   * - R-1.1-8
+     - The 1.15 GHz top met its own timing with its 15 ps margin, but flat timing of its recovered pair read ``req_valid`` into the request queue's clock gates at +4.1 ps against the bound of 10 ps: flat timing counts every input from the mean clock arrival over all the macro's registers, 22.2 ps after the mean over the top's own registers that the top's timing counts from.
+     - serious
+     - At 1.15 GHz the top's stages from the clock tree to the final database read every latest input arrival 22 ps later than the constraints give (``input_allowance``, :doc:`plan`, "The 1.15 GHz grade"); the constraints, the views and sign-off are unchanged, and the 1.06 GHz grade's layout came out byte for byte the same with an allowance of 0.
+     - ``make flat-timing-recovery`` of the 1.15 GHz grade (+13.9 ps on the pair laid out from a433b4b, ``runs/release_1_2.rst``)
+   * - R-1.1-9
+     - The model check guarded parasitics by file dates, which a rerun of unchanged stages left out of order, and every extraction of an unchanged layout changed the SPEF's date line and with it the stamps of every later stage.
+     - minor
+     - The extraction writes a fixed date line and the digest of the DEF it read beside the SPEF, and the model check compares that digest with the DEF beside the netlist it times.
+     - ``make model-check-cases`` fails a session on the tile's parasitics whose record names the top's DEF; extracting the 1.15 GHz tile's closed DEF again gave the same file but its date line
+   * - R-1.1-10
+     - The tile's abstract joined each pin net's own wires inside the pin's window to the pin, but not its vias, so a pin whose wire the router had left in two pieces joined by a via came out with a gap: 3 nm at the 1.15 GHz tile's ``texel_data[101]``, on which the whole run of the 1.15 GHz top found 40 end-of-line keep-out markers, five in each copy.
+     - serious
+     - The pin windows list each via's metal too, and the part of a via that bridges two pieces of the pin's wire on the pin's layer joins the pin; the rest of a via's metal stays out, since adding it all lengthened 17 of the 1.06 GHz tile's pins by 11 nm and its top, laid out again, leaked 20 uW more.
+     - ``make check-cases`` with a pin of two pieces and a via across the gap; the routing check of the 1.15 GHz top's whole runs (``runs/release_1_2.rst``)

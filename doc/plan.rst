@@ -42,9 +42,9 @@ Sizes
    * - macro cells
      - 217,862 placed, the top's own and eight tiles (estimate about 226,000)
 
-The cells that layout adds to each level, by kind, come from ``make cell-kinds`` (``flow/scripts/cell_kinds.py``) on the recovered databases of the clean build of commit ad86760, which sorts the placed cells by their names and masters against the synthesized netlist.
+The cells that layout adds to each level, by kind, come from ``make cell-kinds`` (``flow/scripts/cell_kinds.py``, part of ``make checks``) on the recovered databases of the working build: the 1.06 GHz grade laid out from a4be169 (runs 29 to 32 in ``runs/README.rst``) and the 1.15 GHz grade's tile of afa7ae6 (runs 33 and 34) with its top laid out from 3c06a32 (``runs/release_1_2.rst``).
+The script sorts the placed cells by their names and masters against the synthesized netlist.
 Recovery changes flavours only, so the closed databases give the same counts but for the Vt column.
-The 1.06 GHz tile of that build is one site narrower than the fixed outline that later commits keep, which moves a handful of cells.
 
 .. list-table::
    :header-rows: 1
@@ -55,25 +55,25 @@ The 1.06 GHz tile of that build is one site narrower than the fixed outline that
      - tile, 1.15 GHz
      - top's own, 1.15 GHz
    * - synthesized
-     - 21,468
-     - 16,991
-     - 22,597
-     - 17,041
+     - 21,400
+     - 16,940
+     - 22,592
+     - 16,996
    * - removed by layout
-     - 600
-     - 160
-     - 4,116
-     - 4,237
+     - 696
+     - 271
+     - 5,955
+     - 5,355
    * - kept, resized
-     - 803
-     - 1,991
-     - 745
-     - 1,312
+     - 655
+     - 2,087
+     - 834
+     - 1,152
    * - kept, Vt changed only
-     - 4,258
-     - 1,853
-     - 4,332
-     - 1,931
+     - 4,348
+     - 2,333
+     - 3,899
+     - 2,022
    * - kept, swapped to scan flip-flops
      - 2,015
      - 2,591
@@ -81,39 +81,39 @@ The 1.06 GHz tile of that build is one site narrower than the fixed outline that
      - 2,591
    * - port buffers
      - 309
-     - 1,834
-     - 309
-     - 1,879
+     - 1,835
+     - 307
+     - 1,762
    * - repair_design buffers, timing-driven placement
-     - 272
-     - 5,541
-     - 269
+     - 257
+     - 5,839
+     - 243
      - 0
    * - repair_design buffers, repair stages
      - 0
-     - 711
+     - 391
      - 0
-     - 4,846
+     - 3,745
    * - repair_timing buffers
-     - 652
-     - 488
-     - 344
-     - 5,754
+     - 556
+     - 539
+     - 393
+     - 7,359
    * - repair_timing rebuilt logic
-     - 473
-     - 105
-     - 3,414
-     - 4,733
+     - 669
+     - 164
+     - 6,788
+     - 6,246
    * - hold buffers
-     - 136
-     - 8,170
-     - 418
-     - 5,512
+     - 181
+     - 7,546
+     - 244
+     - 8,313
    * - clock tree buffers
-     - 141
-     - 338
-     - 99
-     - 298
+     - 109
+     - 241
+     - 98
+     - 289
    * - tie cells
      - 0
      - 526
@@ -121,23 +121,23 @@ The 1.06 GHz tile of that build is one site narrower than the fixed outline that
      - 526
    * - other
      - 0
-     - 2,567
      - 0
-     - 5
+     - 0
+     - 8
    * - added by layout
-     - 1,983
-     - 20,280
-     - 4,853
-     - 23,553
+     - 2,081
+     - 17,081
+     - 8,073
+     - 28,248
    * - placed without fill, decap and tap cells
-     - 22,851
-     - 37,111
-     - 23,334
-     - 36,357
+     - 22,785
+     - 33,750
+     - 24,710
+     - 39,889
 
-The top grows from about 17,000 synthesized cells to 36,000 to 37,000 placed, mostly in repair buffers on the long wires of the spine, hold buffers behind the SRAMs' and tiles' short paths, and port buffers.
-At 1.15 GHz the repairs rebuild logic and add timing buffers instead of the timing-driven placement's buffers, and the top's hold buffers fall from 8,170 to 5,512.
-At 1.06 GHz 2,567 of the top's cells are buffers named ``wire*``, which the final stage's round on the routed wires puts on long wires at their limits, and which ``cell_kinds.py`` does not yet sort and lists as other.
+The top grows from about 17,000 synthesized cells to 34,000 to 40,000 placed, mostly in repair buffers on the long wires of the spine, hold buffers behind the SRAMs' and tiles' short paths, and port buffers.
+At 1.15 GHz the repairs rebuild logic and add timing buffers instead of the timing-driven placement's buffers, in the tile too, where 6,788 cells are rebuilt logic against 669 at 1.06 GHz.
+The eight cells listed as other at the 1.15 GHz top are buffers named ``wire*``, which the final stage's round on the routed wires puts on long wires at their limits, and which ``cell_kinds.py`` does not yet sort.
 
 Staging buffer
 --------------
@@ -743,6 +743,7 @@ The disagreements were measured on the rebuilt pair (runs 15 to 18 in ``runs/REA
 
 At 1.15 GHz the tile keeps the same margins, and the top keeps 33 ps of setup instead of 25 ps.
 The fourth row is larger there: flat timing read ``req_valid`` into the request queue's clock gates 17.7 ps later than the top's own timing, against 10.6 ps at 1.06 GHz, and the recovered top first came out at +9.6 ps flat with the 25 ps margin (``make flat-timing-recovery`` on the grade's pair).
+The same term also binds the closed top at this grade, whose layout takes it as an input allowance (see "The 1.15 GHz grade").
 The 1.15 GHz tile's own repair aims 20 ps past the clock, so its register paths keep 14.5 ps after recovery, over the 10 ps that flat timing asks for.
 
 The fourth row needs a word.
@@ -833,6 +834,14 @@ The clock tree keeps one buffer on each tile's clock pin, as in the 1.06 GHz gra
 Scan stays at 100 MHz in shift mode and is timed as before.
 
 A margin of 15 ps at the top and 20 ps at the tile keeps the miss that repair starts from under 4% of the period, which is where the layout tool's repair closes best, while the recovered pair still keeps the 10 ps that flat timing asks for.
+
+The top's input paths take more than that margin, for the reason that the fourth row of the table under "Timing margins" gives.
+At 870 ps the tiles' registers see the clock 22 ps after the top's own on average, so flat timing counts every input from a register clocked 22.2 ps later than the one of the top's own timing (mean arrivals of 320.3 and 298.1 ps at SS on the pair laid out from afa7ae6, ``make flat-timing-recovery``), and that pair read ``req_valid`` into the request queue's clock gates at +4.1 ps flat against the bound of 10 ps.
+A margin of 30 ps on every path instead of 15 ps was tried once, and cost the SRAM read bus into the far tiles 65 ps (``runs/release_1_2.rst``).
+The top's stages from the clock tree to the final database therefore read every input's latest arrival 22 ps later than the constraints give (``input_allowance`` in ``flow/top/settings_1150.tcl``, applied in ``flow/top/clock.tcl``), so that their repairs keep the 15 ps margin on the input paths as flat timing counts them; earliest arrivals, outputs, the views, sign-off and every check read the constraints as given, and the 1.06 GHz grade takes no allowance.
+On the pair laid out so (commit a433b4b), the mean arrivals were 307.4 ps over all registers and 284.8 ps over the top's own, 22.6 ps apart, and flat timing of the recovered pair gave +13.9 ps of setup on the same path.
+The offset follows each layout's clock tree, though: on the pair laid out from 3c06a32 the top's own registers came out on the routed wires at 319.4 ps, the tiles' at 319.5 ps, so the allowance held the input paths 22 ps tighter than flat timing needed there, and that top took 20.7% SLVT against 6.2% (``runs/release_1_2.rst``).
+An allowance measured from each layout's own clock arrivals after the tree, in place of the fixed 22 ps, is open.
 ``scan_en``, which only the layout's repairs time in functional mode, has a budget of 300 ps in the grade's tile constraints, because at the reset's budget its paths to the clock gates' SE pins missed 870 ps by 50 ps and took the repair's effort from the functional paths.
 
 RTL freeze

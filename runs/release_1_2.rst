@@ -152,6 +152,9 @@ The layouts before the last ones were not kept.
    * - 1.15 GHz, 6
      - the top's layout margin at 30 ps (not kept)
      - the final top 65.0 ps short of the views on ``lane_word`` (below)
+   * - 1.15 GHz, 7
+     - the top's stages after the tree read every latest input arrival 22 ps later (commit a433b4b)
+     - every own check passed, flat timing of the recovered pair +13.9 ps; the whole run of the top failed its routing check on a 3 nm gap in one tile pin of the abstract (below)
 
 Recording runs of the 1.06 GHz grade
 ------------------------------------
@@ -215,6 +218,29 @@ The top's own timing read the same path about 18 ps better, the difference that 
 A top laid out again with a layout margin of 30 ps instead of 15 ps, which would have left those paths about 28 ps of the top's own, came out far worse: the routed top missed the budget views by 28.5 ps, the final stage's first round fixed 12,864 pins over the layout tool's slew limits at a cost of 36 ps on the read bus into the far tiles, and the final top missed the views by 65.0 ps on ``lane_word`` into tiles 0 and 7, with 14.6% SLVT.
 That layout was dropped, the margin stays at 15 ps, and no 1.15 GHz top was signed off at this commit.
 The tile's layout is the one of run 33; its recovered run 34 first failed a goal of its configuration, which still held the closed power of the earlier layout (10.465 mW, against 10.551 mW recovered and 10.752 mW closed in run 33), and with the goals at run 33's figures (10.752 mW, 44.5 uW of leakage) the recovered tile gave SIGNOFF PASS (run 34: +12.0 ps setup, +7.1 ps hold, 10.551 mW, 22.3 uW).
+
+The 1.15 GHz grade from a433b4b
+-------------------------------
+
+Flat timing counts each input of the macro from the register nearest the mean clock arrival over all its registers, while the top's own timing counts it from the mean over the top's own, and the tiles' registers see the clock later: 320.3 against 298.1 ps at SS on the pair of afa7ae6.
+Commit a433b4b makes the top's stages from the clock tree to the final database read every latest input arrival 22 ps later than the constraints give (``doc/plan.rst``, "The 1.15 GHz grade"), with no allowance at 1.06 GHz.
+The 1.06 GHz top laid out again with that commit came out byte for byte equal to the layout of a4be169 (``6_final.def``, ``6_final.v``, ``6_final.gds``, ``7_recovery.v`` and ``7_recovery.odb`` by their digests).
+
+The 1.15 GHz top laid out from a433b4b against the tile of run 33, at 8 threads in the working build, read ``texel_ready`` into tile 0 at -3.8 ps against the budget views in its final stage with the allowance counted, so +18.2 ps as the constraints give it, and 6.2% SLVT closed, 2.7% recovered.
+Its own checks all passed (``make GRADE=1150 checks``, 5 minutes): flat timing of the closed pair +35.5 ps of setup at SS and +9.0 ps of hold at FF, of the recovered pair +13.9 ps (``req_valid`` into the request queue's clock gates, against the bound of 10 ps) and +9.0 ps, with mean arrivals of 307.4 ps over all registers and 284.8 ps over the top's own; the boundary comparisons, the model check of the closed pair, the tile budgets on both pairs (``texel_ready`` +66.3 ps left at SS, the texel outputs +18.5 ps, ``lane_word`` +72.8 ps at SS and +10.3 ps on the minimum side at FF), the macro's own cells at 217.33 uW against the closed pair's 400.88 uW, cell kinds and level figures.
+``make GRADE=1150 views`` passed with the model check of the delivered pair, and ``make abstract-compare`` found both grades' macro abstracts the same (outline, class, 1,883 pins with their 2,532 shapes, obstructions on M1 to M9).
+
+Its whole run with ``--record`` (run 35) gave SIGNOFF FAIL on the routing check alone: 40 end-of-line keep-out markers on M5, five at the pin ``texel_data[101]`` of each tile.
+The tile's router had left that pin's wire in two pieces, 85.108 to 85.121 um and 85.124 to 85.320 um, joined by the metal of a via across the 3 nm between them; the abstract took the wires into the pin but not the via, so the pin had a gap.
+Commit d0da498 listed every via's metal in the pin windows and added all of it that the wires left uncovered.
+That lengthened 17 of the 1.06 GHz tile's south pins by 11 nm, and its top, laid out again, took 9,137 hold buffers and 3.0% SLVT, and the macro's own cells leaked 103.76 uW against the grade's bound of 92.10 uW, though every other own check of the grade passed; that layout was not kept.
+Commit 3c06a32 joins to a pin only the via metal that bridges two pieces of its wire on its own layer: the 1.15 GHz tile's abstract gains the one bridge, and the 1.06 GHz tile's abstract and top came out byte for byte as at a4be169 again.
+With the extraction's fixed date line (commit 5560b5d) every extraction ran once more, and both grades' levels after it were made again; the 1.06 GHz grade's own checks then passed in full, the model check of the closed pair included (``make GRADE=1060 checks``), and ``make model-check-cases`` passed with its new case of parasitics from another layout.
+
+The 1.15 GHz top laid out from 3c06a32 against the tile with the bridged pin (the tile's layout is still run 33's) came out differently from the one of a433b4b, as every change of an input of the top's layout has done.
+Its final stage left ``texel_ready`` into tile 0 at +0.6 ps against the budget views with the allowance counted and ``lane_word`` into tile 0 at +2.1 ps; it took 20.7% SLVT closed (14.1% recovered, RVT 72.7%) against 6.2% in the layout of a433b4b, and its own cells leak 185.67 uW at TT against 43.34 uW there.
+Its own registers' clock arrivals spread over 55.3 ps at SS, from 301.6 to 357.0 ps around a mean of 319.4 ps, where the tree stage's estimate had them at 302.5 ps with 15.7 ps of spread and the tiles' clock pins at 185.2 ps (``reports/4_cts.balance.rpt``; the routed final database has 316.6 ps, 55.6 ps and 186.3 ps, ``6_final.balance.rpt``): on the routed wires the top's own registers came to the tiles' mean (319.5 ps), so that on this layout the flat offset that the allowance stands for was gone in the final database, and the 22 ps held the input paths tighter than flat timing needs.
+Every own check of the grade passed (``make GRADE=1150 checks``): flat timing of the closed pair +29.1 ps of setup at SS and +7.8 ps of hold at FF, of the recovered pair +17.2 ps (now a tile's sRGB path) and +7.8 ps, the boundary comparisons, the model check, the tile budgets on both pairs (``lane_word`` +11.0 ps left at SS and +13.0 ps on the minimum side at FF, ``texel_ready`` +51.1 ps, the texel outputs +39.4 ps), and the macro's own cells at 359.65 uW against the closed pair's 560.16 uW; ``make GRADE=1150 views`` passed with both model checks of the delivered pair.
 
 Not checked
 -----------

@@ -15,32 +15,32 @@ tfu,timed_endpoints,16674
 tfu,wire_length_um,582582
 tfu-1150,bench_lane_throughput_pct,100
 tfu-1150,bench_latency_cycles,13
-tfu-1150,cell_area_um2,4685.31
+tfu-1150,cell_area_um2,4896.81
 tfu-1150,core_area_um2,69575.3
 tfu-1150,die_area_um2,70959.6
 tfu-1150,excepted_endpoints,0
 tfu-1150,exceptions,2
-tfu-1150,hold_slack_ns,0.004464
+tfu-1150,hold_slack_ns,0.007825
 tfu-1150,period_ns,0.87
-tfu-1150,power_mw,154.579
-tfu-1150,setup_slack_ns,0.02167
-tfu-1150,synth_cells,17041
+tfu-1150,power_mw,158.687
+tfu-1150,setup_slack_ns,0.029197
+tfu-1150,synth_cells,16996
 tfu-1150,timed_endpoints,16674
-tfu-1150,wire_length_um,574181
+tfu-1150,wire_length_um,582270
 tfu-1150-recovery,bench_lane_throughput_pct,100
 tfu-1150-recovery,bench_latency_cycles,13
-tfu-1150-recovery,cell_area_um2,4685.31
+tfu-1150-recovery,cell_area_um2,4896.81
 tfu-1150-recovery,core_area_um2,69575.3
 tfu-1150-recovery,die_area_um2,70959.6
 tfu-1150-recovery,excepted_endpoints,0
 tfu-1150-recovery,exceptions,2
-tfu-1150-recovery,hold_slack_ns,0.004464
+tfu-1150-recovery,hold_slack_ns,0.007825
 tfu-1150-recovery,period_ns,0.87
-tfu-1150-recovery,power_mw,153.381
-tfu-1150-recovery,setup_slack_ns,0.02167
-tfu-1150-recovery,synth_cells,17041
+tfu-1150-recovery,power_mw,156.956
+tfu-1150-recovery,setup_slack_ns,0.030543
+tfu-1150-recovery,synth_cells,16996
 tfu-1150-recovery,timed_endpoints,16674
-tfu-1150-recovery,wire_length_um,574181
+tfu-1150-recovery,wire_length_um,582270
 tfu-recovery,bench_lane_throughput_pct,100
 tfu-recovery,bench_latency_cycles,13
 tfu-recovery,cell_area_um2,4374.17
