@@ -406,6 +406,39 @@ Area is the die's.
      - 0
      - 4,930
      - :doc:`release_1_2`
+   * - 35
+     - a433b4b
+     - ``tfu`` 1.15 GHz
+     - whole run with ``--record``, working build, SIGNOFF FAIL (routing: 40 end-of-line keep-out markers on M5)
+     - +67.2
+     - 0
+     - +7.6
+     - 0
+     - 40
+     - 70,960
+     - :doc:`release_1_2`
+   * - 36
+     - 3c06a32
+     - ``tfu`` 1.15 GHz
+     - whole run with ``--record``, working build, SIGNOFF PASS
+     - +29.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_2`
+   * - 37
+     - 3c06a32
+     - ``tfu`` 1.15 GHz recovered
+     - whole run with ``--record``, working build; its figures are in ``signoff.csv``, its verdict line was lost with the machine that ran it
+     - +30.5
+     - 0
+     - +7.8
+     - 
+     - 
+     - 70,960
+     - :doc:`release_1_2`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
@@ -413,3 +446,4 @@ Runs 15 to 18 are the rebuilt pair of release 1.1, whose timing in context and r
 Runs 23 to 27 are whole sign-off runs with ``--record`` on the clean build of ad86760 (:doc:`release_1_2`): run 23 on the 1.06 GHz tile that came out one site narrower, which later commits no longer build, and runs 24 to 27 on the 1.15 GHz grade.
 Run 28 is the 1.06 GHz tile laid out again at the fixed outline of commit 3f59087 in the same clone, signed off there with ``--record``.
 Runs 29 to 32 are the 1.06 GHz grade laid out from commit a4be169, with the top against the tile's budget views and the new tile budgets, in the working build at 8 threads, signed off there with ``--record`` (:doc:`release_1_2`), and runs 33 and 34 the 1.15 GHz tile laid out from commit afa7ae6, closed and recovered, likewise (run 34 with the recovered tile's goals at run 33's closed figures).
+Run 35 is the 1.15 GHz top laid out from commit a433b4b, and runs 36 and 37 the one laid out from commit 3c06a32 against the tile of run 33, closed and recovered, in the working build at 8 threads.
