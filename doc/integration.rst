@@ -10,11 +10,12 @@ Both have the same outline, pins, port budgets and function, and take the same s
 ``make abstract-compare`` holds the two grades' macro abstracts to the same outline, pins, layers and shapes.
 Each grade has its own views under ``build/views/1060/`` and ``build/views/1150/``, with its own timing models, netlist, parasitics and GDS.
 Unless a figure names the grade, it holds for both.
-The 1.15 GHz grade's recording runs (runs 24 to 27, ``runs/release_1_2.rst``) give 153.4 mW on the workload at TT, 1.058 mW of leakage and 1.39% of static drop on VDD for the recovered macro, against release 1.1's 139.6 mW, 1.043 mW and 1.48%, so the chip's supply grid and its share of the power budget should allow for the faster grade.
+On the release run of release 1.2 the recovered 1.15 GHz macro draws 156.96 mW on the workload at TT and leaks 1,136.7 uW (run 45), against the 1.06 GHz grade's 139.68 mW and 1,048.4 uW (run 41), so the chip's supply grid and its share of the power budget should allow for the faster grade.
 
 Figures are cited with the run that produced them, as listed in the run table (``runs/README.rst``).
-Runs 19 to 22 are the whole sign-off runs of release 1.1's closing ``make signoff`` at commit bf65288: the tile (19), the top (20), the recovered tile (21) and the recovered top (22).
-They describe the released 1.06 GHz macro; release 1.2, which adds the 1.15 GHz grade and lays the 1.06 GHz grade out again against the new tile budgets, is not yet made (``runs/release_1_2.rst``), and its figures are given only where they name their run.
+Runs 38 to 45 are the whole sign-off runs of release 1.2's release run, one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of e8060f6 (``runs/release_1_2.rst``): the 1.06 GHz tile (38), top (39), recovered tile (40) and recovered top (41), and the same for the 1.15 GHz grade (42 to 45).
+The delivered databases are the recovered ones (runs 40, 41, 44 and 45).
+Figures that name runs 19 to 22 are of release 1.1's closing run at commit bf65288, whose 1.06 GHz layout release 1.2 made again; they describe that release.
 The pin map is that of the top's floorplan stage, which every later stage keeps.
 
 Outline
@@ -138,19 +139,29 @@ Each rail has 3% of its 0.7 V for static drop inside the macro, split between th
      - ``VDD``
      - ``VSS``
      - run
-   * - ``tfu`` (spine and grid)
+   * - ``tfu`` (spine and grid), 1.06 GHz
      - 2.0%
-     - 1.48% (10.4 mV)
-     - 1.21% (8.4 mV)
-     - 22
-   * - ``tfu_tile``, fed at its M6 pins
+     - 1.75% (12.3 mV)
+     - 1.61% (11.3 mV)
+     - 41
+   * - ``tfu`` (spine and grid), 1.15 GHz
+     - 2.0%
+     - 1.34% (9.4 mV)
+     - 1.47% (10.3 mV)
+     - 45
+   * - ``tfu_tile``, fed at its M6 pins, 1.06 GHz
      - 1.0%
-     - 0.24%
-     -
-     - 21
+     - 0.22%
+     - 0.22%
+     - 40
+   * - ``tfu_tile``, fed at its M6 pins, 1.15 GHz
+     - 1.0%
+     - 0.23%
+     - 0.23%
+     - 44
 
 In the drop and power analyses each SRAM counts up to about 7.7 mW, which is its view's clock-pin energy (1.345 pJ an edge, about 5.7 mW with both clocks running every cycle) plus the 2.0 mW for each SRAM that the statement of work assumes.
-The macro draws 139.6 mW on the testbench's sustained workload at TT (run 22), and 140.5 mW before leakage recovery (run 20).
+The 1.06 GHz macro draws 139.68 mW on the testbench's sustained workload at TT (run 41), and 140.31 mW before leakage recovery (run 39); the 1.15 GHz macro draws 156.96 mW (run 45) and 158.69 mW before recovery (run 43).
 
 Clock
 -----
@@ -168,27 +179,43 @@ The table gives it as sign-off reads it, over the top's own registers, which is 
      - skew between registers (ps)
      - skew of the port registers (ps)
      - run
-   * - SS
-     - 318.0
-     - 27.6
-     - 14.3
-     - 22
-   * - TT
-     - 239.2
+   * - SS, 1.06 GHz
+     - 312.5
+     - 28.1
+     - 9.9
+     - 41
+   * - TT, 1.06 GHz
+     - 232.2
      -
-     - 10.5
-     - 22
-   * - FF
-     - 195.0
+     - 8.0
+     - 41
+   * - FF, 1.06 GHz
+     - 187.7
      -
-     - 8.4
-     - 22
+     - 6.8
+     - 41
+   * - SS, 1.15 GHz
+     - 319.4
+     - 55.3
+     - 17.8
+     - 45
+   * - TT, 1.15 GHz
+     - 243.1
+     -
+     - 15.2
+     - 45
+   * - FF, 1.15 GHz
+     - 201.1
+     -
+     - 13.3
+     - 45
 
-Run 22 reports the skew between all registers at SS alone.
-The tiles' registers are clocked later than the top's own: flat timing of the top with every tile's routed netlist gives a mean of 328.7 ps at SS over all 18,711 registers against 318.0 ps over the top's 2,591, and 197.5 against 194.9 ps at FF.
-Over all registers the skew is 32.1 ps at SS and 21.2 ps at FF, with the tiles' registers within 14.6 and 11.4 ps (``make checks`` in the closing run).
-A chip that times the macro flat and takes its port budgets from the mean of every register therefore reads the paths from the macro's inputs about 10.6 ps later at SS than the macro's sign-off does, which the top's recovery margin covers (:doc:`plan`, "Timing margins").
-The tree's slew is at most 35.8 ps at TT against a limit of 60 ps.
+Sign-off reports the skew between all registers at SS alone.
+The level figures of the release run's own checks (``make checks``, closed pair) give the spread flat, with every tile's routed netlist.
+At 1.06 GHz the tiles' registers are clocked later than the top's own: a mean of 334.3 ps at SS over all 18,711 registers against 312.6 ps over the top's 2,591, and 200.5 against 187.7 ps at FF, with a skew over all registers of 44.3 ps at SS and 33.0 ps at FF and the tiles' registers within 18.1 and 19.5 ps.
+A chip that times the 1.06 GHz macro flat and takes its port budgets from the mean of every register therefore reads the paths from the macro's inputs about 22 ps later at SS than the macro's sign-off does, which the top's recovery margin covers (:doc:`plan`, "Timing margins"; flat timing of the recovered pair keeps +13.2 ps).
+At 1.15 GHz the top's own registers came out at the tiles' mean on the routed wires: 319.5 ps over all registers against 319.4 ps over the top's own at SS, and 195.4 against 201.1 ps at FF, with a skew over all registers of 55.3 ps at SS and 43.3 ps at FF.
+The tree's slew is at most 42.0 ps at TT at 1.06 GHz and 46.3 ps at 1.15 GHz, against a limit of 60 ps (runs 41 and 45).
 Leakage recovery leaves the clock network as it was built.
 
 Port budgets
@@ -306,33 +333,58 @@ The limits are SLVT at 32% at most, and RVT at 33% at least after leakage recove
      - LVT
      - SLVT
      - source
-   * - ``tfu_tile``
+   * - ``tfu_tile``, 1.06 GHz
      - ``6_final``, before recovery
-     - 60.5%
-     - 39.5%
+     - 55.6%
+     - 44.4%
      - 0.0%
-     - ``make recovery`` (``7_recovery.vt.rpt``)
-   * - ``tfu_tile``
+     - ``LEVEL_vt.rpt`` of the views, release run
+   * - ``tfu_tile``, 1.06 GHz
      - ``7_recovery``, delivered
-     - 79.6%
-     - 20.4%
+     - 76.5%
+     - 23.5%
      - 0.0%
-     - ``make recovery``
-   * - ``tfu``, own cells
+     - ``LEVEL_vt.rpt`` of the views, release run
+   * - ``tfu``, own cells, 1.06 GHz
      - ``6_final``, before recovery
-     - 71.0%
-     - 24.6%
-     - 4.4%
-     - ``make recovery``
-   * - ``tfu``, own cells
+     - 75.3%
+     - 23.7%
+     - 1.0%
+     - ``LEVEL_vt.rpt`` of the views, release run
+   * - ``tfu``, own cells, 1.06 GHz
      - ``7_recovery``, delivered
-     - 89.6%
-     - 9.5%
-     - 0.9%
-     - ``make recovery``
+     - 81.7%
+     - 17.3%
+     - 1.0%
+     - ``LEVEL_vt.rpt`` of the views, release run
+   * - ``tfu_tile``, 1.15 GHz
+     - ``6_final``, before recovery
+     - 57.0%
+     - 31.4%
+     - 11.6%
+     - ``LEVEL_vt.rpt`` of the views, release run
+   * - ``tfu_tile``, 1.15 GHz
+     - ``7_recovery``, delivered
+     - 79.3%
+     - 18.7%
+     - 2.0%
+     - ``LEVEL_vt.rpt`` of the views, release run
+   * - ``tfu``, own cells, 1.15 GHz
+     - ``6_final``, before recovery
+     - 60.0%
+     - 19.3%
+     - 20.7%
+     - ``LEVEL_vt.rpt`` of the views, release run
+   * - ``tfu``, own cells, 1.15 GHz
+     - ``7_recovery``, delivered
+     - 72.7%
+     - 13.2%
+     - 14.1%
+     - ``LEVEL_vt.rpt`` of the views, release run
 
-Leakage at TT of the level's own cells falls from 9.84 to 6.76 uW in the tile and from 48.3 to 17.0 uW in the top, as the stage's own timing reads it, so the macro's own cells leak 71.1 uW (``make macro-leakage``).
-Sign-off reads the whole recovered tile at 7.41 uW and the whole macro, with its SRAMs, at 1,043 uW (runs 21 and 22).
+Leakage at TT of the level's own cells, as the recovery stage's timing reads it, falls at 1.06 GHz from 10.41 to 7.16 uW in the tile and from 28.88 to 26.49 uW in the top, so the macro's own cells leak 83.76 uW, and at 1.15 GHz from 43.02 to 21.75 uW in the tile and from 215.87 to 185.67 uW in the top, so 359.65 uW (``make macro-leakage`` and the views' Vt reports in the release run).
+Sign-off reads the whole recovered tile at 7.85 uW and the whole macro, with its SRAMs, at 1,048.4 uW at 1.06 GHz (runs 40 and 41), and 22.3 uW and 1,136.7 uW at 1.15 GHz (runs 44 and 45).
+The 1.15 GHz grade's SLVT sits mostly in the cells that layout's repairs added; ``runs/release_1_2.rst`` gives it by kind.
 The stage's figures stand in ``LEVEL_vt.rpt`` of the hand-off views.
 
 Views
@@ -416,6 +468,7 @@ The error is the model's slack less the netlist's, so a positive error is an opt
 The tile's worst arcs in the macro are at its clock pin and ``scan_out[0]``, and the macro's at ``scan_in[4]``.
 No arc is past its bound, and the closed pair (``make model-check-closed``) gives the same worst errors to 0.1 ps.
 On the clean build of commit ad86760 both grades' model checks passed as well, with no arc past its bound (``runs/release_1_2.rst``).
+In release 1.2's release run both grades' model checks passed: on the delivered pair and on the closed pair 0 of 14,982 arcs of the tile in the macro and 0 of 15,024 of the tile alone past their bounds, and 0 of 11,514 arcs of the delivered macro (``runs/release_1_2.rst``); the table above was not redrawn from that run.
 The kit has a single set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name, and only the cell libraries differ between corners.
 Each mode's SDC is written from a session at SS, with every port budget tied to a register at the mean clock arrival (``-reference_pin``), so that it times the netlist and SPEF without the sign-off helper that the source constraints call.
 

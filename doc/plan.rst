@@ -478,13 +478,13 @@ Tile port budgets
 
 The tile is signed off alone, so each of its ports gets the part of the cycle that the top leaves at the tile's edge.
 Every budget counts from the mean clock arrival at the tile's own registers.
-We check the budgets by timing the same pins twice, once in each of the eight copies with the macro flat and once in the tile alone with its own constraints, and we compare the two at the tile's boundary cells.
+The budget check times the same pins twice, once in each of the eight copies with the macro flat and once in the tile alone with its own constraints, and compares the two at the tile's boundary cells.
 
-At an input we compare the arrival at the output pin of each cell inside the tile that the port's net drives (the input buffers ``input*``).
+At an input it compares the arrival at the output pin of each cell inside the tile that the port's net drives (the input buffers ``input*``).
 Flat, that arrival holds the top's real driver, wire and slew.
 Alone, it holds the budget, the driving cell (``BUFx2_ASAP7_75t_R``) and the same buffer.
 Past that pin the netlist and the parasitics are the tile's own on both sides, so the comparison covers everything that the budget stands for and nothing else.
-At an output we compare the required time at the input pin of the tile's last cell (the output buffers ``output*``), which takes the top's real load flat and the 4 fF load and the output budget alone.
+At an output it compares the required time at the input pin of the tile's last cell (the output buffers ``output*``), which takes the top's real load flat and the 4 fF load and the output budget alone.
 
 Flat figures count from the mean clock arrival at the copy's own registers, and alone figures from the mean at the tile's registers.
 An alone figure therefore contains the offset of the constraints' reference register from the mean (about 11 ps either way at SS), exactly as the tile's sign-off sees it.

@@ -439,6 +439,94 @@ Area is the die's.
      - 
      - 70,960
      - :doc:`release_1_2`
+   * - 38
+     - e8060f6
+     - ``tfu_tile``
+     - release run from a clean checkout, whole run with ``--release``, SIGNOFF PASS
+     - +23.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_2`
+   * - 39
+     - e8060f6
+     - ``tfu``
+     - release run from a clean checkout, whole run with ``--release``, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_2`
+   * - 40
+     - e8060f6
+     - ``tfu_tile`` recovered
+     - release run from a clean checkout, whole run with ``--release``, SIGNOFF PASS
+     - +15.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_2`
+   * - 41
+     - e8060f6
+     - ``tfu`` recovered
+     - release run from a clean checkout, whole run with ``--release``, SIGNOFF PASS
+     - +27.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_2`
+   * - 42
+     - e8060f6
+     - ``tfu_tile`` 1.15 GHz
+     - release run from a clean checkout, whole run with ``--release``, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_2`
+   * - 43
+     - e8060f6
+     - ``tfu`` 1.15 GHz
+     - release run from a clean checkout, whole run with ``--release``, SIGNOFF PASS
+     - +29.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_2`
+   * - 44
+     - e8060f6
+     - ``tfu_tile`` 1.15 GHz recovered
+     - release run from a clean checkout, whole run with ``--release``, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,930
+     - :doc:`release_1_2`
+   * - 45
+     - e8060f6
+     - ``tfu`` 1.15 GHz recovered
+     - release run from a clean checkout, whole run with ``--release``, SIGNOFF PASS
+     - +30.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 70,960
+     - :doc:`release_1_2`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
@@ -447,3 +535,4 @@ Runs 23 to 27 are whole sign-off runs with ``--record`` on the clean build of ad
 Run 28 is the 1.06 GHz tile laid out again at the fixed outline of commit 3f59087 in the same clone, signed off there with ``--record``.
 Runs 29 to 32 are the 1.06 GHz grade laid out from commit a4be169, with the top against the tile's budget views and the new tile budgets, in the working build at 8 threads, signed off there with ``--record`` (:doc:`release_1_2`), and runs 33 and 34 the 1.15 GHz tile laid out from commit afa7ae6, closed and recovered, likewise (run 34 with the recovered tile's goals at run 33's closed figures).
 Run 35 is the 1.15 GHz top laid out from commit a433b4b, and runs 36 and 37 the one laid out from commit 3c06a32 against the tile of run 33, closed and recovered, in the working build at 8 threads.
+Runs 38 to 45 are the release run of release 1.2: one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of e8060f6, both grades, closed and recovered (:doc:`release_1_2`, "The release run").

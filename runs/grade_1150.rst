@@ -8,7 +8,7 @@ This record follows the grade from the timing of the released databases at 870 p
 Deficits of the released layout at 870 ps
 -----------------------------------------
 
-Before the first layout of the grade we timed the 1.06 GHz grade's closed pair (``build/tfu*/6_final``, rebuilt at the start of this work from release 1.1's files) with the 1.15 GHz grade's constraints, on sign-off's extraction at SS in functional mode.
+Before the first layout of the grade the 1.06 GHz grade's closed pair (``build/tfu*/6_final``, rebuilt at the start of this work from release 1.1's files) was timed with the 1.15 GHz grade's constraints, on sign-off's extraction at SS in functional mode.
 ``flow/scripts/path_classes.tcl`` sorts the worst path of every endpoint within 150 ps of failing into classes by its start and end.
 The macro was timed flat, with the tile's routed netlist and parasitics on each of the eight copies, and the tile alone with ``constraints/1150/tfu_tile_func.sdc`` as it then stood (the 1.06 GHz grade's budgets at 870 ps).
 

@@ -5,7 +5,7 @@ Release 1.0 left three disagreements without a cause.
 Flat timing of the recovered pair read +0.9 ps of setup at SS inside tile 1, where the recovered tile alone read +11.1 ps.
 Flat timing read the SRAM read bus into the tiles 28 ps worse than the top's sign-off did through the tile's timing view.
 And the recovery stage read a port path into a clock gate 17.5 ps better than sign-off, so the top kept 40 ps of setup.
-We traced all three to two faults in the timing that judged the design, not in the design itself.
+All three came from two faults in the timing that judged the design, not in the design itself.
 
 Cause
 -----

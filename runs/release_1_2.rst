@@ -1,5 +1,7 @@
-Release 1.2: the first run of both grades
-=========================================
+Release 1.2: both grades, from the first run to the release run
+===============================================================
+
+Release 1.2 is commit e8060f6; its release run, which signed off all eight configurations, is the section "The release run" below, and the sections before it follow the layouts that led there.
 
 Commit ad86760 was cloned into an empty folder and built with one ``make signoff SIGNOFF_ARGS="--release --record"``, which laid out both grades side by side, ran each grade's own checks and views, and compared the two grades' macro abstracts.
 The layouts of both grades differ from every recorded run, so the figures had to be recorded, but the sign-off command refuses ``--record`` together with ``--release``.
@@ -242,11 +244,186 @@ Its final stage left ``texel_ready`` into tile 0 at +0.6 ps against the budget v
 Its own registers' clock arrivals spread over 55.3 ps at SS, from 301.6 to 357.0 ps around a mean of 319.4 ps, where the tree stage's estimate had them at 302.5 ps with 15.7 ps of spread and the tiles' clock pins at 185.2 ps (``reports/4_cts.balance.rpt``; the routed final database has 316.6 ps, 55.6 ps and 186.3 ps, ``6_final.balance.rpt``): on the routed wires the top's own registers came to the tiles' mean (319.5 ps), so that on this layout the flat offset that the allowance stands for was gone in the final database, and the 22 ps held the input paths tighter than flat timing needs.
 Every own check of the grade passed (``make GRADE=1150 checks``): flat timing of the closed pair +29.1 ps of setup at SS and +7.8 ps of hold at FF, of the recovered pair +17.2 ps (now a tile's sRGB path) and +7.8 ps, the boundary comparisons, the model check, the tile budgets on both pairs (``lane_word`` +11.0 ps left at SS and +13.0 ps on the minimum side at FF, ``texel_ready`` +51.1 ps, the texel outputs +39.4 ps), and the macro's own cells at 359.65 uW against the closed pair's 560.16 uW; ``make GRADE=1150 views`` passed with both model checks of the delivered pair.
 
+The release run
+---------------
+
+Commit e8060f6 (the layouts' files as at 3c06a32, with the records of runs 35 to 37) was cloned into an empty folder on a new machine and built with one ``make signoff SIGNOFF_ARGS=--release``, from 15:25 to 17:09 UTC (104 minutes), laying out both grades at 8 threads side by side; each grade's own checks and views ran at 4 threads beside its whole runs (runs 38 to 45, excerpts in ``release_1_2_signoff.txt``).
+All eight configurations gave SIGNOFF PASS with the release bars, each with the ``record`` check's 16 of 16 items passed, so every recorded figure came out as recorded.
+The recovery bounds passed in both grades, the comparison of the two grades' macro abstracts passed (``PASS same outline, class, 1883 pins with their 2532 shapes, and obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9``), and the run's list of failed steps was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict
+     - setup at SS
+     - hold
+   * - 38
+     - ``tfu_tile``
+     - SIGNOFF PASS, 28 passed
+     - +23.0 ps
+     - +10.4 ps
+   * - 39
+     - ``tfu``
+     - SIGNOFF PASS, 30 passed
+     - +48.9 ps
+     - +9.6 ps
+   * - 40
+     - ``tfu_tile-recovery``
+     - SIGNOFF PASS, 29 passed
+     - +15.1 ps
+     - +10.4 ps
+   * - 41
+     - ``tfu-recovery``
+     - SIGNOFF PASS, 31 passed
+     - +27.3 ps
+     - +9.6 ps
+   * - 42
+     - ``tfu_tile-1150``
+     - SIGNOFF PASS, 28 passed
+     - +12.0 ps
+     - +7.1 ps
+   * - 43
+     - ``tfu-1150``
+     - SIGNOFF PASS, 30 passed
+     - +29.2 ps
+     - +7.8 ps
+   * - 44
+     - ``tfu_tile-1150-recovery``
+     - SIGNOFF PASS, 29 passed
+     - +12.0 ps
+     - +7.1 ps
+   * - 45
+     - ``tfu-1150-recovery``
+     - SIGNOFF PASS, 31 passed
+     - +30.5 ps
+     - +7.8 ps
+
+Every own check passed in both grades (``make checks`` and ``make views`` of each grade, in the same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.06 GHz
+     - 1.15 GHz
+   * - scan flush, tile and top
+     - PASS (2 and 20 chains)
+     - PASS (2 and 20 chains)
+   * - reset from an unknown start, RTL and netlists of both levels
+     - PASS
+     - PASS
+   * - flat timing of the closed pair, setup at SS / hold at FF, bounds 0 ps
+     - PASS (+24.7 / +9.7 ps)
+     - PASS (+29.1 / +7.8 ps)
+   * - flat timing of the recovered pair, bounds +10 / +5 ps
+     - PASS (+13.2 / +9.7 ps)
+     - PASS (+17.2 / +7.8 ps)
+   * - tile alone against its eight copies, both pairs, 3 ps
+     - PASS
+     - PASS
+   * - model check, closed pair and the delivered views
+     - PASS (0 of 11,514 macro arcs past their bounds)
+     - PASS (0 of 11,514)
+   * - tile port budgets, both pairs, M = 10 ps
+     - PASS
+     - PASS
+   * - leakage at TT of the macro's own cells
+     - PASS (83.76 uW, limit 92.10 uW)
+     - PASS (359.65 uW, limit the closed pair's 560.16 uW)
+   * - recovery bounds, power and whole leakage
+     - PASS
+     - PASS
+   * - level figures, cell kinds and the views
+     - PASS
+     - PASS
+   * - macro abstracts of the two grades
+     - PASS (one comparison of both grades)
+     - 
+
+Worst paths of each level, from the sign-off command's ``slack`` check of each run (SS setup and FF hold in functional mode) and from flat timing of each pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at FF
+   * - 1.06 GHz tile, closed (run 38)
+     - +23.0 ps, ``scan_in[1]`` to ``g_lane[0].u_lane.control_4[5]`` (SI)
+     - +10.4 ps, ``g_lane[1].u_lane.u_alpha.sign_5`` to ``g_lane[1].u_lane.alpha_6[3]`` (SI), both modes
+   * - 1.06 GHz tile, recovered (run 40)
+     - +15.1 ps, ``g_lane[1].u_lane.g_srgb[0].u_srgb.value_6[10]`` to ``upper_7[21]``
+     - +10.4 ps, as closed
+   * - 1.06 GHz top, closed (run 39)
+     - +48.9 ps, ``u_request.read_slot`` to ``u_pass_sched.served[9]``
+     - +9.6 ps, ``u_pass_sched.pass_line[3]`` to ``g_ram[0]``'s ``raddr_in[3]``, both modes
+   * - 1.06 GHz top, recovered (run 41)
+     - +27.3 ps, ``u_hold.rst_q`` to ``g_ram[1].u_ram.u_read_gate`` (clock gate enable)
+     - +9.6 ps, as closed
+   * - 1.06 GHz macro flat, closed pair
+     - +24.7 ps, tile 0's ``u_srgb.value_6[0]`` to ``u_srgb.addend_7[9]``
+     - +9.7 ps, ``u_pass_sched.pass_line[3]`` to ``g_ram[0]``'s ``raddr_in[3]``
+   * - 1.06 GHz macro flat, recovered pair
+     - +13.2 ps, ``req_valid`` to ``u_request.u_entry1_gate`` (clock gate enable)
+     - +9.7 ps, as closed
+   * - 1.15 GHz tile, closed and recovered (runs 42 and 44)
+     - +12.0 ps, ``lane_word[77]`` to ``g_lane[1].u_lane.word_3[13]``
+     - +7.1 ps, ``rst_n`` to ``u_out_buffer.texel_valid``, both modes
+   * - 1.15 GHz top, closed (run 43)
+     - +29.2 ps, ``u_hold.entered`` to ``g_ram[6].u_ram.u_read_gate`` (clock gate enable)
+     - +7.8 ps, ``u_fill.write_line[0]`` to ``g_ram[3]``'s ``waddr_in[0]``, both modes
+   * - 1.15 GHz top, recovered (run 45)
+     - +30.5 ps, as closed
+     - +7.8 ps, as closed
+   * - 1.15 GHz macro flat, closed pair
+     - +29.1 ps, ``u_hold.entered`` to ``g_ram[6].u_ram.u_read_gate`` (clock gate enable)
+     - +7.8 ps, ``u_fill.write_line[0]`` to ``g_ram[3]``'s ``waddr_in[0]``
+   * - 1.15 GHz macro flat, recovered pair
+     - +17.2 ps, tile 4's ``u_srgb.offset_7[2]`` to ``u_srgb.fixed_8[27]``
+     - +7.8 ps, as closed
+
+The tiles' worst hold is that of sign-off's three corners, and it falls at FF in every run.
+
+Where the 1.15 GHz grade's SLVT went
+------------------------------------
+
+``flow/scripts/vt_by_kind.py`` sorts each level's logic cells by the kinds of ``flow/scripts/cell_kinds.py`` and counts their Vt; on the release run's databases of the 1.15 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - SLVT cells
+     - where
+   * - tile, closed (11.6%)
+     - 2,865 of 24,710
+     - 1,515 synthesized logic cells, 736 in logic that timing repair rebuilt, 417 scan flip-flops, 195 repair buffers and 2 port buffers
+   * - tile, recovered (2.0%)
+     - 485 of 24,710
+     - the same 417 scan flip-flops, 27 synthesized logic cells, 26 in rebuilt logic and 15 buffers
+   * - top's own, closed (20.7%)
+     - 8,241 of 39,889
+     - 4,597 timing repair buffers (55.8%), 1,473 in rebuilt logic, 1,029 design repair buffers, 965 synthesized logic cells, 123 port buffers, 39 scan flip-flops and 14 hold buffers
+   * - top's own, recovered (14.1%)
+     - 5,617 of 39,889
+     - 3,677 timing repair buffers, 902 design repair buffers, 613 in rebuilt logic, 264 synthesized logic cells, 121 port buffers and 39 scan flip-flops
+
+In the tile, recovery took back nearly all SLVT of the logic and kept it on the 417 scan flip-flops; in the top, four fifths of it stayed on the buffers that timing and design repair added, where recovery kept 80% of the timing repair buffers' SLVT.
+The count sorts cells by kind, not by path, so which path classes those buffers serve is not counted here.
+Every database stays under the cap of 32%.
+
+
+CI (``make ci``) on another clean clone of e8060f6 with an empty HOME passed 13 of 13 steps in 22 minutes, beside the release run.
+
+The routed 1.15 GHz top of this run is ``top_route_1150.png``, drawn from the run's final DEF with ``flow/top/picture.tcl`` as ``make GRADE=1150 top-route-picture`` draws it.
+
 Not checked
 -----------
 
-No configuration was judged with the release bars, and release 1.2 was not made.
-The recording runs 29 to 33 ran in the working build, not in a clean checkout; the 1.06 GHz grade's layouts there were made twice at the same files, and the second time gave the same final timing reports of both levels.
-The 1.15 GHz top at commit afa7ae6 was not signed off, and its tile budgets were not checked (its own checks were stopped for the margin attempt after flat timing, boundary timing and the model check); the budgets passed on the grade's pair of attempt 4, whose top was the same flow with the tile before the slew limit.
-Both grades' macro abstracts were not compared at these layouts (``make abstract-compare`` needs the 1.15 GHz views of a finished top).
+The recording runs 29 to 37 ran in the working build, not in a clean checkout; the release run rebuilt every layout from a clean checkout on another machine, and its record check compared all 16 figures of each configuration with theirs.
+Run 37's verdict line was lost with the machine that ran it; run 45, on the same layout, gave SIGNOFF PASS with the release bars.
+The 1.15 GHz top at commit afa7ae6 was not signed off, and its tile budgets were not checked (its own checks were stopped for the margin attempt after flat timing, boundary timing and the model check).
 The top's drc judged the 153 of 765 windows that the sign-off command samples, and mutant 29 is still caught only by the extra bench's bound checks.
+The 1.15 GHz top's input allowance is a fixed 22 ps, not measured on each layout; on the released layout the offset it stands for was gone in the final database (see "The 1.15 GHz grade from a433b4b").

@@ -7,35 +7,39 @@ Both grades are built from the same RTL and have the same function, latency in c
 
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
-Release 1.1 (1.06 GHz) is the released macro. Release 1.2, which adds the 1.15 GHz grade, is in progress and not released.
+Release 1.2 is the released macro, in both speed grades.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds a 1.15 GHz grade (870 ps) beside the 1.06 GHz one, with the same RTL, latency in cycles, outline, pins and port budgets, and derives every tile port budget from flat timing of the macro ([doc/plan.rst](doc/plan.rst), "Tile port budgets" and "The 1.15 GHz grade").
-The grade's record is [runs/grade_1150.rst](runs/grade_1150.rst), and the release's runs are in [runs/release_1_2.rst](runs/release_1_2.rst).
+Release 1.2 is commit e8060f6, and `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it builds and signs off both speed grades: 1.06 GHz (943 ps) and 1.15 GHz (870 ps), each with the tile and the top, closed and after leakage recovery.
+That run gave SIGNOFF PASS on all eight configurations with `--release` (runs 38 to 45 in [runs/README.rst](runs/README.rst)), and every own check of both grades passed: flat timing of each pair at its bounds, the tile alone against its eight copies, the model check, the tile port budgets with their margin of 10 ps, the leakage of the macro's own cells, scan flush, four-state reset, level figures, the views under `build/views/1060/` and `build/views/1150/`, the recovery bounds, and the comparison of the two grades' macro abstracts.
+Its record, with the worst paths of each level and the picture of the routed 1.15 GHz top ([runs/top_route_1150.png](runs/top_route_1150.png)), is [runs/release_1_2.rst](runs/release_1_2.rst); the 1.15 GHz grade's plan is in [doc/plan.rst](doc/plan.rst), "The 1.15 GHz grade", and its record in [runs/grade_1150.rst](runs/grade_1150.rst).
+Both grades are built from the RTL of release 1.1 (afe8bb7) and have the same function, latency in cycles, outline, pins and port budgets.
+The 1.06 GHz grade's layouts and figures differ from release 1.1's because its tile budgets now follow from flat timing of the macro and its top is laid out against the tile's budget views ([doc/plan.rst](doc/plan.rst), "Tile port budgets").
 
-Since commit e241481 the top is laid out against budget views of the tile, which hold every tile port to the tile's budgets with the budget check's margin, and since a4be169 both grades take budgets set from the tops so laid out; `make tile-budgets` passes on the closed and recovered pairs of the 1.06 GHz grade laid out from a4be169 and of the 1.15 GHz pair laid out before its tile's slew limit ([runs/release_1_2.rst](runs/release_1_2.rst), attempt 4).
-The 1.06 GHz grade, laid out from a4be169 (its RTL and its four configurations' bounds as released; the new tile budgets and the top's layout against the budget views changed its layouts and figures), gives SIGNOFF PASS on all four configurations in whole runs that record their figures (runs 29 to 32), and its own checks pass; the model check passed only once the extractions that an unchanged rerun had left dated before their netlists were made again (the check compares file dates, [runs/release_1_2.rst](runs/release_1_2.rst)).
-The 1.15 GHz grade laid out from commit afa7ae6, whose tile keeps a slew limit at its texel outputs so that its view matches its netlist, passes the model check, and its tile gives SIGNOFF PASS closed and recovered (runs 33 and 34, the latter with its configuration's power goals moved to run 33's closed figures); its top leaves +4.1 ps of flat setup on the recovered pair (`req_valid` into the request queue's clock gates) against the bound of +10 ps, and a top laid out with a 30 ps margin instead of 15 ps missed the tile budgets by 65 ps, so no 1.15 GHz top is signed off at this commit ([runs/release_1_2.rst](runs/release_1_2.rst)).
-
-| figure | 1.06 GHz (runs 29 to 32) | 1.15 GHz (runs 24 to 27, layout of ad86760, before the budget views) |
+| figure (release run of e8060f6, runs 38 to 45) | 1.06 GHz | 1.15 GHz |
 | --- | --- | --- |
 | clock | 943 ps | 870 ps |
-| setup at SS, tile / top, closed | +23.0 / +48.9 ps | +8.8 / +21.7 ps |
-| setup at SS, tile / top, recovered | +15.1 / +27.3 ps | +8.8 / +21.7 ps |
-| hold, worst corner, tile / top, recovered | +10.4 / +9.6 ps | +6.3 / +4.5 ps |
-| flat timing of the recovered pair, setup at SS / hold | +13.2 / +9.7 ps (`make checks`) | +15.1 / +9.7 ps (`make checks`) |
-| SLVT / RVT, tile's cells, recovered | 0% / 76.5% | 3.2% / 75.4% |
-| SLVT / RVT, top's own cells, recovered | 1.0% / 81.7% | 2.3% / 75.7% |
-| power on the workload, tile / macro | 9.32 / 139.7 mW | 10.32 / 153.4 mW |
-| leakage at TT, macro's own cells | 83.76 uW (`make checks`) | 219.25 uW (`make checks`) |
-| leakage at TT, whole macro | 1,048 uW | 1,058 uW |
-| static drop, top, VDD | 1.75% | 1.39% |
+| tile alone, setup at SS / hold, closed | +23.0 / +10.4 ps | +12.0 / +7.1 ps |
+| tile alone, setup at SS / hold, recovered | +15.1 / +10.4 ps | +12.0 / +7.1 ps |
+| top alone, setup at SS / hold, closed | +48.9 / +9.6 ps | +29.2 / +7.8 ps |
+| top alone, setup at SS / hold, recovered | +27.3 / +9.6 ps | +30.5 / +7.8 ps |
+| flat, setup at SS / hold at FF, closed pair | +24.7 / +9.7 ps | +29.1 / +7.8 ps |
+| flat, setup at SS / hold at FF, recovered pair (bounds +10 / +5 ps) | +13.2 / +9.7 ps | +17.2 / +7.8 ps |
+| RVT / LVT / SLVT, tile's cells, closed | 55.6 / 44.4 / 0% | 57.0 / 31.4 / 11.6% |
+| RVT / LVT / SLVT, tile's cells, recovered | 76.5 / 23.5 / 0% | 79.3 / 18.7 / 2.0% |
+| RVT / LVT / SLVT, top's own cells, closed | 75.3 / 23.7 / 1.0% | 60.0 / 19.3 / 20.7% |
+| RVT / LVT / SLVT, top's own cells, recovered | 81.7 / 17.3 / 1.0% | 72.7 / 13.2 / 14.1% |
+| power on the workload, tile / macro, recovered | 9.32 / 139.68 mW | 10.55 / 156.96 mW |
+| leakage at TT, macro's own cells, recovered pair (bound) | 83.76 uW (92.10) | 359.65 uW (closed pair's 560.16) |
+| leakage at TT, whole macro, closed / recovered | 1,051.0 / 1,048.4 uW | 1,175.6 / 1,136.7 uW |
+| static drop, top VDD / VSS, tile (limits 2% / 1%) | 1.75% / 1.61%, 0.22% | 1.34% / 1.47%, 0.24% |
 | die area, tile / macro | 4,930 / 70,960 um2 | 4,930 / 70,960 um2 |
-| placed cells, tile / top's own | 22,785 / 33,750 | 23,334 / 36,357 |
+| placed logic cells, tile / top's own | 22,785 / 33,750 | 24,710 / 39,889 |
 | latency, 13 cycles | 12.26 ns | 11.31 ns |
 
-Open: the 1.15 GHz top (the flat setup of its recovered pair, then its whole runs and its recovered tile's at the layout that closes it), then a release run of all eight configurations from one clean checkout; the model check compares file dates, which a rerun of unchanged stages can leave out of order; mutant 29 (caught only by the extra bench's bound checks, [doc/verification.rst](doc/verification.rst)) and the 153 of 765 windows of the top that the sign-off's drc samples.
+Signed off: both grades, each level closed and recovered, with the sign-off command's release bars, and the own checks above.
+Open: mutant 29 is caught only by the bound checks of an extra bench, which does not count at a release ([doc/verification.rst](doc/verification.rst)); the top's drc judges the 153 of 765 windows that the sign-off command samples; and the 1.15 GHz top's layout reads its inputs a fixed 22 ps later than the constraints give, for the offset between flat timing and the top's own timing, which follows each layout's clock tree (on the released layout it was gone in the final database, so those paths were held tighter than flat timing needs and the closed top took 20.7% SLVT); an allowance measured from each layout's own clock arrivals is open ([doc/plan.rst](doc/plan.rst), "The 1.15 GHz grade").
 
 ## Earlier releases
 
@@ -50,9 +54,9 @@ Its record, with the release's figures, is [runs/release.rst](runs/release.rst).
 
 ## Closed and open
 
-Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, frozen at afe8bb7, the testbench with its coverage and mutant checks ([doc/verification.rst](doc/verification.rst)), constraints for both modes and levels, both levels to GDS with scan, clock trees and views, leakage recovery of both levels with margins by plan, the checks of timing in context, and the sign-off of all four configurations.
+Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, frozen at afe8bb7, the testbench with its coverage and mutant checks ([doc/verification.rst](doc/verification.rst)), constraints for both modes, levels and speed grades, both levels of both grades to GDS with scan, clock trees and views, leakage recovery of both levels with margins by plan, the tile port budgets from flat timing of the macro, the checks of timing in context, and the sign-off of all eight configurations.
 `signoff/pending` holds no row, and the project keeps no `tb/pending`.
-Open: mutant 29 is caught only by the bound checks of an extra bench, which does not count at a release ([doc/verification.rst](doc/verification.rst)), and the review findings marked open in [doc/design_review.rst](doc/design_review.rst).
+Open: what the "Release 1.2" section lists.
 
 ## Building and testing
 
@@ -64,7 +68,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bound checks and the proof of mutant 27 (`make mutant-checks`), the flow's own failing cases, a parse of every document under `doc/`, `runs/` and `tools/` with its failing case, and for each grade the tile's flow through global placement with its equivalence proof, early sign-off and floorplan check, and the top's flow through global placement with its early sign-off.
-It took 71 minutes on a clean clone of a4be169 with an empty HOME, at a lower priority than layout and sign-off runs going on beside it on the same machine.
+It took 22 minutes on a clean clone of e8060f6 with an empty HOME, beside the release run of the same commit on the same machine.
 
 The two speed grades build side by side from the same RTL.
 `GRADE=1060` (the default) is the 1.06 GHz grade, from `constraints/` into `build/`, and `GRADE=1150` the 1.15 GHz grade, from `constraints/1150/` and the `settings_1150.tcl` files into `build/1150/`, with its sign-off configurations named `*_1150*.toml`.
