@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] pnr_hooks.tcl]
 
-# repair_clock_tree evens out the tree on the global routes, where the
-# register spread grows from the placement estimate
-proc hook_repair_clock_tree {} {
-  repair_clock_tree -max_slew $::clock_max_slew -max_skew $::clock_max_skew
+# Estimates from the extraction rules, so that the tree and the repairs see
+# the wires as sign-off's extraction will
+proc hook_estimate_rules {} {
+  set_extraction_rules_file -flow [extraction_rules]
 }
