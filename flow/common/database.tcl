@@ -92,6 +92,7 @@ proc load_stage {name corners vts} {
   read_timing_views $corners $vts
   read_db $::results/$name.odb
   read_constraints
+  run_hook estimate_rules
   run_hook repair_settings
 }
 

@@ -8,7 +8,7 @@ load_stage 3_repair $repair_corners $all_vts
 
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -layer $clock_tree_wire_layer
 estimate_parasitics -placement
 
 # Tree from the clock pin
@@ -16,35 +16,27 @@ estimate_parasitics -placement
 # Each SRAM clock pin hangs behind its own clock gate, which the tree
 # builder balances like any register, so the SRAMs need no macro tree and
 # no pins are taken off. The tiles sit on the root net, and their pins come
-# early by the insertion delay in their view. The balance report compares
-# the three groups.
+# early by the insertion delay in their view.
 if {![run_hook clock_tree_synthesis]} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 }
 set_propagated_clock [all_clocks]
-
-# Tile clocks one buffer later
-#
-# tex_ready reaches all eight tiles over about 240 um of wire and is the
-# top's tightest path. A buffer on each tile's clock pin puts the tiles'
-# registers a little after the spine's, which the hold into the tiles and
-# the texel outputs can spare. The buffers are kept out of the repairs.
-foreach inst [indexed_instances $tile_master] {
-  regexp {\[(\d+)\]} [plain_name $inst] -> t
-  set buffer [insert_buffer -buffer_cell $tile_clock_delay_cell \
-    -load_pins [get_pins "[$inst getName]/clk"] -buffer_name tile_clock_delay_$t -net_name tile_clock_$t]
-  set_dont_touch $buffer
-}
 detailed_placement
 
 # Port budgets against the tree
 read_top_constraints_after_tree
 estimate_parasitics -placement
+
+# Clock gates up the tree and the tiles' branch, by plan
+advance_clock_gates [lindex $repair_corners 0]
+estimate_parasitics -placement
+trim_insertion $repair_corners
+trim_tile_branch $repair_corners
 report_clock_skew > [report_file 4_cts.skew_before.rpt]
 report_clock_balance 4_cts_before $repair_corners
 report_corner_slack 4_cts_before $repair_corners
 
-# Setup first, then hold with its margin, SLVT only if setup still fails
+# Setup, SLVT only if it still fails. Hold waits for the global routes.
 if {![run_hook repair_design]} {
   repair_design
 }
@@ -54,7 +46,6 @@ if {[sta::worst_slack -max] < 0} {
   set_dont_use [get_lib_cells $dont_use]
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_hold_both_modes
 detailed_placement
 check_placement
 

@@ -20,10 +20,6 @@ estimate_parasitics -global_routing
 report_corner_slack 5_1_global_before $repair_corners
 report_clock_balance 5_1_global_before $repair_corners
 
-# The tree on its global routes
-run_hook repair_clock_tree
-estimate_parasitics -global_routing
-
 # Repair on the global routes
 #
 # No repair_design here. On the global routes it buffered some 10,000

@@ -143,10 +143,42 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
-set clock_wire_layer M5
+set clock_wire_layer ""
+set clock_tree_wire_layer M5
 set min_clock_layer M4
 set sram_clock_pins {rclk wclk}
-set tile_clock_delay_cell BUFx4_ASAP7_75t_L
+set tile_clock_delay_cell ""
+
+# Clock gates moved up the tree after it is built: gate instances, and how
+# far ahead of the mean over the top's own registers the sinks behind them
+# are aimed at SS (doc/plan.rst, "Clock plan")
+set gate_advances {
+  g_ram*.u_ram.u_read_gate.u_icg 35
+  g_ram*.u_ram.u_write_gate.u_icg 65
+  u_fill.u_data_gate.u_icg 0
+  u_request.u_entry*_gate.u_icg 0
+}
+
+# Tiles' branch: the cells its buffers may take, and the tile's insertion
+# delay from its clock pin to the mean of its registers, flat on the routed
+# pair, by corner
+set tile_branch_cells {
+  BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+set tile_insertion {SS 131.2 FF 78.2}
+
+# Insertion delay of the macro at SS and FF, release 1.2's (doc/integration.rst,
+# "Clock"), and the cells that the root and the two buffers it drives may
+# take to keep it
+set clock_insertion {SS 312.5 FF 187.7}
+set root_trim_cells {
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+}
+
+# Delay cells that hold repair may use
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Repair after the tree. The SRAMs' 50 ps hold on every input comes from
 # their view, so the margin is the same as the tile's.

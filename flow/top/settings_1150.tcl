@@ -30,4 +30,11 @@ set repair_slew_margin 30
 # +10 ps bound. The layout's stages after the tree read every latest input
 # arrival those 22 ps later, so that the repairs keep the setup margin on
 # the input paths as flat timing counts them.
-set input_allowance 22
+set input_allowance 0
+
+# Clock gates stay where the tree puts them. The read gates' enables kept
+# 29.2 ps of setup at SS in release 1.2's sign-off, too little for a move
+# of one tree level past the 15 ps layout margin.
+set gate_advances {}
+set tile_insertion {SS 133.2 FF 79.5}
+set clock_insertion {SS 319.4 FF 201.1}
