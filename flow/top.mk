@@ -13,15 +13,20 @@ TOP_SDC_FUNC := $(CONSTRAINTS)/tfu_func.sdc
 TOP_SDC_SHIFT := $(CONSTRAINTS)/tfu_shift.sdc
 
 TOP_GRADE_SETTINGS := $(wildcard flow/top/settings_$(GRADE).tcl)
+# One more settings file over the grade's, empty but in the robustness
+# layouts (flow/robustness.mk). It is kept out of the environment, since
+# setup.tcl would read it in the tile's sessions too.
+VARIANT_SETTINGS ?=
+unexport VARIANT_SETTINGS
 TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_DIR) LEVEL_DIR=flow/top TILE_VIEWS=$(TILE_VIEWS) TILE_TIMING_VIEWS=$(TILE_VIEWS) \
-          PNR_HOOKS=$(TOP_PNR_HOOKS) GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
+          PNR_HOOKS=$(TOP_PNR_HOOKS) GRADE_SETTINGS=$(TOP_GRADE_SETTINGS) VARIANT_SETTINGS=$(VARIANT_SETTINGS)
 # The layout's stages, from the floorplan to the final database, time the
 # tiles with their budget views, so that the top keeps every tile port
 # inside the tile's budgets with the budget check's margin. Synthesis,
 # extraction, recovery, the views and every check read the tile's own views.
 TOP_LAYOUT_ENV = $(TOP_ENV) TILE_TIMING_VIEWS=$(TILE_BUDGET_VIEWS)
 TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl $(TOP_GRADE_SETTINGS) flow/top/macros.tcl $(LAYOUT_INPUTS) \
-                    $(TILE_VIEW_FILES) $(TILE_BUDGET_VIEW_FILES) $(TOP_SDC_FUNC)
+                    $(TILE_VIEW_FILES) $(TILE_BUDGET_VIEW_FILES) $(TOP_SDC_FUNC) $(VARIANT_SETTINGS)
 TOP_ROUTE_INPUTS = $(TOP_LAYOUT_INPUTS) $(TOP_PNR_HOOKS) flow/top/clock.tcl
 
 .PHONY: top-synth top-floorplan top-place top-repair top-cts top-global top-route top-final top-gds \

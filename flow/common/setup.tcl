@@ -32,6 +32,11 @@ if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $::env(GRADE_SETTINGS)
 }
 
+# A variant's change over the grade's, for the robustness layouts
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+  source $::env(VARIANT_SETTINGS)
+}
+
 set_thread_count $::env(THREADS)
 file mkdir $results/reports
 
