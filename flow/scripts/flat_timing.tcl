@@ -160,7 +160,7 @@ if {![llength $latencies(tiles)]} {
 set sram_gates [expr {[info exists ::env(FLAT_SRAM_GATES)] && $::env(FLAT_SRAM_GATES) ne "" ?
                       $::env(FLAT_SRAM_GATES) : "u_read_gate u_write_gate"}]
 set frontier {}
-foreach cell [get_cells g_ram*] {
+foreach cell [get_cells -quiet g_ram*] {
   if {[regexp {^g_ram\[[0-9]+\]\.u_ram\.([^.]+)\.} [get_full_name $cell] -> gate] && $gate in $sram_gates} {
     lappend frontier {*}[get_pins -of_objects $cell -filter "direction == output"]
   }
