@@ -33,13 +33,13 @@ CLOCK_INSERTION_PS_1150 := 319.4 243.1 201.1
 CLOCK_SRAM_WINDOW_PS_1060 ?= -40 -5
 CLOCK_SRAM_WINDOW_PS_1150 ?= -40 -5
 
-# clock_targets: flat reports' folder, TT report, tree and routed balance
-# reports, grade, report
+# clock_targets: folder of the SS and FF reports, TT report, tree and
+# routed balance reports, SRAM window, insertion delays, report
 define clock_targets
 python3 flow/scripts/clock_targets.py --flat $(1) --tt $(2) --tree-balance $(3) --routed-balance $(4) \
   --mean-agreement-ps $(CLOCK_MEAN_AGREEMENT_PS) --skew-limit-ps $(CLOCK_SKEW_LIMIT_PS) \
-  --sram-window-ps $(CLOCK_SRAM_WINDOW_PS_$(5)) --balance-agreement-ps $(CLOCK_BALANCE_AGREEMENT_PS) \
-  --insertion-ps $(CLOCK_INSERTION_PS_$(5)) --insertion-tolerance-ps $(CLOCK_INSERTION_TOLERANCE_PS) --out $(6)
+  --sram-window-ps $(5) --balance-agreement-ps $(CLOCK_BALANCE_AGREEMENT_PS) \
+  --insertion-ps $(6) --insertion-tolerance-ps $(CLOCK_INSERTION_TOLERANCE_PS) --out $(7)
 endef
 
 # A TT session that ends on a slack fault still leaves its latency table,
@@ -49,7 +49,8 @@ clock-targets:
 	@rm -f $(CLOCK_TARGETS_DIR)/tt_func.txt $(CLOCK_TARGETS_DIR)/report.txt
 	@$(call flat_session,TT,func,$(CLOCK_TARGETS_DIR)/tt_func.txt,$(CLOCK_TARGETS_DIR)/tt_func.log) \
 	  || echo "the TT session failed, see $(CLOCK_TARGETS_DIR)/tt_func.log"
-	@$(call clock_targets,$(CLOCK_FLAT_DIR),$(CLOCK_TARGETS_DIR)/tt_func.txt,$(CLOCK_TREE_BALANCE),$(CLOCK_ROUTED_BALANCE),$(GRADE),$(CLOCK_TARGETS_DIR)/report.txt)
+	@$(call clock_targets,$(CLOCK_FLAT_DIR),$(CLOCK_TARGETS_DIR)/tt_func.txt,$(CLOCK_TREE_BALANCE),\
+	  $(CLOCK_ROUTED_BALANCE),$(CLOCK_SRAM_WINDOW_PS_$(GRADE)),$(CLOCK_INSERTION_PS_$(GRADE)),$(CLOCK_TARGETS_DIR)/report.txt)
 
 # Grade targets
 #
@@ -103,3 +104,90 @@ else
 	@python3 flow/scripts/grade_targets.py --signoff $(GRADE_SIGNOFF_REPORT) \
 	  $(addprefix --max ,$(GRADE_SIGNOFF_TARGETS_$(GRADE))) --out $(TARGETS_DIR)/grade_signoff/report.txt
 endif
+
+# Each target on an input that must fail it
+#
+# Release 1.2's own reports of both grades (tests/cases/targets/release_1_2_*)
+# fail most targets. Hand-made inputs fail the rest: a clock that meets every
+# clock target but the insertion at TT, leakage reports over the 1.06 GHz
+# macro's and the 1.15 GHz tile's bounds, and sign-off's figures of run 41
+# with the whole macro's leakage raised from 1.0484 to 1.0612 mW. The cases
+# hold the SRAM window at -40 to -5 ps, whatever the plan sets, so that
+# release 1.2's arrivals stay outside it.
+TARGETS_CASES_DIR = $(CASES_DIR)/targets
+TARGETS_CASES_WINDOW_PS := -40 -5
+
+# targets_case_release: grade
+define targets_case_release
+$(call clock_targets,$(TARGET_CASES)/release_1_2_$(1),$(TARGET_CASES)/release_1_2_$(1)/tt_func.txt,\
+  $(TARGET_CASES)/release_1_2_$(1)/4_cts.balance.rpt,$(TARGET_CASES)/release_1_2_$(1)/6_final.balance.rpt,\
+  $(TARGETS_CASES_WINDOW_PS),$(CLOCK_INSERTION_PS_$(1)),$(TARGETS_CASES_DIR)/clock_$(1).txt)
+endef
+
+# targets_case_met: TT report, report
+define targets_case_met
+$(call clock_targets,$(TARGET_CASES)/clock_met,$(TARGET_CASES)/clock_met/$(1),$(TARGET_CASES)/clock_met/4_cts.balance.rpt,\
+  $(TARGET_CASES)/clock_met/6_final.balance.rpt,$(TARGETS_CASES_WINDOW_PS),$(CLOCK_INSERTION_PS_1060),$(2))
+endef
+
+targets-cases:
+	@mkdir -p $(TARGETS_CASES_DIR)
+	! $(call targets_case_release,1060) > $(TARGETS_CASES_DIR)/clock_1060.log 2>&1
+	grep -q "^mean of all registers against the top's own, SS  *+21.7  *within 5.0  FAIL" $(TARGETS_CASES_DIR)/clock_1060.txt
+	grep -q '^skew of the registers off the SRAM gates, SS  *44.3  *at most 35.0  FAIL' $(TARGETS_CASES_DIR)/clock_1060.txt
+	grep -q '^SRAM clock pins against .* -1.7 to +27.5  *-40.0 to -5.0  FAIL' $(TARGETS_CASES_DIR)/clock_1060.txt
+	grep -q '^registers on the SRAM gates against .* -3.3 to +11.9  *-40.0 to -5.0  FAIL' $(TARGETS_CASES_DIR)/clock_1060.txt
+	grep -q '^routed against tree mean, tfu_tile clk, SS  *+11.5  *within 10.0  FAIL' $(TARGETS_CASES_DIR)/clock_1060.txt
+	grep -q '^FAIL clock targets: 7 of 16 failed' $(TARGETS_CASES_DIR)/clock_1060.txt
+	! $(call targets_case_release,1150) > $(TARGETS_CASES_DIR)/clock_1150.log 2>&1
+	grep -q "^mean of all registers against the top's own, FF  *-5.7  *within 5.0  FAIL" $(TARGETS_CASES_DIR)/clock_1150.txt
+	grep -q '^skew of the registers off the SRAM gates, SS  *55.3  *at most 35.0  FAIL' $(TARGETS_CASES_DIR)/clock_1150.txt
+	grep -q '^routed against tree mean, registers, FF  *+12.7  *within 10.0  FAIL' $(TARGETS_CASES_DIR)/clock_1150.txt
+	grep -q '^FAIL clock targets: 6 of 16 failed' $(TARGETS_CASES_DIR)/clock_1150.txt
+	$(call targets_case_met,tt_func.txt,$(TARGETS_CASES_DIR)/clock_met.txt) > $(TARGETS_CASES_DIR)/clock_met.log 2>&1
+	grep -q '^PASS clock targets: 16 of 16 met' $(TARGETS_CASES_DIR)/clock_met.txt
+	! $(call targets_case_met,tt_late.txt,$(TARGETS_CASES_DIR)/clock_tt_late.txt) > $(TARGETS_CASES_DIR)/clock_tt_late.log 2>&1
+	grep -q '^insertion at TT against 232.2 ps  *238.0 (+5.8)  *within 5.0  FAIL' $(TARGETS_CASES_DIR)/clock_tt_late.txt
+	grep -q '^FAIL clock targets: 1 of 16 failed' $(TARGETS_CASES_DIR)/clock_tt_late.txt
+	! $(call clock_targets,$(TARGETS_CASES_DIR)/no_such_folder,$(TARGET_CASES)/clock_met/tt_func.txt,\
+	  $(CLOCK_TREE_BALANCE),$(CLOCK_ROUTED_BALANCE),$(TARGETS_CASES_WINDOW_PS),$(CLOCK_INSERTION_PS_$(GRADE)),\
+	  $(TARGETS_CASES_DIR)/clock_missing.txt) > $(TARGETS_CASES_DIR)/clock_missing.log 2>&1
+	grep -q '^FAIL clock targets: cannot read .*no_such_folder/ss_func.txt' $(TARGETS_CASES_DIR)/clock_missing.txt
+	! FLAT_SRAM_GATES=u_write_gate $(call flat_session,SS,func,$(TARGETS_CASES_DIR)/flat_write_gates.txt,\
+	  $(TARGETS_CASES_DIR)/flat_write_gates.log)
+	grep -q '^FAIL no register is clocked through the SRAM clock gates (u_write_gate)' $(TARGETS_CASES_DIR)/flat_write_gates.txt
+	! python3 flow/scripts/grade_targets.py --vt $(TARGET_CASES)/release_1_2_1150/tfu_vt.rpt \
+	  --leakage $(TARGET_CASES)/release_1_2_1150/leakage.txt $(addprefix --max ,$(GRADE_TARGETS_1150)) \
+	  --out $(TARGETS_CASES_DIR)/grade_1150.txt > $(TARGETS_CASES_DIR)/grade_1150.log 2>&1
+	grep -q "^SLVT share of the closed top's own .* 20.70  *10.00  FAIL" $(TARGETS_CASES_DIR)/grade_1150.txt
+	grep -q "^leakage at TT of the recovered top's own cells, uW  *185.67  *50.00  FAIL" $(TARGETS_CASES_DIR)/grade_1150.txt
+	grep -q "^leakage at TT of the macro's own cells, uW  *359.65  *224.00  FAIL" $(TARGETS_CASES_DIR)/grade_1150.txt
+	! python3 flow/scripts/grade_targets.py --leakage $(TARGET_CASES)/leakage_1150_tile_over.txt \
+	  $(addprefix --max ,$(filter-out top_slvt_closed_pct=%,$(GRADE_TARGETS_1150))) \
+	  --out $(TARGETS_CASES_DIR)/grade_1150_tile.txt > $(TARGETS_CASES_DIR)/grade_1150_tile.log 2>&1
+	grep -q "^leakage at TT of the recovered tile's own cells, uW  *21.80  *21.75  FAIL" $(TARGETS_CASES_DIR)/grade_1150_tile.txt
+	grep -q '^FAIL grade targets: 1 of 3 failed' $(TARGETS_CASES_DIR)/grade_1150_tile.txt
+	python3 flow/scripts/grade_targets.py --leakage $(TARGET_CASES)/release_1_2_1060/leakage.txt \
+	  $(addprefix --max ,$(GRADE_TARGETS_1060)) --out $(TARGETS_CASES_DIR)/grade_1060.txt > $(TARGETS_CASES_DIR)/grade_1060.log 2>&1
+	! python3 flow/scripts/grade_targets.py --leakage $(TARGET_CASES)/leakage_1060_over.txt \
+	  $(addprefix --max ,$(GRADE_TARGETS_1060)) --out $(TARGETS_CASES_DIR)/grade_1060_over.txt \
+	  > $(TARGETS_CASES_DIR)/grade_1060_over.log 2>&1
+	grep -q "^leakage at TT of the macro's own cells, uW  *83.85  *83.76  FAIL" $(TARGETS_CASES_DIR)/grade_1060_over.txt
+	! python3 flow/scripts/grade_targets.py --leakage $(TARGETS_CASES_DIR)/no_such_report.txt \
+	  $(addprefix --max ,$(GRADE_TARGETS_1060)) --out $(TARGETS_CASES_DIR)/grade_missing.txt \
+	  > $(TARGETS_CASES_DIR)/grade_missing.log 2>&1
+	grep -q '^FAIL grade targets: cannot read .*no_such_report.txt' $(TARGETS_CASES_DIR)/grade_missing.txt
+	python3 flow/scripts/grade_targets.py --signoff $(TARGET_CASES)/signoff_top_recovery.json \
+	  $(addprefix --max ,$(GRADE_SIGNOFF_TARGETS_1060)) --out $(TARGETS_CASES_DIR)/signoff_1060.txt \
+	  > $(TARGETS_CASES_DIR)/signoff_1060.log 2>&1
+	grep -q '^leakage at TT of the whole recovered macro, sign-off, uW  *1048.40  *1054.00  PASS' $(TARGETS_CASES_DIR)/signoff_1060.txt
+	! python3 flow/scripts/grade_targets.py --signoff $(TARGET_CASES)/signoff_top_recovery_over.json \
+	  $(addprefix --max ,$(GRADE_SIGNOFF_TARGETS_1060)) --out $(TARGETS_CASES_DIR)/signoff_1060_over.txt \
+	  > $(TARGETS_CASES_DIR)/signoff_1060_over.log 2>&1
+	grep -q '^leakage at TT of the whole recovered macro, sign-off, uW  *1061.20  *1054.00  FAIL' \
+	  $(TARGETS_CASES_DIR)/signoff_1060_over.txt
+	! python3 flow/scripts/grade_targets.py --signoff $(TARGETS_CASES_DIR)/no_such_report.json \
+	  $(addprefix --max ,$(GRADE_SIGNOFF_TARGETS_1060)) --out $(TARGETS_CASES_DIR)/signoff_missing.txt \
+	  > $(TARGETS_CASES_DIR)/signoff_missing.log 2>&1
+	grep -q '^FAIL grade targets: cannot read .*no_such_report.json' $(TARGETS_CASES_DIR)/signoff_missing.txt
+	@echo "targets-cases: every target failed where it must"

@@ -27,9 +27,13 @@ def read_text(path):
         raise InputError(f"cannot read {path}: {error.strerror}") from None
 
 
+def report_lines(path):
+    return [line for line in read_text(path).splitlines() if not line.startswith("#")]
+
+
 def vt_figures(path):
     """SLVT share of the 6_final row of a Vt report"""
-    lines = read_text(path).splitlines()
+    lines = report_lines(path)
     heading = next((line.split() for line in lines if line.startswith("database ")), None)
     if not heading or "SLVT%" not in heading:
         raise InputError(f"{path} has no Vt table heading")
@@ -45,7 +49,7 @@ def vt_figures(path):
 
 def leakage_figures(path, row):
     """Own-cell leakage of one build's row in the macro leakage report of the recovered databases"""
-    lines = read_text(path).splitlines()
+    lines = report_lines(path)
     if not lines or not lines[0].startswith("Leakage at TT of the 7_recovery databases"):
         raise InputError(f"{path} is not a leakage report of the 7_recovery databases")
     if not any(re.match(r"build\s+tile own\s+8 tiles\s+top own\s+macro own\b", line) for line in lines):
