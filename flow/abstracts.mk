@@ -96,15 +96,23 @@ cell-kinds:
 	  > $(CELL_KINDS_DIR)/table.rst
 	grep -H -A2 '^other cells' $(CELL_KINDS_DIR)/*_*.txt
 
-# The count must fail on a netlist with a statement that is no instance and
-# on a database cut short, and list a cell of a name that it does not know
+# The count must sort a buffer on a routed wire and a delay cell of any
+# name, fail on an added cell of a name that it does not know and list it,
+# and fail on a netlist with a statement that is no instance and on a
+# database cut short
 cell-kinds-cases:
 	mkdir -p $(CELL_KINDS_DIR)/cases
 	python3 flow/scripts/cell_kinds.py --design $(TILE) --synth $(CELL_KINDS_CASES)/synth.v \
-	  --placed $(CELL_KINDS_CASES)/placed.def $(CELL_KINDS_CASES)/final.def > $(CELL_KINDS_DIR)/cases/final.txt
+	  --placed $(CELL_KINDS_CASES)/placed.def $(CELL_KINDS_CASES)/sorted.def > $(CELL_KINDS_DIR)/cases/sorted.txt
+	grep -q '^repair_design buffers of placement  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
+	grep -q '^synthesized, removed by layout  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
+	grep -q '^repair_design buffers on routed wires  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
+	grep -q '^hold buffers  *2$$' $(CELL_KINDS_DIR)/cases/sorted.txt
+	grep -q '^hold buffers, delay cells (HB\*)  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
+	! python3 flow/scripts/cell_kinds.py --design $(TILE) --synth $(CELL_KINDS_CASES)/synth.v \
+	  --placed $(CELL_KINDS_CASES)/placed.def $(CELL_KINDS_CASES)/final.def > $(CELL_KINDS_DIR)/cases/final.txt 2>&1
 	grep -q '^  spare_inv: 1: spare_inv4 (INVx1_ASAP7_75t_R)' $(CELL_KINDS_DIR)/cases/final.txt
-	grep -q '^repair_design buffers of placement  *1$$' $(CELL_KINDS_DIR)/cases/final.txt
-	grep -q '^synthesized, removed by layout  *1$$' $(CELL_KINDS_DIR)/cases/final.txt
+	grep -q 'final.def: added cells of no known kind: 1' $(CELL_KINDS_DIR)/cases/final.txt
 	! python3 flow/scripts/cell_kinds.py --design $(TILE) --synth $(CELL_KINDS_CASES)/bad_synth.v \
 	  --placed $(CELL_KINDS_CASES)/placed.def $(CELL_KINDS_CASES)/final.def > $(CELL_KINDS_DIR)/cases/bad_synth.log 2>&1
 	grep -q 'bad_synth.v: statement 6 is no instance' $(CELL_KINDS_DIR)/cases/bad_synth.log

@@ -12,10 +12,12 @@ from collections import Counter, defaultdict
 
 # Added cells by the names that the layout flow gives them, in the order
 # tried. Buffers named rebuffer come from two steps, so they are split by
-# the placed database further down.
+# the placed database further down. The final stage's repair on the routed
+# wires names its buffers wire<N>.
 ADDED_KINDS = [
     ("port buffers", r"(input|output)\d+"),
     ("repair_design buffers", r"(load_slew|max_length|fanout|max_cap)\d+"),
+    ("repair_design buffers on routed wires", r"wire\d+"),
     ("repair_timing buffers", r"(rebuffer|split|clone)\d+"),
     ("repair_timing rebuilt logic", r"remap\d+"),
     ("hold buffers", r"hold\d+"),
@@ -27,6 +29,8 @@ PHYSICAL_KINDS = [
     ("tap", r"TAPCELL.*"),
 ]
 TIE_MASTER = r"TIE(HI|LO).*"
+# Delay cells count as hold buffers under any name, synthesized ones too
+DELAY_MASTER = r"HB.*_ASAP7_75t_.*"
 FLOP_MASTER = r"DFF.*"
 SCAN_MASTER = r"SDF.*"
 
@@ -38,6 +42,7 @@ ROWS = [
     "port buffers",
     "repair_design buffers",
     "repair_design buffers of placement",
+    "repair_design buffers on routed wires",
     "repair_timing buffers",
     "repair_timing rebuilt logic",
     "hold buffers",
@@ -112,6 +117,7 @@ def classify(synth, placed, cells):
     counts = Counter()
     physical = Counter()
     macros = Counter()
+    delays = Counter()
     others = []
 
     for name, master in sorted(cells.items()):
@@ -120,6 +126,10 @@ def classify(synth, placed, cells):
                 physical[kind] += 1
                 break
         else:
+            if re.fullmatch(DELAY_MASTER, master):
+                counts["hold buffers"] += 1
+                delays["synthesized" if name in synth else "added"] += 1
+                continue
             if name in synth:
                 if not master.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")):
                     macros[master] += 1
@@ -152,7 +162,7 @@ def classify(synth, placed, cells):
     for name, master in synth.items():
         if name not in cells:
             removed[base_and_vt(master)[0]] += 1
-    return counts, physical, macros, others, removed
+    return counts, physical, macros, delays, others, removed
 
 
 TABLE_ROWS = [
@@ -164,6 +174,7 @@ TABLE_ROWS = [
     ("port buffers", "port buffers"),
     ("repair_design buffers of placement", "repair_design buffers, timing-driven placement"),
     ("repair_design buffers", "repair_design buffers, repair stages"),
+    ("repair_design buffers on routed wires", "repair_design buffers, routed wires"),
     ("repair_timing buffers", "repair_timing buffers"),
     ("repair_timing rebuilt logic", "repair_timing rebuilt logic"),
     ("hold buffers", "hold buffers"),
@@ -222,13 +233,13 @@ def main():
     synth = synthesized_cells(args.synth, args.design)
     placed = def_cells(args.placed)
     cells = def_cells(args.database)
-    counts, physical, macros, others, removed = classify(synth, placed, cells)
+    counts, physical, macros, delays, others, removed = classify(synth, placed, cells)
 
     synth_macros = Counter(master for master in synth.values()
                            if not master.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")))
     synth_logic = len(synth) - sum(synth_macros.values())
     logic = sum(counts.values())
-    kept = sum(counts[row] for row in ROWS if row.startswith("synthesized"))
+    kept = sum(counts[row] for row in ROWS if row.startswith("synthesized")) + delays["synthesized"]
     added = logic - kept
     if kept + sum(removed.values()) != synth_logic + sum(synth_macros.values()) - sum(macros.values()):
         fail("kept and removed cells do not add up to the synthesized netlist")
@@ -243,6 +254,7 @@ def main():
     print(f"{'synthesized, removed by layout':<40} {sum(removed.values()):>8}")
     for row in ROWS:
         print(f"{row:<40} {counts[row]:>8}")
+    print(f"{'hold buffers, delay cells (HB*)':<40} {sum(delays.values()):>8}")
     print(f"{'added by layout':<40} {added:>8}")
     print(f"{'placed, without fill, decap and tap':<40} {logic:>8}")
     for kind, _ in PHYSICAL_KINDS:
@@ -258,6 +270,9 @@ def main():
         by_prefix[re.sub(r"\d+$", "", name)].append(f"{name} ({master})")
     for prefix, names in sorted(by_prefix.items()):
         print(f"  {prefix}: {len(names)}: {' '.join(names)}")
+    if others:
+        sys.stdout.flush()
+        fail(f"{args.database}: added cells of no known kind: {len(others)}")
 
 
 if __name__ == "__main__":
