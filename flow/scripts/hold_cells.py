@@ -234,6 +234,7 @@ def main():
 
     # Each chain end's binding corner: the one with the least slack once the hold cells are taken out
     binding = {}
+    least_slack = {}
     for end in {pin for cell in cells.values() for pin in cell["ends"]}:
         choices = []
         for corner in TIMED:
@@ -242,6 +243,7 @@ def main():
                 choices.append((terms(path)["bare_slack"], corner, path))
         if choices:
             binding[end] = min(choices, key=lambda choice: (choice[0], choice[1]))
+            least_slack[end] = min(choice[2]["slack"] for choice in choices)
 
     # Each cell by the chain end that binds hardest
     rows = []
@@ -254,7 +256,7 @@ def main():
         timed = [binding[end] for end in cell["ends"] if end in binding]
         if timed:
             _, corner, path = min(timed, key=lambda choice: (choice[0], choice[2]["chain_end"]))
-            values = terms(path)
+            values = dict(terms(path), least_slack=least_slack[path["chain_end"]])
             row.update(chain_end=path["chain_end"], endpoint=path["endpoint"], startpoint=path["startpoint"],
                        group=group_of(path), cause=cause_of(path, values, args.margin), launch=launch_of(path),
                        corner=corner, values=values)
@@ -311,19 +313,20 @@ def main():
 
     # Terms over each group's paths, one path per chain end that binds a cell
     lines += ["", "mean terms of each group's paths at their binding corner, ps: required = hold + offset + "
-              "uncert_crpr, need = required - data, slack = hold_cells - need"]
+              "uncert_crpr, need = required - data; least_slack with the hold cells at either corner"]
     term_rows = []
     for group, selected in by_group:
         paths = {row["chain_end"]: (row["corner"], row["values"]) for row in selected if row["values"]}
         if not paths:
             continue
         mean = {key: sum(values[key] for _, values in paths.values()) / len(paths)
-                for key in ("hold", "offset", "uncertainty", "data", "hold_delay", "bare_slack", "slack")}
+                for key in ("hold", "offset", "uncertainty", "data", "hold_delay", "bare_slack", "least_slack")}
         at_ff = sum(1 for corner, _ in paths.values() if corner == "FF")
         term_rows.append([group, len(paths), f"{at_ff}/{len(paths) - at_ff}", f"{mean['hold']:.1f}",
                           f"{mean['offset']:.1f}", f"{mean['uncertainty']:.1f}", f"{mean['data']:.1f}",
-                          f"{-mean['bare_slack']:.1f}", f"{mean['hold_delay']:.1f}", f"{mean['slack']:.1f}"])
-    lines += table(["group", "paths", "FF/SS", "hold", "offset", "uncert_crpr", "data", "need", "hold_cells", "slack"],
+                          f"{-mean['bare_slack']:.1f}", f"{mean['hold_delay']:.1f}", f"{mean['least_slack']:.1f}"])
+    lines += table(["group", "paths", "FF/SS", "hold", "offset", "uncert_crpr", "data", "need", "hold_cells",
+                    "least_slack"],
                    term_rows)
 
     # Check against release 1.2
