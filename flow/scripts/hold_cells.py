@@ -293,7 +293,11 @@ def main():
 
     lines = [f"hold cells of {header['def']}" + (f" ({args.label})" if args.label else ""),
              f"parasitics {header['spef']}", f"tile views {header['tile_views']}", f"constraints {header['sdc']}",
-             f"timed at FF and SS with scan_en free, leakage at TT; hold margin {args.margin:g} ps", ""]
+             f"timed at FF and SS with scan_en free, leakage at TT; hold margin {args.margin:g} ps",
+             "each cell counts for the chain end and corner with the least slack without hold cells; its cause is",
+             f"  no need: that slack is {args.margin:g} ps or more; repair margin: it is 0 to {args.margin:g} ps;",
+             "  same gated clock: launch and capture clocks leave one clock gate;",
+             "  else the largest positive term of the requirement (hold time, clock offset, uncertainty)", ""]
     lines.append("cells by kind")
     lines += table(["kind", "cells", "area_um2", "leakage_uw"],
                    [["hold repair (hold<N>)"] + totals([row for row in rows if row["kind"] == "hold repair"]),
