@@ -3,7 +3,7 @@ Hold cells of release 1.2's top
 
 The top's own logic in release 1.2 holds 7,546 hold buffers at 1.06 GHz and 8,313 at 1.15 GHz, all of them added by the layout's hold repair (``hold<N>``) and none a delay cell (``HB*``).
 The next release must bring their total area and their leakage at TT down to at most half of release 1.2's in each grade, so we first sorted every one of them by the endpoint it delays and by what makes that endpoint need the delay.
-The sort was run on the databases rebuilt from commit 5b365e4 of main, whose layout scripts equal release 1.2's (e8060f6), in ``build/`` and ``build/1150/``, with the script of commit 4b72321:
+The sort was run on the databases rebuilt from commit 5b365e4 of main, whose layout scripts equal release 1.2's (e8060f6), in ``build/`` and ``build/1150/``, with the script of commit 9a48487:
 
 .. code-block:: sh
 
