@@ -430,45 +430,75 @@ Every arc (setup, hold, clock to output late and early, and the clock pin's earl
 In shift mode the scan ports' arcs are compared at the same corners, against the netlists timed with ``LEVEL_shift.sdc``, and a ``scan_in`` or ``scan_out`` pin that neither view times fails the check.
 The bound is the same at TT, because TT lies between SS and FF in every delay and slew that the models' tables hold.
 The tile's models are compared in the macro, at the slews and loads that its pins see there, and the macro's against both levels' netlists timed flat.
-The worst arcs of the 1.06 GHz grade's views are below, from ``make model-check`` on release 1.1's pair rebuilt from its files (``build/checks/models/{recovered,macro}/report.txt``), each as the error and its bound in ps.
+The worst arcs of both grades' views are below, each as the error and its bound in ps, taking at each corner and mode the arc whose error is the largest share of its bound.
 The error is the model's slack less the netlist's, so a positive error is an optimistic model.
+The figures come from the release 1.2 databases of both grades as rebuilt from commit 5b365e4, whose layout scripts equal those of release 1.2's commit e8060f6, on which ``make checks`` and then ``make views`` ran for each grade.
+The views rule runs ``make model-check`` on the delivered pair (``7_recovery`` with the hand-off models), and its reports are ``build/checks/models/recovered/report.txt`` for the tile and ``build/checks/models/macro/report.txt`` for the macro, with the 1.15 GHz grade's in the same folders under ``build/1150/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner and mode
+   * - grade, corner and mode
      - ``tfu_tile`` in ``tfu``
      - ``tfu_tile`` alone
      - ``tfu``
-   * - SS, functional
-     - +1.3 of 5.0, clock late
-     - -0.9 of 5.1, clock to output min
-     - -2.4 of 5.0, hold (``scan_in[4]``)
-   * - TT, functional
+   * - 1.06 GHz, SS, functional
+     - -1.8 of 5.6, clock to output max
+     - -1.5 of 5.5, clock to output min
+     - -1.8 of 5.0, hold (``fill_valid``)
+   * - 1.06 GHz, TT, functional
+     - -1.7 of 5.0, clock to output max
+     - -0.9 of 5.0, clock to output min
+     - -2.7 of 7.9, clock to output max (``scan_out[11]``)
+   * - 1.06 GHz, FF, functional
+     - -1.5 of 5.0, clock to output max
+     - -0.7 of 5.0, clock to output min
+     - -2.5 of 6.2, clock to output max (``scan_out[11]``)
+   * - 1.06 GHz, SS, shift
+     - -1.8 of 5.6, clock to output max
+     - -0.6 of 5.0, clock to output min
+     - -1.6 of 5.0, hold (``scan_in[11]``)
+   * - 1.06 GHz, TT, shift
+     - -1.7 of 5.0, clock to output max
+     - -0.2 of 5.0, clock to output min
+     - -2.7 of 7.9, clock to output max (``scan_out[11]``)
+   * - 1.06 GHz, FF, shift
+     - -1.5 of 5.0, clock to output max
+     - -0.2 of 5.0, clock to output min
+     - -2.5 of 6.2, clock to output max (``scan_out[11]``)
+   * - 1.15 GHz, SS, functional
      - -1.4 of 5.0, clock to output max
-     - -0.5 of 5.0, clock to output min
-     - -2.7 of 5.0, hold (``scan_in[4]``)
-   * - FF, functional
-     - -1.3 of 5.0, clock to output max
-     - -0.4 of 5.0, clock to output min
-     - -2.4 of 5.0, hold (``scan_in[4]``)
-   * - SS, shift
-     - +1.3 of 5.0, clock late
-     - -0.7 of 5.1, clock to output min
-     - -2.4 of 5.0, hold (``scan_in[4]``)
-   * - TT, shift
+     - -2.5 of 5.0, clock to output min
+     - -2.4 of 5.0, hold (``scan_in[5]``)
+   * - 1.15 GHz, TT, functional
      - -1.4 of 5.0, clock to output max
-     - -0.3 of 5.0, clock to output min
-     - -2.7 of 5.0, hold (``scan_in[4]``)
-   * - FF, shift
+     - +1.5 of 5.0, clock to output max
+     - -2.7 of 5.0, hold (``scan_in[5]``)
+   * - 1.15 GHz, FF, functional
      - -1.3 of 5.0, clock to output max
-     - -0.3 of 5.0, clock to output min
-     - -2.4 of 5.0, hold (``scan_in[4]``)
+     - +1.2 of 5.0, clock to output max
+     - -3.2 of 6.5, clock to output max (``scan_out[12]``)
+   * - 1.15 GHz, SS, shift
+     - -1.4 of 5.0, clock to output max
+     - -2.5 of 5.0, clock to output min
+     - -2.4 of 5.0, hold (``scan_in[5]``)
+   * - 1.15 GHz, TT, shift
+     - -1.4 of 5.0, clock to output max
+     - +1.5 of 5.0, clock to output max
+     - -2.7 of 5.0, hold (``scan_in[5]``)
+   * - 1.15 GHz, FF, shift
+     - -1.3 of 5.0, clock to output max
+     - +1.2 of 5.0, clock to output max
+     - -3.2 of 6.5, clock to output max (``scan_out[12]``)
 
-The tile's worst arcs in the macro are at its clock pin and ``scan_out[0]``, and the macro's at ``scan_in[4]``.
-No arc is past its bound, and the closed pair (``make model-check-closed``) gives the same worst errors to 0.1 ps.
+In the macro the tile's worst arcs are at ``scan_out[0]`` and ``scan_out[1]`` of tile 3 at 1.06 GHz and at ``scan_out[0]`` of tile 4 at 1.15 GHz.
+The 1.06 GHz tile alone is worst at ``texel_data[52]`` in functional mode and at its ``scan_out`` pins in shift mode, and the 1.15 GHz tile alone at ``scan_out[1]`` in both modes.
+No arc of either grade is past its bound.
+In each grade that is 0 of 14,982 arcs of the tile in the macro, 0 of 15,024 of the tile alone and 0 of 11,514 of the macro.
+The closed pair gives the same worst arcs with the same errors to 0.1 ps in both grades, and again 0 of 14,982 and 0 of 15,024 arcs past their bounds.
+It is checked with the tile's views that the top was laid out against (``make model-check-closed``, which ``make checks`` runs into ``build/checks/models/closed/``), and the macro's models are checked on the delivered pair alone.
 On the clean build of commit ad86760 both grades' model checks passed as well, with no arc past its bound (``runs/release_1_2.rst``).
-In release 1.2's release run both grades' model checks passed: on the delivered pair and on the closed pair 0 of 14,982 arcs of the tile in the macro and 0 of 15,024 of the tile alone past their bounds, and 0 of 11,514 arcs of the delivered macro (``runs/release_1_2.rst``); the table above was not redrawn from that run.
+Release 1.2's release run passed both grades' model checks with the same counts (``runs/release_1_2.rst``), but that run's build was on an earlier machine, so the table above was not redrawn from its own report files.
 The kit has a single set of extraction rules, so the three SPEF files of a level are the same extraction under each corner's name, and only the cell libraries differ between corners.
 Each mode's SDC is written from a session at SS, with every port budget tied to a register at the mean clock arrival (``-reference_pin``), so that it times the netlist and SPEF without the sign-off helper that the source constraints call.
 
