@@ -26,8 +26,9 @@ endef
 
 .PHONY: robustness robustness-cases
 
+# The release layout in TOP_DIR is read as it stands and never remade here.
 # A variant whose layout stops is still tabled, and fails there for its
-# missing databases
+# missing databases.
 robustness:
 	@mkdir -p $(ROBUSTNESS_DIR)
 	@test -f $(TOP_DIR)/1_synth.v || { echo "FAIL robustness: no release layout in $(TOP_DIR)"; exit 1; }
