@@ -1,60 +1,9 @@
 # Clock estimates and arrivals of the top level
 
-# Constraints once the tree stands. Reading them sources the platform's wire
-# values again, so the clock wires get their M5 estimate back afterwards.
-#
-# The top's port budgets count from the mean clock arrival at its own
-# registers, since the tiles' registers stand behind their views. Flat
-# timing of the macro counts them from the mean over all its registers, the
-# tiles' included, and where the tiles' registers see the clock later than
-# the top's own, every input arrives that much later there. The stages after
-# the tree therefore read each input's latest arrival input_allowance ps
-# later than the constraints give (settings.tcl). Earliest arrivals and the
-# outputs are read as given, since the later reference only eases them.
+# Constraints once the tree stands, with estimates from the extraction
+# rules for every wire, the tree's included
 proc read_top_constraints_after_tree {} {
-  if {$::input_allowance == 0} {
-    read_constraints_after_tree
-  } else {
-    set ::input_allowance_count 0
-    rename ::set_input_delay ::set_input_delay_as_given
-    proc ::set_input_delay {args} {
-      set delay_at -1
-      for {set i 0} {$i < [llength $args]} {incr i} {
-        set word [lindex $args $i]
-        if {$word in {-clock -reference_pin}} {
-          incr i
-        } elseif {![string is double -strict $word] && [string index $word 0] eq "-"} {
-          continue
-        } else {
-          set delay_at $i
-          break
-        }
-      }
-      if {$delay_at < 0} {
-        error "set_input_delay $args: no delay found for the input allowance"
-      }
-      if {"-max" in $args && "-min" ni $args} {
-        lset args $delay_at [expr {[lindex $args $delay_at] + $::input_allowance}]
-        incr ::input_allowance_count
-      } elseif {"-min" ni $args} {
-        error "set_input_delay $args: the input allowance needs -max and -min apart"
-      }
-      ::set_input_delay_as_given {*}$args
-    }
-    try {
-      read_constraints_after_tree
-    } finally {
-      rename ::set_input_delay {}
-      rename ::set_input_delay_as_given ::set_input_delay
-    }
-    if {$::input_allowance_count == 0} {
-      error "input allowance of $::input_allowance ps: the constraints set no latest input arrival"
-    }
-    puts "input allowance: $::input_allowance_count latest input arrivals read $::input_allowance ps later"
-  }
-  if {$::clock_wire_layer ne ""} {
-    set_wire_rc -clock -layer $::clock_wire_layer
-  }
+  read_constraints_after_tree
   run_hook estimate_rules
 }
 
@@ -165,7 +114,8 @@ proc mean_arrival {pins corner} {
 #
 # Each gate of gate_advances moves its clock input up the tree to the net
 # whose arrival brings the sinks behind the gate nearest the planned
-# distance ahead of the mean over the top's own registers. The gate and
+# distance ahead of the mean over the top's own registers, and for a gate
+# planned ahead, no more than 5 ps short of it. The gate and
 # its subtree keep their delay wherever the gate hangs, so the sinks move
 # by the difference between the two nets' arrivals.
 proc advance_clock_gates {corner} {
@@ -177,11 +127,23 @@ proc advance_clock_gates {corner} {
   if {![llength $::gate_advances]} {
     puts $channel "no gate moves"
   }
+  set handled {}
   foreach {pattern ahead} $::gate_advances {
+    if {$ahead eq "tree"} {
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+          lappend handled [$inst getName]
+        }
+      }
+      continue
+    }
     set gates {}
     foreach inst [$block getInsts] {
-      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      if {[$inst getName] ni $handled && [[$inst getMaster] getName] ne $::tile_master
+          && [regexp {^ICG} [[$inst getMaster] getName]]
+          && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
         lappend gates $inst
+        lappend handled [$inst getName]
       }
     }
     if {![llength $gates]} {
@@ -216,7 +178,10 @@ proc advance_clock_gates {corner} {
         set net [$input getNet]
         set pin [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]
         set estimate [expr {$before - ($gate_arrival - [clock_arrival $pin $corner])}]
-        if {abs($estimate - $target) < abs($best_estimate - $target)} {
+        if {$ahead > 0 && $best_estimate > $target + 5 && $estimate <= $target + 5} {
+          set best $net
+          set best_estimate $estimate
+        } elseif {($ahead <= 0 || $estimate <= $target + 5) && abs($estimate - $target) < abs($best_estimate - $target)} {
           set best $net
           set best_estimate $estimate
         }
@@ -232,12 +197,54 @@ proc advance_clock_gates {corner} {
   close $channel
 }
 
+# The tile's insertion delay at its clock pin, midway between the view's
+# shortest and longest clock tree path for a rising edge at the pin's slew
+proc tile_view_insertion {corner slew} {
+  set path $::env(TILE_TIMING_VIEWS)/${::tile_master}_[string tolower $corner].lib
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set pin [string first {pin("clk")} $text]
+  if {$pin < 0} {
+    error "$path: no clock pin"
+  }
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $pin]
+    set rise [string first cell_rise( $text $at]
+    set name [string range $text [expr {$rise + 10}] [expr {[string first ) $text $rise] - 1}]]
+    set start [string first {values("} $text $rise]
+    set values [string range $text [expr {$start + 8}] [expr {[string first \" $text [expr {$start + 8}]] - 1}]]
+    set template [string first "lu_table_template($name)" $text]
+    set start [string first {index_1("} $text $template]
+    set index [string range $text [expr {$start + 9}] [expr {[string first \" $text [expr {$start + 9}]] - 1}]]
+    if {$at < 0 || $rise < 0 || $template < 0} {
+      error "$path: no $kind table at the clock pin"
+    }
+    set xs [split [string map {" " ""} $index] ,]
+    set ys [split [string map {" " ""} $values] ,]
+    if {[llength $xs] != [llength $ys] || [llength $xs] < 2} {
+      error "$path: $kind table and its index differ in length"
+    }
+    set i 1
+    while {$i < [llength $xs] - 1 && [lindex $xs $i] < $slew} {
+      incr i
+    }
+    set x0 [lindex $xs $i-1]
+    set x1 [lindex $xs $i]
+    set y0 [lindex $ys $i-1]
+    set y1 [lindex $ys $i]
+    set total [expr {$total + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  return [expr {$total / 2.0}]
+}
+
 # Tiles' branch
 #
 # The buffers that drive only tile clock pins take the size and flavour
 # that bring the tiles' registers, at their pins' arrival plus the tile's
-# insertion delay (tile_insertion, by corner), nearest the mean over the
-# top's own registers at both corners.
+# insertion delay at the pins' slew, nearest the mean over the top's own
+# registers at both corners.
 proc trim_tile_branch {corners} {
   set block [ord::get_db_block]
   set drivers {}
@@ -268,11 +275,19 @@ proc trim_tile_branch {corners} {
     foreach driver $drivers {
       replace_cell [$driver getName] $cell
     }
-    estimate_parasitics -placement
+    estimate_parasitics $::tree_estimate
     set offsets {}
     set error 0.0
     foreach corner $corners {
-      set offset [expr {[mean_arrival $pins $corner] + [dict get $::tile_insertion $corner] - [dict get $references $corner]}]
+      set total 0.0
+      foreach pin $pins {
+        with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+        if {![regexp {\^\s+[-0-9.]+:([-0-9.]+)} $text -> slew]} {
+          error "no rising slew at [get_full_name $pin]: $text"
+        }
+        set total [expr {$total + [clock_arrival $pin $corner] + [tile_view_insertion $corner $slew]}]
+      }
+      set offset [expr {$total / [llength $pins] - [dict get $references $corner]}]
       lappend offsets $offset
       set error [expr {$error + abs($offset)}]
     }
@@ -285,55 +300,103 @@ proc trim_tile_branch {corners} {
   foreach driver $drivers {
     replace_cell [$driver getName] $best
   }
-  estimate_parasitics -placement
+  estimate_parasitics $::tree_estimate
   puts $channel "chosen: $best"
   close $channel
 }
 
 # Insertion delay
 #
-# The root buffer and the buffers it drives take together the cell, among
-# root_trim_cells, that brings the mean over the top's own registers
+# The root buffer, then the two buffers it drives, take in turn the cell
+# among root_trim_cells that brings the mean over the top's own registers
 # nearest the macro's planned insertion delay (clock_insertion, by corner).
 proc trim_insertion {corners} {
   set root [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]
   if {[llength $root] != 1} {
     error "clk drives [llength $root] pins, not one root buffer"
   }
-  set buffers [list [[lindex $root 0] getInst]]
-  foreach iterm [[[[lindex $root 0] getInst] findITerm Y] getNet] getITerms] {
+  set root [[lindex $root 0] getInst]
+  set branches {}
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      lappend buffers [$iterm getInst]
+      lappend branches [$iterm getInst]
     }
   }
   set channel [open [report_file 4_cts.insertion.rpt] w]
-  puts $channel "root buffers: [lmap buffer $buffers {$buffer getName}]"
-  puts $channel [format "%-24s %s" cell [join [lmap corner $corners {format "%12s" ${corner}_mean_ps}]]]
-  set best ""
-  set best_error 1e9
-  foreach cell $::root_trim_cells {
-    foreach buffer $buffers {
-      replace_cell [$buffer getName] $cell
-    }
-    estimate_parasitics -placement
-    set means {}
-    set error 0.0
-    foreach corner $corners {
-      set mean [own_register_arrival $corner]
-      lappend means $mean
-      set error [expr {$error + abs($mean - [dict get $::clock_insertion $corner])}]
-    }
-    puts $channel [format "%-24s %s" $cell [join [lmap mean $means {format "%12.1f" $mean}]]]
-    if {$error < $best_error} {
-      set best $cell
-      set best_error $error
-    }
-  }
-  foreach buffer $buffers {
-    replace_cell [$buffer getName] $best
-  }
-  estimate_parasitics -placement
   puts $channel "aim: $::clock_insertion"
-  puts $channel "chosen: $best"
+  puts $channel [format "%-12s %-24s %s" buffers cell [join [lmap corner $corners {format "%12s" ${corner}_mean_ps}]]]
+  foreach {label buffers} [list root [list $root] branches $branches] {
+    set best ""
+    set best_error 1e9
+    foreach cell $::root_trim_cells {
+      foreach buffer $buffers {
+        replace_cell [$buffer getName] $cell
+      }
+      estimate_parasitics $::tree_estimate
+      set means {}
+      set error 0.0
+      foreach corner $corners {
+        set mean [own_register_arrival $corner]
+        lappend means $mean
+        set error [expr {$error + abs($mean - [dict get $::clock_insertion $corner])}]
+      }
+      puts $channel [format "%-12s %-24s %s" $label $cell [join [lmap mean $means {format "%12.1f" $mean}]]]
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    foreach buffer $buffers {
+      replace_cell [$buffer getName] $best
+    }
+    estimate_parasitics $::tree_estimate
+    puts $channel "$label: $best"
+  }
   close $channel
+}
+
+# The tree as the tree stage left it, kept out of every later repair, so
+# that the routed tree keeps the tree stage's estimate
+proc freeze_clock_tree {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^clkbuf_} [$inst getName]] || [regexp {^ICG} $master]} {
+      lappend cells [get_cells [string map {\\ {}} [$inst getName]]]
+    }
+  }
+  set_dont_touch $cells
+  puts "clock tree kept as built: [llength $cells] buffers and gates"
+}
+
+# The SRAM's view as the tree builder reads it: a copy whose clock pins
+# carry a clock tree path of sram_clock_advance ps, so that the tree builder
+# brings each SRAM pin that much ahead of the registers, as it would a
+# macro's own tree. Only the tree stage reads the copy.
+proc sram_tree_view {path} {
+  set source [lindex [dict get $::macro_views $::sram_master lib] 0]
+  foreach name [regexp -all -inline {\$[A-Z_]+} $source] {
+    set source [string map [list $name $::env([string range $name 1 end])] $source]
+  }
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  set delay [format %.4f [expr {$::sram_clock_advance / 1000.0}]]
+  set arcs "\n        timing() {\n          timing_type : min_clock_tree_path;\n          timing_sense : positive_unate;\n"
+  append arcs "          cell_rise(scalar) { values (\"$delay\"); }\n          cell_fall(scalar) { values (\"$delay\"); }\n        }\n"
+  append arcs "        timing() {\n          timing_type : max_clock_tree_path;\n          timing_sense : positive_unate;\n"
+  append arcs "          cell_rise(scalar) { values (\"$delay\"); }\n          cell_fall(scalar) { values (\"$delay\"); }\n        }"
+  foreach pin $::sram_clock_pins {
+    set at [string first "pin($pin)" $text]
+    if {$at < 0} {
+      error "$source: no pin $pin"
+    }
+    set at [string first "clock : true;" $text $at]
+    set at [expr {$at + [string length "clock : true;"]}]
+    set text [string range $text 0 $at-1]$arcs[string range $text $at end]
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  dict set ::macro_views $::sram_master lib $path
 }

@@ -4,6 +4,9 @@ source flow/common/setup.tcl
 source $level_dir/macros.tcl
 source $level_dir/clock.tcl
 
+if {$sram_clock_advance > 0} {
+  sram_tree_view $results/fakeregfile_128x64.tree.lib
+}
 load_stage 3_repair $repair_corners $all_vts
 
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -23,18 +26,29 @@ if {![run_hook clock_tree_synthesis]} {
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# Port budgets against the tree
+# The tree on global routes
+#
+# Placement estimates read the routed tree 7 to 17 ps early at SS, and by
+# different amounts on its branches, so the gates, the root and the tiles'
+# branch are set on a global route of the whole design, which reads the
+# routed tree within a few ps.
 read_top_constraints_after_tree
-estimate_parasitics -placement
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+set tree_estimate -global_routing
+global_route -congestion_report_file [report_file 4_cts.congestion.rpt]
+estimate_parasitics -global_routing
 
-# Clock gates up the tree and the tiles' branch, by plan
+# Clock gates up the tree, then the root and the tiles' branch, by plan
+global_route -start_incremental
 advance_clock_gates [lindex $repair_corners 0]
-estimate_parasitics -placement
+global_route -end_incremental -congestion_report_file [report_file 4_cts.congestion.rpt]
+estimate_parasitics -global_routing
 trim_insertion $repair_corners
 trim_tile_branch $repair_corners
 report_clock_skew > [report_file 4_cts.skew_before.rpt]
 report_clock_balance 4_cts_before $repair_corners
 report_corner_slack 4_cts_before $repair_corners
+estimate_parasitics -placement
 
 # Setup, SLVT only if it still fails. Hold waits for the global routes.
 if {![run_hook repair_design]} {
@@ -58,6 +72,10 @@ check_slvt_share $slvt_stop
 
 save_stage 4_cts
 report_stage 4_cts
+
+# The tree stage's estimate of the tree, on a fresh global route
+global_route -congestion_report_file [report_file 4_cts.congestion.rpt]
+estimate_parasitics -global_routing
 report_corner_slack 4_cts $repair_corners
 report_clock_balance 4_cts $repair_corners
 report_clock_skew > [report_file 4_cts.skew.rpt]

@@ -8,6 +8,7 @@ load_stage 5_2_route $repair_corners $all_vts
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_top_constraints_after_tree
+freeze_clock_tree
 
 # Input ports that the repairs left meeting logic get their buffer back,
 # since every switching port needs a cell of its own

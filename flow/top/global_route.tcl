@@ -9,6 +9,7 @@ load_stage 4_cts $repair_corners $all_vts
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_top_constraints_after_tree
+freeze_clock_tree
 
 # The global router takes fewer tracks than there are, so that it spreads
 # the spine's wires before the detailed router runs out of them

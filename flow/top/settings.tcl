@@ -132,48 +132,44 @@ set place_density 0.60
 # leakage recovery or for the flat timing of the routed pair.
 set slvt_stop 0.30
 set setup_margin 25
-# Latest input arrivals in the stages after the tree, read this much later
-# than the constraints give (clock.tcl, read_top_constraints_after_tree)
-set input_allowance 0
 
-# Clock tree in LVT, estimated and routed on M4 and above, where M5's
-# 19 ohm/um is the estimate in place of the platform's 51. 60 ps of slew at
-# SS is about 45 at TT.
+# Clock tree in LVT, routed on M4 and above. The tree is built on M5's
+# 19 ohm/um in place of the platform's 51, which keeps release 1.2's
+# insertion delay; later stages estimate it from the extraction rules.
+# 60 ps of slew at SS is about 45 at TT.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
-set clock_wire_layer ""
 set clock_tree_wire_layer M5
 set min_clock_layer M4
 set sram_clock_pins {rclk wclk}
-set tile_clock_delay_cell ""
 
-# Clock gates moved up the tree after it is built: gate instances, and how
-# far ahead of the mean over the top's own registers the sinks behind them
-# are aimed at SS (doc/plan.rst, "Clock plan")
+# Clock gates moved up the tree after it is built: gate instances, first
+# match wins, and how far ahead of the mean over the top's own registers
+# the sinks behind them are aimed at SS (doc/plan.rst, "Clock plan")
 set gate_advances {
-  g_ram*.u_ram.u_read_gate.u_icg 35
-  g_ram*.u_ram.u_write_gate.u_icg 65
-  u_fill.u_data_gate.u_icg 0
-  u_request.u_entry*_gate.u_icg 0
+  g_ram*.u_ram.u_*_gate.u_icg tree
+  * 0
 }
 
-# Tiles' branch: the cells its buffers may take, and the tile's insertion
-# delay from its clock pin to the mean of its registers, flat on the routed
-# pair, by corner
+# SRAM clock pins ahead of the top's registers, built by the tree builder
+# from a clock tree path of this length in the tree stage's copy of the
+# SRAM's view (doc/plan.rst, "Clock plan")
+set sram_clock_advance 35
+
+# Tiles' branch: the cells its buffers may take
 set tile_branch_cells {
   BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
   BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
 }
-set tile_insertion {SS 131.2 FF 78.2}
 
 # Insertion delay of the macro at SS and FF, release 1.2's (doc/integration.rst,
 # "Clock"), and the cells that the root and the two buffers it drives may
 # take to keep it
 set clock_insertion {SS 312.5 FF 187.7}
 set root_trim_cells {
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 }
 

@@ -21,20 +21,11 @@ set repair_wide_late_nets 1
 # slew limit in hand.
 set repair_slew_margin 30
 
-# Input allowance
-#
-# Flat timing of the pair laid out from afa7ae6 counted the ports from a
-# mean clock arrival of 320.3 ps at SS over all the macro's registers,
-# against 298.1 ps over the top's own (make flat-timing-recovery), and read
-# req_valid into the request queue's clock gates at +4.1 ps against the
-# +10 ps bound. The layout's stages after the tree read every latest input
-# arrival those 22 ps later, so that the repairs keep the setup margin on
-# the input paths as flat timing counts them.
-set input_allowance 0
-
-# Clock gates stay where the tree puts them. The read gates' enables kept
-# 29.2 ps of setup at SS in release 1.2's sign-off, too little for a move
-# of one tree level past the 15 ps layout margin.
-set gate_advances {}
-set tile_insertion {SS 133.2 FF 79.5}
+# Clock gates: every gate, the SRAMs' too, is aimed at the top's mean.
+# The read gates' enables kept 29.2 ps of setup at SS in release 1.2's
+# sign-off, too little for the SRAM clocks to go ahead of it.
+set gate_advances {
+  * 0
+}
+set sram_clock_advance 0
 set clock_insertion {SS 319.4 FF 201.1}
