@@ -83,6 +83,9 @@ include flow/checks.mk
 include flow/models.mk
 include flow/budgets.mk
 include flow/abstracts.mk
+include flow/hold.mk
+include flow/targets.mk
+include flow/robustness.mk
 
 # Continuous integration
 #
@@ -276,6 +279,7 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=$(lastword $(SIGNOFF_GRADES)) signoff-runs; \
 	wait
 	@$(MAKE) --no-print-directory abstract-compare || echo "FAIL abstract comparison" >> $(SIGNOFF_RESULTS)
+	@$(MAKE) --no-print-directory abstract-compare-release || echo "FAIL abstract comparison with release 1.2" >> $(SIGNOFF_RESULTS)
 	@for grade in $(SIGNOFF_GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-results || echo "FAIL grade $$grade" >> $(SIGNOFF_RESULTS); \
 	done
@@ -305,6 +309,7 @@ signoff-runs:
 	    || echo "FAIL signoff $$config" >> $(SIGNOFF_DIR)/results; \
 	done
 	@$(MAKE) --no-print-directory recovery-bounds || echo "FAIL recovery bounds" >> $(SIGNOFF_DIR)/results
+	@$(MAKE) --no-print-directory grade-targets-signoff || echo "FAIL grade targets" >> $(SIGNOFF_DIR)/results
 
 signoff-checks:
 	@$(MAKE) --no-print-directory checks > $(SIGNOFF_DIR)/checks.log 2>&1 \

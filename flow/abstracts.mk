@@ -46,6 +46,19 @@ abstract-compare:
 	done; \
 	exit $$failed
 
+# Each grade's macro abstract against release 1.2's of the same grade, so
+# that a new layout stays a drop-in revision of the released macro
+ABSTRACT_RELEASE_DIR := tests/reference/release_1_2
+ABSTRACT_RELEASE_WORK = $(BUILD_ROOT)/abstracts_release
+
+.PHONY: abstract-compare-release
+abstract-compare-release:
+	mkdir -p $(ABSTRACT_RELEASE_WORK)
+	for grade in 1060 1150; do gzip -dc $(ABSTRACT_RELEASE_DIR)/$(TOP)_$$grade.lef.gz > $(ABSTRACT_RELEASE_WORK)/$(TOP)_$$grade.lef; done
+	$(MAKE) --no-print-directory abstract-compare ABSTRACT_COMPARE_DIR=$(ABSTRACT_RELEASE_WORK)/compare \
+	  ABSTRACT_A="$(BUILD_ROOT)/views/1060/$(TOP)/$(TOP).lef $(BUILD_ROOT)/views/1150/$(TOP)/$(TOP).lef" \
+	  ABSTRACT_B="$(ABSTRACT_RELEASE_WORK)/$(TOP)_1060.lef $(ABSTRACT_RELEASE_WORK)/$(TOP)_1150.lef"
+
 # The comparison must fail on a cut-down macro abstract with one pin moved
 # two tracks and on one with a pin renamed, and on an empty and a missing
 # file, and pass the cut-down abstract against itself

@@ -11,8 +11,8 @@ CHECK_CASES := tests/cases/checks
 # Level figures read the flat sessions' reports, so they run last
 checks:
 	$(MAKE) --no-print-directory -k -j 1 scan-tile scan-top fourstate-tile fourstate-top flat-timing \
-	  flat-timing-recovery boundary-timing boundary-timing-recovery model-check-closed tile-budgets macro-leakage \
-	  cell-kinds level-figures
+	  flat-timing-recovery clock-targets boundary-timing boundary-timing-recovery model-check-closed tile-budgets \
+	  macro-leakage grade-targets hold-cells cell-kinds level-figures
 
 # Scan flush of the routed netlists. SCAN_TOP_NETLIST can name an earlier
 # stage of the top while it is being laid out.
@@ -167,7 +167,7 @@ boundary-timing:
 # The recovered pair with the layout tool's own SPEF on the flat side, as
 # flat timing read it in release 1.0, where tile 1 lost 10 ps of setup
 checks-cases: boundary-cases model-check-cases macro-leakage-cases tile-budgets-cases abstract-compare-cases \
-              cell-kinds-cases recovery-bounds-cases
+              cell-kinds-cases recovery-bounds-cases targets-cases hold-cells-cases
 
 boundary-cases:
 	@mkdir -p $(CASES_DIR)

@@ -34,19 +34,25 @@ hold-cells:
 	@mkdir -p $(HOLD_CELLS_DIR)
 	$(call hold_cells_run,$(TOP_DIR),$(HOLD_STAGE),$(HOLD_CELLS_DIR),--reference $(HOLD_REFERENCE))
 
-# The check on release 1.2's own recovered top, on a missing database, and
-# on a few cells' session reports: at their own figures, at half of them,
-# with the path lines of one corner left out and with a report cut short.
-# HOLD_RELEASE_DIR must name a copy of release 1.2's top once the build
-# holds a later layout.
-HOLD_RELEASE_DIR ?= $(TOP_DIR)
+# The check on a missing database and on a few cells' session reports: at
+# their own figures, at half of them, with the path lines of one corner left
+# out and with a report cut short. Release 1.2's own recovered top fails it
+# at 100.0% as well (runs/hold_cells_1_2.rst), which a build of that
+# release shows with HOLD_RELEASE_DIR naming its top and make
+# hold-cells-release-case.
+HOLD_RELEASE_DIR ?=
 
-hold-cells-cases:
-	@mkdir -p $(HOLD_CELLS_CASES_DIR)/no_paths $(HOLD_CELLS_CASES_DIR)/cut_short
+.PHONY: hold-cells-release-case
+hold-cells-release-case:
+	@test -n "$(HOLD_RELEASE_DIR)" || { echo "FAIL hold-cells-release-case: HOLD_RELEASE_DIR names no copy of release 1.2's top"; exit 1; }
+	@mkdir -p $(HOLD_CELLS_CASES_DIR)
 	! $(call hold_cells_run,$(HOLD_RELEASE_DIR),7_recovery,$(HOLD_CELLS_CASES_DIR)/release,--reference $(HOLD_REFERENCE)) \
 	  > $(HOLD_CELLS_CASES_DIR)/release.log 2>&1
 	grep -q "^FAIL hold cells: area .* 100.0% of release 1.2's .* 100.0% of release 1.2's" \
 	  $(HOLD_CELLS_CASES_DIR)/release/summary.txt
+
+hold-cells-cases:
+	@mkdir -p $(HOLD_CELLS_CASES_DIR)/no_paths $(HOLD_CELLS_CASES_DIR)/cut_short
 	! $(call hold_cells_run,$(HOLD_CELLS_CASES_DIR)/no_top,7_recovery,$(HOLD_CELLS_CASES_DIR)/missing,) \
 	  > $(HOLD_CELLS_CASES_DIR)/missing.log 2>&1
 	grep -q '^FAIL hold cells: no database .*/no_top/7_recovery.def' $(HOLD_CELLS_CASES_DIR)/missing.log

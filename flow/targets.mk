@@ -27,18 +27,21 @@ CLOCK_INSERTION_PS_1060 := 312.5 232.2 187.7
 CLOCK_INSERTION_PS_1150 := 319.4 243.1 201.1
 
 # Window of the SRAM clock pins and the registers behind the SRAM clock
-# gates, from the mean over the top's own registers at SS (low high, ps).
-# The clock plan in doc/plan.rst sets these, and the values below only
-# hold the place until it does.
-CLOCK_SRAM_WINDOW_PS_1060 ?= -40 -5
-CLOCK_SRAM_WINDOW_PS_1150 ?= -40 -5
+# gates, from the mean over the top's own registers at SS (low high, ps):
+# the planned advance, 35 ps at 1.06 GHz and none at 1.15 GHz, and one
+# level of the tree either way (doc/plan.rst, "Clock plan")
+CLOCK_SRAM_WINDOW_PS_1060 ?= -55 -15
+CLOCK_SRAM_WINDOW_PS_1150 ?= -20 20
+# The registers behind the SRAM gates are balanced to the top's mean by the
+# tree builder, at both grades
+CLOCK_GATED_WINDOW_PS ?= -20 20
 
 # clock_targets: folder of the SS and FF reports, TT report, tree and
 # routed balance reports, SRAM window, insertion delays, report
 define clock_targets
 python3 flow/scripts/clock_targets.py --flat $(1) --tt $(2) --tree-balance $(3) --routed-balance $(4) \
   --mean-agreement-ps $(CLOCK_MEAN_AGREEMENT_PS) --skew-limit-ps $(CLOCK_SKEW_LIMIT_PS) \
-  --sram-window-ps $(5) --balance-agreement-ps $(CLOCK_BALANCE_AGREEMENT_PS) \
+  --sram-window-ps $(5) $(if $(8),--gated-window-ps $(8)) --balance-agreement-ps $(CLOCK_BALANCE_AGREEMENT_PS) \
   --insertion-ps $(6) --insertion-tolerance-ps $(CLOCK_INSERTION_TOLERANCE_PS) --out $(7)
 endef
 
@@ -50,7 +53,8 @@ clock-targets:
 	@$(call flat_session,TT,func,$(CLOCK_TARGETS_DIR)/tt_func.txt,$(CLOCK_TARGETS_DIR)/tt_func.log) \
 	  || echo "the TT session failed, see $(CLOCK_TARGETS_DIR)/tt_func.log"
 	@$(call clock_targets,$(CLOCK_FLAT_DIR),$(CLOCK_TARGETS_DIR)/tt_func.txt,$(CLOCK_TREE_BALANCE),\
-	  $(CLOCK_ROUTED_BALANCE),$(CLOCK_SRAM_WINDOW_PS_$(GRADE)),$(CLOCK_INSERTION_PS_$(GRADE)),$(CLOCK_TARGETS_DIR)/report.txt)
+	  $(CLOCK_ROUTED_BALANCE),$(CLOCK_SRAM_WINDOW_PS_$(GRADE)),$(CLOCK_INSERTION_PS_$(GRADE)),$(CLOCK_TARGETS_DIR)/report.txt,\
+	  $(CLOCK_GATED_WINDOW_PS))
 
 # Grade targets
 #

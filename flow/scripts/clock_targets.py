@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--mean-agreement-ps", type=float, required=True)
     parser.add_argument("--skew-limit-ps", type=float, required=True)
     parser.add_argument("--sram-window-ps", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"))
+    parser.add_argument("--gated-window-ps", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="window of the registers on the SRAM gates; the SRAM pins' window if not given")
     parser.add_argument("--balance-agreement-ps", type=float, required=True)
     parser.add_argument("--insertion-ps", type=float, nargs=3, required=True, metavar=CORNERS)
     parser.add_argument("--insertion-tolerance-ps", type=float, required=True)
@@ -111,9 +113,11 @@ def main():
           skew <= args.skew_limit_ps)
 
     # SRAM clock window
-    low, high = args.sram_window_ps
     own = flat["SS"]["top's own registers"]["mean"]
     for row in ("SRAM clock pins", "registers on the SRAM gates"):
+        low, high = args.sram_window_ps
+        if row == "registers on the SRAM gates" and args.gated_window_ps:
+            low, high = args.gated_window_ps
         earliest = flat["SS"][row]["min"] - own
         latest = flat["SS"][row]["max"] - own
         judge(f"{row} against the top's own mean, SS", f"{earliest:+.1f} to {latest:+.1f}",
