@@ -45,6 +45,7 @@ global_route -end_incremental -congestion_report_file [report_file 4_cts.congest
 estimate_parasitics -global_routing
 trim_insertion $repair_corners
 trim_tile_branch $repair_corners
+freeze_clock_tree
 report_clock_skew > [report_file 4_cts.skew_before.rpt]
 report_clock_balance 4_cts_before $repair_corners
 report_corner_slack 4_cts_before $repair_corners
