@@ -174,3 +174,73 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
      - serious
      - The pin windows list each via's metal too, and the part of a via that bridges two pieces of the pin's wire on the pin's layer joins the pin; the rest of a via's metal stays out, since adding it all lengthened 17 of the 1.06 GHz tile's pins by 11 nm and its top, laid out again, leaked 20 uW more.
      - ``make check-cases`` with a pin of two pieces and a via across the gap; the routing check of the 1.15 GHz top's whole runs (``runs/release_1_2.rst``)
+   * - R-1.2-1
+     - The top's own cells held 7,546 hold buffers at 1.06 GHz and 8,313 at 1.15 GHz, a fifth of its placed cells, where the plan expected about 3,200 on the SRAM inputs. Sorted by endpoint and cause (``runs/hold_cells_1_2.rst``), most sat behind ``fill_data`` and ``req_data`` on input registers clocked 27 to 39 ps after the mean that the inputs' minimum delay counts from, and on SRAM inputs whose clock pins came 26 to 34 ps after their launching registers; 1,585 and 1,410 on ``tex_data`` were not needed on the tiles' own views.
+     - serious
+     - :doc:`plan`, "Clock plan": hold repaired once on the global routes, in RVT with the kit's delay cells; at 1.06 GHz the SRAM gates 35 ps ahead of the top's mean and every other gate aimed at the mean.
+     - ``make hold-cells`` against release 1.2's area and leakage (half of each); layouts 11 to 13 in ``runs/clock_plan.rst``
+   * - R-1.2-2
+     - The tiles' registers and the top's own were clocked apart by whatever the tree gave: 22.2 ps at SS on the 1.15 GHz pair of afa7ae6, 21.7 ps on the 1.06 GHz release, 0.1 ps on the released 1.15 GHz top, whose own registers spread over 55.3 ps at SS where the tree stage had estimated 15.7 ps; the fixed input allowance of 22 ps held the 1.15 GHz top's inputs 22 ps tighter than flat timing needed.
+     - serious
+     - One target arrival for both groups, no delay buffer on the tiles' pins, the tiles' branch buffers sized to the tiles' insertion at their pins' slew, the root buffers sized to the insertion delay, estimates from the extraction rules from the tree on and no rebalancing after the tree stage; the input allowance goes.
+     - ``make clock-targets`` (mean offset at SS and FF, skew, SRAM window, tree estimate against the routed tree, insertion delay at SS, TT and FF)
+   * - R-1.2-3
+     - A change to an input of the top's layout that leaves the design's intent alone (one bridged pin in a tile's abstract) moved the closed 1.15 GHz top from 6.2% to 20.7% SLVT in its own cells; release 1.2's own flow, laid out again with the placement density 0.01 higher and lower, moved the 1.06 GHz top's own leakage by +31% and +67% and the 1.15 GHz top's SLVT by 13 points.
+     - serious
+     - ``make robustness`` lays out the grade's top twice more with one stated change each and fails past 5 points of SLVT or 30% of own-cell leakage; the causes of the spread are traced in the stage that widens it.
+     - ``make robustness`` and ``make robustness-cases`` (release 1.2's figures are in ``runs/robustness_1_2.rst``)
+   * - R-1.2-4
+     - The model check's worst-arc table in :doc:`integration` was still release 1.1's.
+     - minor
+     - The table gives both grades' worst arcs from the release 1.2 databases rebuilt from 5b365e4.
+     - ``make model-check`` through ``make views`` of both grades
+   * - R-1.3-1
+     - Review of the clock plan: the SRAM clock advance was bounded by one enable path from one startpoint, from a start taken as on target, while release 1.2's SRAM pins sat 26 to 34 ps late and the same move also costs the SRAM inputs' and the ``last_line`` flip-flops' setup.
+     - serious
+     - The plan bounds the whole move from release 1.2's position by every endpoint that the gates clock, which at 1.06 GHz keeps more than 80 ps past the margin; ``last_line``'s shift-mode hold is left to the hold repair, which sees ``scan_en`` free.
+     - flat timing of the closed and recovered pairs in both modes, ``make flat-timing`` and ``make flat-timing-recovery``
+   * - R-1.3-2
+     - Review: the 1.15 GHz grade's planned 5 ps advance lay under one tree level, past the read gates' enable slack less the margin, for a few ps of gain.
+     - serious
+     - No gate moves at 1.15 GHz; the SRAM window there is one level either side of the tree's own place.
+     - ``make GRADE=1150 clock-targets``
+   * - R-1.3-3
+     - Review: the SRAM write data's need was worked at SS against an FF figure that the hold-cell record contradicts (52.9 ps of data path, not 23).
+     - minor
+     - The plan works it at FF from the record's terms: 35 ps at SS is 21 ps at FF, which leaves the mean path about 15 ps past the margin.
+     - ``make hold-cells`` on the new layouts
+   * - R-1.3-4
+     - Review: the stated means left the 1.15 GHz hold cells above half of release 1.2's area, and at 1.06 GHz LVT and SLVT hold cells on ``tex_data`` leaked more than the whole leakage bound.
+     - serious
+     - Hold repair in RVT only; the remaining gap at 1.15 GHz is listed in ``signoff/pending`` until a layout closes it.
+     - ``make hold-cells`` of both grades
+   * - R-1.3-5
+     - Review: the 35 ps skew bound could not hold while gated register groups (fill, request, crossbar control) stayed 27 to 40 ps after the mean.
+     - serious
+     - At 1.06 GHz every clock gate but the SRAMs' is aimed at the top's mean after the tree.
+     - ``make clock-targets``
+   * - R-1.3-6
+     - Review: the 1.15 GHz insertion delay at TT and FF came from routed wire that the better estimates remove, so a tree of cells cannot meet all three corners of release 1.2.
+     - serious
+     - The root buffers are sized to SS and FF together; what remains at 1.15 GHz is listed in ``signoff/pending`` with its figures.
+     - ``make GRADE=1150 clock-targets``
+   * - R-1.3-7
+     - Review: the group bounds were not tied to the routed database, where two groups may drift 10 ps each way from the tree stage's estimate.
+     - minor
+     - Every clock target is checked flat on the routed pair with sign-off's extraction; the drift bound stays at 10 ps, against 4 to 8 ps measured.
+     - ``make clock-targets``
+   * - R-1.3-8
+     - Review: the ``tex_data`` cells' cause was given as the tiles' budget views, which the hold-cell record contradicts (31.7 ps left under them at 1.06 GHz), and raising the tile's output budget by all its slack would leave the tile under its own margin.
+     - minor
+     - The plan gives the cause as the repair on the global routes, now done once on the routed tree's estimate; a raised budget was tried by 10 ps and taken back (``runs/clock_plan.rst``).
+     - ``make hold-cells``
+   * - R-1.3-9
+     - Review: the timing margins were not derived again for the tiles on the top's mean, which takes the fourth row of "Timing margins" from 10.6 and 17.7 ps to at most 5 ps.
+     - minor
+     - Open: the margins stay as derived until a routed pair on the plan measures the row.
+     - ``make flat-timing-recovery``
+   * - R-1.3-10
+     - Review: figures that the plan rested on (the SRAM window, the TT and FF insertion delays) were only referred to, and the SRAM-derived figures were not marked as estimates.
+     - minor
+     - The plan states the window and every insertion delay and marks the SRAM's figures as estimates from its typical view.
+     - ``python3 flow/scripts/check_rst.py doc``

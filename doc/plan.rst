@@ -659,17 +659,126 @@ The longest planned path is an SRAM read from the outermost SRAM's pins to the f
 
 The SRAMs need 50 ps of hold on their inputs at the fast corner, which takes about five delay buffers an input in the SRAM channels.
 
-Clocking and scan
------------------
+Clock plan
+----------
 
-The top's clock tree runs from the south-centre port along the spine to the SRAM clock pins, the spine's registers and each tile's clock pin, and it allows for the insertion delay in the tile's timing view.
-The SRAM clock pins hang on the register tree, not on a tree of their own.
-Each SRAM's write clock is gated by fill valid and its read clock by read activity, and the pipeline stages are gated by their valid bit and the hold.
-Every clock gate takes ``scan_en`` as its test enable.
+The macro has one clock, ``clk``, which enters at the centre of the south edge.
+The top's tree drives three groups of sinks: the top's own 2,591 flip-flops, the eight tiles' clock pins, behind each of which the tile's own tree drives 2,015 flip-flops, and the sixteen clock gates of the SRAMs, each of which drives one SRAM clock pin and, on the read side, the seven ``last_line`` flip-flops of its SRAM.
+The plan puts the first two groups on one target arrival, the macro's insertion delay, and at 1.06 GHz puts the third a fixed distance ahead of it.
+
+.. list-table:: Clock targets (ps from ``clk``; SS unless named)
+   :header-rows: 1
+
+   * - target
+     - 1.06 GHz
+     - 1.15 GHz
+     - bound
+   * - mean over the top's own flip-flops (the insertion delay) at SS, TT and FF
+     - 312.5, 232.2, 187.7
+     - 319.4, 243.1, 201.1
+     - within 5 ps
+   * - mean over all flip-flops against the top's own, SS and FF
+     - 0
+     - 0
+     - within 5 ps
+   * - skew over all flip-flops but the 56 on the SRAM gates
+     - at most 35
+     - at most 35
+     -
+   * - SRAM clock pins, from the top's mean
+     - -55 to -15
+     - -20 to +20
+     -
+   * - ``last_line`` flip-flops behind the SRAM read gates, from the top's mean
+     - -20 to +20
+     - -20 to +20
+     -
+   * - each group's routed mean against the tree stage's estimate, SS and FF
+     - within 10
+     - within 10
+     -
+
+The insertion delays are release 1.2's, so that the chip's tree needs no change (:doc:`integration`, "Clock").
+All targets are checked flat on the routed pair with sign-off's extraction (``make clock-targets``, ``flow/targets.mk``), the last one on the layout's own balance reports of the tree stage and the final database.
+
+Tiles
+~~~~~
+
+In release 1.2 a ``BUFx4`` on each tile's clock pin put the tiles' flip-flops 25 ps after the top's own at SS and 15 ps at FF, on purpose, to give ``tex_ready`` and the SRAM read bus into the tiles more setup.
+On release 1.2's routed 1.06 GHz top the read bus into the far tiles kept 154 to 161 ps at SS, and 33 to 40 ps at 1.15 GHz (the layout's own timing with the tiles' views), so the buffer goes.
+The tree builder balances each tile's clock pin with the insertion delay in the tile's view.
+What is left after the gates move (below) is taken up by the size and flavour of the four buffers that drive only tile clock pins: the tree stage tries each of eight cells on them and keeps the one that brings the tiles' flip-flops nearest the top's mean at SS and FF (``trim_tile_branch``, report ``4_cts.tile_branch.rpt``).
+A tile's flip-flops are counted at its pin's arrival plus the tile's insertion delay at the pin's slew, midway between the shortest and longest clock tree path of its view (125 to 160 ps at SS over the view's range of slews); on layout 12 of ``runs/clock_plan.rst`` that midpoint read 137.1 ps at SS against 135.9 ps flat.
+Likewise the root buffer, then the two buffers it drives, take in turn the cell that brings the top's mean nearest the insertion delay at SS and FF (``trim_insertion``, report ``4_cts.insertion.rpt``).
+The gates, the root and the tiles' branch are set on a global route of the whole design, whose estimate reads the routed tree within about 4 ps, where the placement's estimate read it 7 to 17 ps early at SS and by different amounts on different branches.
+TT is not aimed at, since it lies between the two.
+From the global routes on, the tree's buffers and gates are kept out of every repair (``freeze_clock_tree``), so that the routed tree is the one the tree stage estimated.
+
+Clock gates
+~~~~~~~~~~~
+
+An SRAM samples its inputs with 50 ps of hold, from a typical view that serves every corner, so the figures that rest on it are estimates.
+In release 1.2 the SRAM clock pins saw the clock 26 to 34 ps after the registers that feed them, and that offset, not the hold time itself, made most of the SRAM inputs' hold cells (``runs/hold_cells_1_2.rst``: at 1.06 GHz the write data's mean path of 52.9 ps against 50.0 ps of hold, 28.8 ps of offset and the 10 ps margin).
+With the SRAM's pin 21 ps ahead of its launching register at FF, which is 35 ps at SS, the mean write-data path keeps about 15 ps past the margin.
+
+Each gate's clock pin moves with its SRAM's pin, so every endpoint that the gate's enable or its clock reaches pays for the move in setup: the enable, the SRAM's inputs and the ``last_line`` flip-flops' inputs.
+At 1.06 GHz these kept at least 116.1 ps (read gates) and 229.8 ps (write gates) on release 1.2's routed top at SS in the layout's own timing, from a position 26 to 34 ps late, so a move of about 70 ps leaves more than the 25 ps layout margin.
+The plan takes the SRAM pins 35 ps ahead of the top's mean at 1.06 GHz.
+At 1.15 GHz the read gates' enables kept 19.1 ps in the layout's own timing and 29.2 ps in sign-off (``u_hold.entered`` into ``g_ram[6].u_ram.u_read_gate``), which leaves no room for an advance past the 15 ps margin, and the read bus has enough setup without one, so the grade's SRAM pins are balanced to the mean.
+
+The SRAM pins go ahead by the tree builder's own balancing: the tree stage reads a copy of the SRAM's view whose clock pins carry a clock tree path of the planned advance (``sram_tree_view`` in ``flow/top/clock.tcl``), so that the builder treats each SRAM pin as a macro whose registers sit that much behind it and brings the pin that much earlier.
+Only the tree stage reads the copy; every later stage, the checks and sign-off read the kit's view.
+The ``last_line`` flip-flops behind each read gate are balanced by the builder to the top's mean as before, so their path into ``raddr_in`` now launches about 35 ps after the SRAM samples and keeps its hold without delay cells.
+Moving the SRAM gates up the tree by hand instead (layouts 5 to 13 in ``runs/clock_plan.rst``) landed the pins 15 to 60 ps from their aim and loaded the upper nets with the gates' long wires, which put the top's registers behind those nets up to 45 ps late.
+
+Every other clock gate of the top is then moved up the tree, by hand, to the net whose arrival brings the registers behind it nearest the top's mean (``advance_clock_gates``, report ``4_cts.clock_gates.rpt``).
+In release 1.2 the registers behind the fill and request input gates sat 27 to 39 ps after the mean, where each input's minimum delay of 0 ps counts from, and those behind the crossbar's control gates up to 40 ps after it, past the skew bound.
+The move only goes up the tree, one level of 15 to 25 ps at SS at a time, so a gate whose registers already lie at or before the mean stays.
+
+Estimates and layers
+~~~~~~~~~~~~~~~~~~~~
+
+Clock nets route on M4 to M7, and the tree builder gives its upper levels a non-default rule of double spacing.
+The tree is built on the placement's estimate with M5's resistance for clock wires, as in release 1.2.
+From the tree on, every stage estimates wires from the platform's extraction rules, which foretell sign-off's extraction.
+In release 1.2 the global-route stage read the tree about 50 ps later than the routed tree at SS (365 against 315 ps on the top's registers), rebalanced the tree to that estimate and repaired hold on it, and the routed tree came out with three times the skew that the tree stage had estimated.
+On the rules' estimates the tree stage and the global-route stage read the tree within a few ps of its routed arrival, so the tree is no longer rebalanced after the tree stage.
+
+Hold
+~~~~
+
+Hold is repaired once, on the global routes, where the estimate is that of the routed tree, instead of on the placement and again on the global routes.
+The repair uses RVT cells only, the kit's delay cells (``HB1xp67`` to ``HB4xp67``) included, which the layout otherwise keeps out with the other thin cells, so that no LVT or SLVT hold cell is locked in by recovery's rule that keeps the flavours on the tiles' paths.
+Per picosecond at FF an ``HB4xp67_ASAP7_75t_R`` takes about 0.7 of a ``BUFx2``'s area and a sixth of its leakage.
+
+.. list-table:: Release 1.2's hold cells and the means of this plan (``runs/hold_cells_1_2.rst``)
+   :header-rows: 1
+
+   * - endpoint group
+     - cause in release 1.2
+     - means
+   * - ``u_fill.write_data`` and ``u_request.entry*_data`` behind ``fill_data`` and ``req_data``
+     - the registers sit 27 to 39 ps after the mean that the inputs' minimum delay of 0 ps counts from
+     - their gates on the mean, delay cells for the rest
+   * - SRAM inputs
+     - the SRAM pins 26 to 34 ps after their launching registers, against 50 ps of hold
+     - at 1.06 GHz the SRAM pins 35 ps ahead, delay cells for the rest
+   * - ``tex_data`` outputs
+     - not needed on the tiles' own views; added on the global routes
+     - one hold repair on accurate clock estimates, RVT delay cells
+   * - scan inputs of the top's registers
+     - shift-mode hold with ``scan_en`` free
+     - delay cells
+
+The fixed input allowance of the 1.15 GHz grade goes: with the tiles' flip-flops on the top's mean, flat timing and the top's own timing count the inputs from the same mean.
+
+Scan
+~~~~
 
 Full scan uses the kit's scan flip-flops, whose QN output inverts the chain at every flip-flop.
 Each tile has two chains and the top four of its own, which makes 20 at the ports (tile ``t`` uses ``scan_in[4+2t+1:4+2t]``).
 Chains are stitched by location after global placement, and scan shift runs at 100 MHz with every clock gate open.
+Every clock gate takes ``scan_en`` as its test enable.
 
 Power
 -----
@@ -743,7 +852,7 @@ The disagreements were measured on the rebuilt pair (runs 15 to 18 in ``runs/REA
 
 At 1.15 GHz the tile keeps the same margins, and the top keeps 33 ps of setup instead of 25 ps.
 The fourth row is larger there: flat timing read ``req_valid`` into the request queue's clock gates 17.7 ps later than the top's own timing, against 10.6 ps at 1.06 GHz, and the recovered top first came out at +9.6 ps flat with the 25 ps margin (``make flat-timing-recovery`` on the grade's pair).
-The same term also binds the closed top at this grade, whose layout takes it as an input allowance (see "The 1.15 GHz grade").
+The same term also bound release 1.2's closed top at this grade, whose layout took it as an input allowance (see "The 1.15 GHz grade"); with the tiles on the top's mean ("Clock plan") the term is at most 5 ps, and the margins will be derived again from the first pair laid out so.
 The 1.15 GHz tile's own repair aims 20 ps past the clock, so its register paths keep 14.5 ps after recovery, over the 10 ps that flat timing asks for.
 
 The fourth row needs a word.
@@ -830,7 +939,6 @@ The classes and what the grade does about each are below.
      - top repair 15 ps past the clock
 
 The top keeps its floorplan: the SRAMs' places, the spine and the tiles' pins do not move, since the classes above close without it.
-The clock tree keeps one buffer on each tile's clock pin, as in the 1.06 GHz grade.
 Scan stays at 100 MHz in shift mode and is timed as before.
 
 A margin of 15 ps at the top and 20 ps at the tile keeps the miss that repair starts from under 4% of the period, which is where the layout tool's repair closes best, while the recovered pair still keeps the 10 ps that flat timing asks for.
@@ -838,10 +946,10 @@ A margin of 15 ps at the top and 20 ps at the tile keeps the miss that repair st
 The top's input paths take more than that margin, for the reason that the fourth row of the table under "Timing margins" gives.
 At 870 ps the tiles' registers see the clock 22 ps after the top's own on average, so flat timing counts every input from a register clocked 22.2 ps later than the one of the top's own timing (mean arrivals of 320.3 and 298.1 ps at SS on the pair laid out from afa7ae6, ``make flat-timing-recovery``), and that pair read ``req_valid`` into the request queue's clock gates at +4.1 ps flat against the bound of 10 ps.
 A margin of 30 ps on every path instead of 15 ps was tried once, and cost the SRAM read bus into the far tiles 65 ps (``runs/release_1_2.rst``).
-The top's stages from the clock tree to the final database therefore read every input's latest arrival 22 ps later than the constraints give (``input_allowance`` in ``flow/top/settings_1150.tcl``, applied in ``flow/top/clock.tcl``), so that their repairs keep the 15 ps margin on the input paths as flat timing counts them; earliest arrivals, outputs, the views, sign-off and every check read the constraints as given, and the 1.06 GHz grade takes no allowance.
+Release 1.2's top stages from the clock tree to the final database therefore read every input's latest arrival 22 ps later than the constraints give (``input_allowance`` in ``flow/top/settings_1150.tcl``, applied in ``flow/top/clock.tcl``), so that their repairs keep the 15 ps margin on the input paths as flat timing counts them; earliest arrivals, outputs, the views, sign-off and every check read the constraints as given, and the 1.06 GHz grade takes no allowance.
 On the pair laid out so (commit a433b4b), the mean arrivals were 307.4 ps over all registers and 284.8 ps over the top's own, 22.6 ps apart, and flat timing of the recovered pair gave +13.9 ps of setup on the same path.
 The offset follows each layout's clock tree, though: on the pair laid out from 3c06a32 the top's own registers came out on the routed wires at 319.4 ps, the tiles' at 319.5 ps, so the allowance held the input paths 22 ps tighter than flat timing needed there, and that top took 20.7% SLVT against 6.2% (``runs/release_1_2.rst``).
-An allowance measured from each layout's own clock arrivals after the tree, in place of the fixed 22 ps, is open.
+The clock plan puts the tiles' registers on the top's mean instead, and the allowance is gone ("Clock plan").
 ``scan_en``, which only the layout's repairs time in functional mode, has a budget of 300 ps in the grade's tile constraints, because at the reset's budget its paths to the clock gates' SE pins missed 870 ps by 50 ps and took the repair's effort from the functional paths.
 
 RTL freeze

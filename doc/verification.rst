@@ -91,7 +91,7 @@ The equivalence checker alone, on the whole lane from reset, gave no answer in 6
 The two checks in ``tb/tfu_bind_checks.sv`` are bound to the SRAM macro and to the kit's clock gate.
 These cells keep their names in the RTL, in the flattened RTL of the mutant runs and in netlists.
 The checks read the bench's clock, reset and cycle model, which the bench already compares with ``req_ready`` and ``tex_valid``.
-The clock-gate check follows :doc:`plan`, "Clocking and scan".
+The clock-gate check follows :doc:`plan`, "Clock plan".
 The lane controls' gates open only for a pass, and the pass register's data gate only when a pass issues.
 The read check covers all eight SRAMs and follows :doc:`plan`, "Hold and output buffer", together with review finding R1.
 The SRAM model enforces the same rule.

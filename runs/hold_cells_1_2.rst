@@ -2,7 +2,7 @@ Hold cells of release 1.2's top
 ===============================
 
 The top's own logic in release 1.2 holds 7,546 hold buffers at 1.06 GHz and 8,313 at 1.15 GHz, all of them added by the layout's hold repair (``hold<N>``) and none a delay cell (``HB*``).
-The next release must bring their total area and their leakage at TT down to at most half of release 1.2's in each grade, so we first sorted every one of them by the endpoint it delays and by what makes that endpoint need the delay.
+The next release must bring their total area and their leakage at TT down to at most half of release 1.2's in each grade, so every one of them was first sorted by the endpoint it delays and by what makes that endpoint need the delay.
 The sort was run on the databases rebuilt from commit 5b365e4 of main, whose layout scripts equal release 1.2's (e8060f6), in ``build/`` and ``build/1150/``, with the script of commit 9a48487:
 
 .. code-block:: sh
@@ -15,7 +15,7 @@ How the cells are sorted
 
 ``flow/scripts/hold_cells.tcl`` loads the recovered top (``tfu/7_recovery.def`` with sign-off's extraction ``7_recovery.rcx.spef``), the recovered tile's views, the SRAM's view and the grade's functional constraints with propagated clocks, as flat timing reads them.
 ``scan_en`` is left free, as the layout's hold repair sees it, so that the scan paths are timed too.
-From every hold cell we follow the buffer chain forward to the first pins that are no hold cell's input (the chain ends), and take the worst hold path through each chain end at FF and at SS.
+From every hold cell the script follows the buffer chain forward to the first pins that are no hold cell's input (the chain ends), and takes the worst hold path through each chain end at FF and at SS.
 A cell counts once, for the chain end and corner with the least slack once the hold cells' own delay (input to output of each) is taken out of the path.
 The endpoint group comes from that path's endpoint: an SRAM or tile input by its bus, a pin of one of the top's own flip-flops, or an output port.
 A TT session gives each cell's leakage as ``report_power`` counts it, and the area is the cell's LEF size.
@@ -231,8 +231,8 @@ At 1.15 GHz leakage and area are spread like the cells, and the flip-flop D pins
 Not checked
 -----------
 
-We timed the functional constraints with ``scan_en`` free and did not time the shift constraints.
+The sort timed the functional constraints with ``scan_en`` free; the shift constraints were not timed.
 The tile's pins were judged against the recovered tile's own views, and the budget views were read in a side run only (``--tile-timing-views``).
 Each cell is judged by the worst path through its chain end, and the wires between the hold cells stay in the data path.
 For paths that launch at a tile's outputs, the tile's own clock tree sits in the data path, since the launch is read at the tile's clock pin.
-The check's failing case on release 1.2's own top (``make hold-cells-cases``) reads the build's recovered top, which must then still be release 1.2's.
+The check's failing case on release 1.2's own top reads a build of release 1.2 named by ``HOLD_RELEASE_DIR`` (``make hold-cells-release-case``); ``make hold-cells-cases`` runs on committed session reports of a few cells.

@@ -1,0 +1,145 @@
+Clock plan: the layouts that led to it
+======================================
+
+These are the layouts of the 1.06 GHz top that took the clock from release 1.2's tree to the plan in :doc:`../doc/plan` ("Clock plan"), each changing one or two things against the one before, with the tile and the rest of the flow as in release 1.2.
+Figures are flat on the routed closed pair with sign-off's extraction (``make flat-timing``), means of the clock arrival in ps at SS and FF, and the top's hold cells in its final database.
+The layouts were made one after another in one working build, so only the last of each series stands in a build, and its commit is named where it was committed.
+
+.. list-table:: 1.06 GHz top, closed pair
+   :header-rows: 1
+
+   * - layout
+     - change
+     - top's own, SS / FF
+     - tiles', SS / FF
+     - all, SS / FF
+     - hold cells
+     - flat setup / hold (ps)
+   * - release 1.2
+     - (rebuilt from 5b365e4)
+     - 312.6 / 187.7
+     - 337.8 / 202.5
+     - 334.3 / 200.5
+     - 7,546
+     - +24.7 / +9.7
+   * - 1
+     - no ``BUFx4`` on the tiles' clock pins
+     - 313.2 / 186.2
+     - 315.1 / 187.9
+     - 314.9 / 187.7
+     - 9,303
+     - +24.7 / +9.4
+   * - 2
+     - estimates from the extraction rules in every stage
+     - 298.6 / 186.3
+     - 296.7 / 181.8
+     - 296.9 / 182.4
+     - 6,357
+     - +24.7 / +10.4
+   * - 3
+     - tree built on M5's estimate, rules from the tree on
+     - 309.0 / 184.9
+     - 305.5 / 183.3
+     - 306.0 / 183.5
+     - 7,211
+     - +24.7 / +9.9
+   * - 5
+     - rules throughout, SRAM gates 35 ps up the tree, delay cells for hold
+     - 304.8 / 189.4
+     - 295.4 / 180.8
+     - 296.7 / 182.0
+     - 5,409
+     - +24.7 / -0.6
+   * - 7
+     - tree stage on global routes with the tree rebalanced there
+     - 317.7 / 192.2
+     - 303.1 / 184.4
+     - 305.1 / 185.5
+     - 6,330
+     - +24.7 / +1.5
+   * - 8
+     - as 3, SRAM gates moved, hold repaired on the global routes only
+     - 308.7 / 187.2
+     - 295.9 / 181.1
+     - 297.7 / 182.0
+     - 6,294
+     - +24.7 / +8.8
+   * - 11
+     - as 8, hold in RVT only, the tiles' branch buffers sized to the tiles' insertion
+     - 298.7 / 178.9
+     - 301.4 / 180.1
+     - 301.0 / 179.9
+     - 4,484
+     - +24.7 / +6.1
+   * - 12
+     - as 11, root buffers sized to the insertion delay, write gates 35 ps ahead, fill and request gates aimed at the mean
+     - 317.2 / 186.4
+     - 325.8 / 188.2
+     - 324.6 / 187.9
+     - 5,204
+     - +24.7 / +8.3
+   * - 13
+     - as 12, tiles' insertion read from their view at their pins' slew, every other gate aimed at the mean
+     - 317.0 / 186.8
+     - 313.8 / 186.2
+     - 314.3 / 186.3
+     - 5,302
+     - +24.7 / +9.2
+   * - 15
+     - as 13, SRAM pins ahead by the tree builder from a copy of the SRAM's view with a 35 ps clock tree path, tree frozen after the tree stage
+     - 331.7 / 196.8
+     - 327.7 / 195.0
+     - 328.3 / 195.2
+     - 5,360
+     - +24.7 / +10.4
+   * - 16
+     - as 15, the gates, the root and the tiles' branch set on a global route in the tree stage
+     - 304.9 / 185.1
+     - 304.1 / 186.6
+     - 304.3 / 186.4
+     - 4,956
+     - +24.7 / +9.2
+   * - 18
+     - as 16, the root and then its two buffers sized in turn from twelve cells, the tree kept out of the tree stage's own repairs
+     - 318.9 / 190.9
+     - 314.7 / 189.7
+     - 315.3 / 189.8
+     - 5,414
+     - +24.7 / +9.7
+
+What moved the figures
+----------------------
+
+The ``BUFx4`` on each tile's clock pin was worth 25 ps at SS on its own, and without it the tiles came within 2 ps of the top's registers at both corners (layout 1).
+Release 1.2's global-route stage read the tree some 50 ps late at SS on its gcell-centre estimate (365 against 315 ps at the top's registers), rebalanced the tree to that and repaired hold on it; with the extraction rules its estimate came within 1 to 2 ps of the routed tree (layout 2), and the rebalancing on the global routes now does nothing worth keeping (it was undone by its own judge in layout 2).
+Building the tree itself on the rules gave a tree 14 ps shorter at SS and 1 ps at FF (layout 2), which the insertion delay does not allow, so the tree is still built on M5's estimate (layout 3), and since layout 12 the root buffers are sized to bring the insertion back.
+Moving the SRAM gates up the tree adds their wires to upper nets, which delays the top's registers behind those nets against the tiles by some 10 ps (layouts 5 and 8); sizing the four buffers that drive only tile pins takes that up (layout 11).
+The tiles' insertion delay follows the slew at their clock pin, 125 to 160 ps at SS in their view, so the sizing reads it from the view at each pin's slew since layout 13, after layout 12's slower buffers left the tiles 7.4 ps late.
+Hold repaired once on the global routes with RVT delay cells took the hold cells from 612 to 301 um2 and their leakage from 3.09 to about 0.1 uW in layout 11.
+Layout 12 moved the fill and request gates and added hold cells on the paths out of those registers (5,204 cells, 353.8 um2); the skew over the registers off the SRAM gates was 60.6 ps at SS there, from the crossbar's control gates 40 ps late, which layout 13 aims at the mean with every other gate.
+In layout 13 the skew was still 75.8 ps: the SRAM gates, hung by hand on upper nets with long wires, slowed the registers behind those nets (the crossbar's ``lane_valid`` and the SRAMs' ``last_read`` up to 374 ps at SS), and the SRAM pins landed 15 to 60 ps from their aim.
+Layout 15 left the SRAM pins to the tree builder, with a clock tree path of 35 ps on the SRAM's clock pins in the tree stage's copy of its view: the pins came out 28 to 34 ps ahead at SS within 6 ps of each other, and the skew fell to 34.4 ps, but the tree was 19 ps long at SS, since the root's size was chosen on the placement's estimate, which read the routed tree 17 ps early there.
+Layout 16 sets the gates, the root and the tiles' branch on a global route of the whole design in the tree stage; the tree stage's estimate then read every group of the routed tree within 4.1 ps, and 15 of the 16 clock targets passed, the insertion delay at SS being 7.6 ps short, since the root took one of two cells 18 ps apart.
+Layouts 17 and 18 size the root and then its two buffers in turn from twelve cells, which brought the tree stage's estimate to 314.6 ps at SS and 187.4 ps at FF against the aim of 312.5 and 187.7 ps; routed and timed flat the top's mean came out 4.5 ps (layout 17) and 4.3 ps (layout 18) later than that estimate at SS, so the insertion delay at SS missed its 5 ps bound by 1.6 and 1.4 ps, and it is the one clock target of the 1.06 GHz grade still open.
+In layout 18 every group of the routed tree lay 2.9 to 3.5 ps before the tree stage's estimate, at both corners.
+
+Hold cells and leakage
+----------------------
+
+On layout 18 the top's hold cells are 5,433 delay cells and buffers, all RVT, 363.96 um2 and 0.184 uW at TT: 59.5% of release 1.2's area and 6.0% of its leakage (``make hold-cells``), against the bound of half of each.
+Of them, 1,636 (95 um2 on layout 16) sit on ``tex_data`` outputs that the tiles' own views do not need them on; the layout times the tiles with their budget views, which put each output's earliest change at the tile's minimum budget less the budget margin.
+The 1,551 on the fill and request input registers (128.5 um2 on layout 16) answer a clock offset of 26 ps at FF that the tree stage's estimate did not show, and the repair took the registers' hold about 18 ps past its 10 ps margin on average there and on the SRAM write data.
+Without the LVT and SLVT hold cells of release 1.2, the top's own cells leak 18.34 uW at TT after recovery (26.49 in release 1.2), so the macro's own cells leak 75.62 uW, under release 1.2's 83.76 uW.
+
+Layouts left out of the table
+-----------------------------
+
+Layout 4 set the SRAM gates' clock pins a latency of -35 ps for the tree builder to build as skew; the builder left them ideal instead (a latency on a gate's pin hides the tree behind it from the timer), so the gates are moved by hand after the tree.
+Layout 6 put a ``BUFx2`` on each tile's clock pin and an RVT root buffer: the tiles came out 29 ps late at SS, since a buffer there costs 30 to 50 ps at SS with the wire before the pin.
+Layout 9 shortened the tile's clock tree paths by 12.8 ps in the views that the top's layout reads, for the tree builder to aim the tiles' pins later: the tiles balance the whole tree, so the tree came out 26 ps shorter at SS with the tiles still 11 ps early, and hold failed by 10.5 ps at FF.
+Layout 10 was stopped before it was timed.
+
+Tile output budget
+------------------
+
+Raising the tile's minimum output budget of ``texel_*`` from -30 to -40 ps, within the tile's own 19.8 ps of hold slack there, was tried once on both grades' tiles: the 1.06 GHz tile, laid out again, failed its abstract's pin keep-out check (``scan_out[0]`` wire inside ``lane_word[76]``'s keep-out on M5), and the change was taken back.
