@@ -8,6 +8,35 @@ Both grades are built from the same RTL and have the same function, latency in c
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
 Release 1.2 is the released macro, in both speed grades.
+Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3").
+
+## Toward release 1.3
+
+Release 1.3 is to be a drop-in revision of either grade that takes back the hold cells and the 1.15 GHz top's SLVT that the clock skew cost, with the function, latency, outline, pins, port budgets, insertion delay and the form of the views unchanged.
+The clock plan is in [doc/plan.rst](doc/plan.rst), "Clock plan", with its review in [doc/design_review.rst](doc/design_review.rst) (R-1.2-1 to R-1.3-10), and the layouts that led to it in [runs/clock_plan.rst](runs/clock_plan.rst).
+Release 1.2's hold cells, sorted by endpoint and cause, are in [runs/hold_cells_1_2.rst](runs/hold_cells_1_2.rst), and its layout's spread under a changed placement density in [runs/robustness_1_2.rst](runs/robustness_1_2.rst).
+`make checks` now also holds each grade to the plan's clock targets (`make clock-targets`), to half of release 1.2's hold-cell area and leakage (`make hold-cells`) and to the grade's leakage targets (`make grade-targets`), and `make signoff` compares each grade's macro abstract with release 1.2's; `make robustness`, outside CI, lays out the grade's top twice more with the placement density 0.01 up and down and bounds the spread.
+Until the targets below are met, `make signoff` on the main branch reports those checks as failed; release 1.2 stays buildable from e8060f6.
+
+The working build of the main branch's layout (layout 18 of [runs/clock_plan.rst](runs/clock_plan.rst); own checks of both grades, no sign-off run yet) against release 1.2, with the plan's targets:
+
+| figure | 1.06 GHz, release 1.2 | 1.06 GHz, now | 1.15 GHz, release 1.2 | 1.15 GHz, now | target |
+| --- | --- | --- | --- | --- | --- |
+| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 318.9 / 236.6 / 190.9 | 319.4 / 243.0 / 201.1 | 320.1 / 236.8 / 190.6 | release 1.2's within 5 ps |
+| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -3.6 / -1.1 | +0.1 / -5.7 | +6.1 / +1.9 | within 5 ps |
+| skew off the SRAM gates at SS, flat (ps) | 44.3 | 28.3 | 55.3 | 48.9 | at most 35 |
+| routed tree against the tree stage, worst group (ps) | +14.1 | -3.5 | +14.1 | -4.2 | within 10 |
+| hold cells of the top, count / area (um2) | 7,546 / 611.8 | 5,433 / 364.0 (59.5%) | 8,313 / 700.4 | 5,831 / 417.5 (59.6%) | at most 50% of area |
+| hold cells' leakage at TT (uW) | 3.087 | 0.184 (6.0%) | 0.845 | 0.209 (24.8%) | at most 50% |
+| top's placed logic cells | 33,750 | 29,587 | 39,889 | 30,736 | reported |
+| SLVT, top's own cells, closed / recovered | 1.0 / 1.0% | 0.0 / 0.0% | 20.7 / 14.1% | 11.4 / 8.2% | 1.15 GHz: at most 10% closed |
+| top's own cells' leakage at TT, recovered (uW) | 26.49 | 18.34 | 185.67 | 64.92 | 1.15 GHz: at most 50 |
+| macro's own cells' leakage at TT, recovered (uW) | 83.76 | 75.62 | 359.65 | 238.91 | 83.76 / 224 |
+| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +9.9 | +17.2 / +7.8 | +17.2 / +6.0 | +10 / +5 |
+
+Met on the 1.06 GHz grade: 15 of the 16 clock targets (the insertion delay at SS is 1.4 ps past its bound), the macro's own leakage and every check that release 1.2 met among the own checks run here.
+Open on both grades: the hold cells' area (59.5% and 59.6% against 50%; on the `tex_data` outputs the layout pads the tiles' budget views, and the repair takes the input registers' hold about 18 ps past its margin), and at 1.15 GHz the insertion delay at TT and FF (a tree of buffers that meets SS comes out 6 and 10 ps short there, since release 1.2's figures at those corners came from routed wire that the tree stage did not foresee), the mean offset at SS (+6.1 ps), the skew (48.9 ps), the SLVT share (11.4%) and the top's own leakage (64.92 uW).
+The robustness check, the sign-off runs and the release run of the new layouts are still to come.
 
 ## Release 1.2
 
@@ -56,7 +85,7 @@ Its record, with the release's figures, is [runs/release.rst](runs/release.rst).
 
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, frozen at afe8bb7, the testbench with its coverage and mutant checks ([doc/verification.rst](doc/verification.rst)), constraints for both modes, levels and speed grades, both levels of both grades to GDS with scan, clock trees and views, leakage recovery of both levels with margins by plan, the tile port budgets from flat timing of the macro, the checks of timing in context, and the sign-off of all eight configurations.
 `signoff/pending` holds no row, and the project keeps no `tb/pending`.
-Open: what the "Release 1.2" section lists.
+Open: what the "Release 1.2" and "Toward release 1.3" sections list.
 
 ## Building and testing
 
