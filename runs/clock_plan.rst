@@ -128,8 +128,80 @@ Hold cells and leakage
 
 On layout 18 the top's hold cells are 5,433 delay cells and buffers, all RVT, 363.96 um2 and 0.184 uW at TT: 59.5% of release 1.2's area and 6.0% of its leakage (``make hold-cells``), against the bound of half of each.
 Of them, 1,636 (95 um2 on layout 16) sit on ``tex_data`` outputs that the tiles' own views do not need them on; the layout times the tiles with their budget views, which put each output's earliest change at the tile's minimum budget less the budget margin.
+Before the global-route stage's hold repair, the ``tex_data`` outputs keep at least 12.4 ps of hold at FF on the budget views, over the 10 ps margin (a session of the stage's own steps on layout 18), so why the repair pads them is not found yet.
 The 1,551 on the fill and request input registers (128.5 um2 on layout 16) answer a clock offset of 26 ps at FF that the tree stage's estimate did not show, and the repair took the registers' hold about 18 ps past its 10 ps margin on average there and on the SRAM write data.
 Without the LVT and SLVT hold cells of release 1.2, the top's own cells leak 18.34 uW at TT after recovery (26.49 in release 1.2), so the macro's own cells leak 75.62 uW, under release 1.2's 83.76 uW.
+
+Robustness of layout 18
+-----------------------
+
+``make robustness`` laid out layout 18's 1.06 GHz top twice more, with the placement density 0.01 up and down (commit 729bceb's flow).
+The clock and the hold cells held: the hold cells stayed within 5,433 to 5,637 and 364 to 384 um2.
+Setup repair did not: with the density down the top took 5,500 more logic cells, 5.8% SLVT and 135% more own leakage after recovery, which fails the check as release 1.2's flow did (``runs/robustness_1_2.rst``); the spread lies in setup repair rather than in the clock, and the stage that widens it has not been traced yet.
+
+.. list-table:: Robustness of the top's layout, 1.06 GHz
+   :header-rows: 1
+
+   * - figure
+     - release
+     - density_up
+     - density_down
+   * - place_density
+     - 0.60
+     - 0.61
+     - 0.59
+   * - worst setup, 6_final (ps)
+     - +47.7
+     - +87.1
+     - +43.2
+   * - worst hold, 6_final (ps)
+     - +9.7
+     - +10.0
+     - +8.1
+   * - worst setup, 7_recovery (ps)
+     - +27.5
+     - +27.1
+     - +27.0
+   * - worst hold, 7_recovery (ps)
+     - +9.9
+     - +10.0
+     - +9.7
+   * - own logic cells, 6_final
+     - 29,587
+     - 29,577
+     - 35,089
+   * - RVT / LVT / SLVT, 6_final (%)
+     - 75.4 / 24.6 / 0.0
+     - 76.8 / 23.2 / 0.0
+     - 75.0 / 19.2 / 5.8
+   * - RVT / LVT / SLVT, 7_recovery (%)
+     - 83.4 / 16.6 / 0.0
+     - 84.2 / 15.8 / 0.0
+     - 84.0 / 11.3 / 4.7
+   * - hold cells, 6_final
+     - 5,433
+     - 5,588
+     - 5,637
+   * - hold cell area, 6_final (um2)
+     - 364.0
+     - 366.7
+     - 384.3
+   * - own leakage at TT, 6_final (uW)
+     - 20.30
+     - 14.92
+     - 47.26
+   * - own leakage at TT, 7_recovery (uW)
+     - 18.34
+     - 13.12
+     - 43.16
+   * - leakage against the release, 7_recovery
+     - -
+     - -28.5%
+     - +135.3%
+   * - verdict
+     - release
+     - PASS
+     - FAIL
 
 Layouts left out of the table
 -----------------------------

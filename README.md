@@ -36,7 +36,7 @@ The working build of the main branch's layout (layout 18 of [runs/clock_plan.rst
 
 Met on the 1.06 GHz grade: 15 of the 16 clock targets (the insertion delay at SS is 1.4 ps past its bound), the macro's own leakage and every check that release 1.2 met among the own checks run here.
 Open on both grades: the hold cells' area (59.5% and 59.6% against 50%; on the `tex_data` outputs the layout pads the tiles' budget views, and the repair takes the input registers' hold about 18 ps past its margin), and at 1.15 GHz the insertion delay at TT and FF (a tree of buffers that meets SS comes out 6 and 10 ps short there, since release 1.2's figures at those corners came from routed wire that the tree stage did not foresee), the mean offset at SS (+6.1 ps), the skew (48.9 ps), the SLVT share (11.4%) and the top's own leakage (64.92 uW).
-The robustness check, the sign-off runs and the release run of the new layouts are still to come.
+`make robustness` on the 1.06 GHz top held the clock and the hold cells (5,433 to 5,637) but not setup repair: with the placement density 0.01 lower the top's own leakage rose 135% and its SLVT to 5.8%, as release 1.2's flow did ([runs/clock_plan.rst](runs/clock_plan.rst)); the 1.15 GHz grade's robustness, the sign-off runs and the release run of the new layouts are still to come.
 
 ## Release 1.2
 
