@@ -7,3 +7,12 @@ source [file join [file dirname [info script]] pnr_hooks.tcl]
 proc hook_estimate_rules {} {
   set_extraction_rules_file -flow [extraction_rules]
 }
+
+# Hold repair pads only the ends that miss the margin. Without
+# -hold_missed_only the repair went on padding ends that already met it
+# once one end could not reach it, and took the tex_data outputs from
+# 13 to 22 ps of hold to 39 to 46 ps: 5,398 cells where 1,806 met the
+# same margin (layout 18's global-route stage, runs/clock_plan.rst).
+proc hook_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
