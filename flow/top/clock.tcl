@@ -14,7 +14,9 @@ proc repair_hold_both_modes {} {
   free_case_ports $::case_free_ports
   set_dont_use [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
   unset_dont_use [get_lib_cells $::hold_cells]
-  repair_timing -hold -hold_margin $::hold_margin
+  if {![run_hook repair_hold $::hold_margin]} {
+    repair_timing -hold -hold_margin $::hold_margin
+  }
   unset_dont_use [get_lib_cells *_ASAP7_75t_L]
   set_dont_use [get_lib_cells [concat $::dont_use $::hold_cells]]
   read_top_constraints_after_tree
@@ -309,7 +311,9 @@ proc trim_tile_branch {corners} {
 #
 # The root buffer, then the two buffers it drives, take in turn the cell
 # among root_trim_cells that brings the mean over the top's own registers
-# nearest the macro's planned insertion delay (clock_insertion, by corner).
+# nearest the macro's planned insertion delay (clock_insertion, by corner),
+# less what flat timing of the routed pair adds to the tree stage's
+# estimate (clock_estimate_offset).
 proc trim_insertion {corners} {
   set root [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]
   if {[llength $root] != 1} {
@@ -323,7 +327,7 @@ proc trim_insertion {corners} {
     }
   }
   set channel [open [report_file 4_cts.insertion.rpt] w]
-  puts $channel "aim: $::clock_insertion"
+  puts $channel "insertion delay: $::clock_insertion, less the estimate's offset: $::clock_estimate_offset"
   puts $channel [format "%-12s %-24s %s" buffers cell [join [lmap corner $corners {format "%12s" ${corner}_mean_ps}]]]
   foreach {label buffers} [list root [list $root] branches $branches] {
     set best ""
@@ -338,7 +342,8 @@ proc trim_insertion {corners} {
       foreach corner $corners {
         set mean [own_register_arrival $corner]
         lappend means $mean
-        set error [expr {$error + abs($mean - [dict get $::clock_insertion $corner])}]
+        set aim [expr {[dict get $::clock_insertion $corner] - [dict get $::clock_estimate_offset $corner]}]
+        set error [expr {$error + abs($mean - $aim)}]
       }
       puts $channel [format "%-12s %-24s %s" $label $cell [join [lmap mean $means {format "%12.1f" $mean}]]]
       if {$error < $best_error} {

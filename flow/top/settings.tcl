@@ -168,6 +168,10 @@ set tile_branch_cells {
 # "Clock"), and the cells that the root and the two buffers it drives may
 # take to keep it
 set clock_insertion {SS 312.5 FF 187.7}
+# Flat timing of the routed pair read the top's mean 4.5, 4.3 and 4.1 ps
+# later at SS and 3.5 ps later at FF than the tree stage's estimate on
+# layouts 17, 18 and 20 (runs/clock_plan.rst)
+set clock_estimate_offset {SS 4.3 FF 3.5}
 set root_trim_cells {
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
@@ -176,10 +180,12 @@ set root_trim_cells {
 # Delay cells that hold repair may use
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Repair after the tree. The SRAMs' 50 ps hold on every input comes from
-# their view, so the margin is the same as the tile's.
+# Repair after the tree. Hold repair pads only the ends that miss its
+# margin, so those ends sit at the margin, and on the recovered pair of
+# layout 19 (runs/clock_plan.rst) flat timing read one of them 6 ps under
+# it at FF; 13 ps keeps the 5 ps that flat timing asks for.
 set repair_corners {SS FF}
-set hold_margin 10
+set hold_margin 13
 
 # scan_en is held at 0 in the functional constraints. The repairs after the
 # tree see it free, so that shift paths get their hold buffers too.
