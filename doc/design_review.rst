@@ -177,8 +177,8 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
    * - R-1.2-1
      - The top's own cells held 7,546 hold buffers at 1.06 GHz and 8,313 at 1.15 GHz, a fifth of its placed cells, where the plan expected about 3,200 on the SRAM inputs. Sorted by endpoint and cause (``runs/hold_cells_1_2.rst``), most sat behind ``fill_data`` and ``req_data`` on input registers clocked 27 to 39 ps after the mean that the inputs' minimum delay counts from, and on SRAM inputs whose clock pins came 26 to 34 ps after their launching registers; 1,585 and 1,410 on ``tex_data`` were not needed on the tiles' own views.
      - serious
-     - :doc:`plan`, "Clock plan": hold repaired once on the global routes, in RVT with the kit's delay cells; at 1.06 GHz the SRAM gates 35 ps ahead of the top's mean and every other gate aimed at the mean.
-     - ``make hold-cells`` against release 1.2's area and leakage (half of each); layouts 11 to 13 in ``runs/clock_plan.rst``
+     - :doc:`plan`, "Clock plan": hold repaired once on the global routes, in RVT with the kit's delay cells, padding only the ends that miss its margin of 13 ps; at 1.06 GHz the SRAM pins 35 ps ahead of the top's mean and every other gate aimed at the mean.
+     - ``make hold-cells`` against release 1.2's area and leakage (half of each); layouts 11 to 21 in ``runs/clock_plan.rst``
    * - R-1.2-2
      - The tiles' registers and the top's own were clocked apart by whatever the tree gave: 22.2 ps at SS on the 1.15 GHz pair of afa7ae6, 21.7 ps on the 1.06 GHz release, 0.1 ps on the released 1.15 GHz top, whose own registers spread over 55.3 ps at SS where the tree stage had estimated 15.7 ps; the fixed input allowance of 22 ps held the 1.15 GHz top's inputs 22 ps tighter than flat timing needed.
      - serious
@@ -212,7 +212,7 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
    * - R-1.3-4
      - Review: the stated means left the 1.15 GHz hold cells above half of release 1.2's area, and at 1.06 GHz LVT and SLVT hold cells on ``tex_data`` leaked more than the whole leakage bound.
      - serious
-     - Hold repair in RVT only; the remaining gap at 1.15 GHz is listed in ``signoff/pending`` until a layout closes it.
+     - Hold repair in RVT only, padding only the ends that miss its margin, which also took the area to a quarter of release 1.2's at 1.06 GHz.
      - ``make hold-cells`` of both grades
    * - R-1.3-5
      - Review: the 35 ps skew bound could not hold while gated register groups (fill, request, crossbar control) stayed 27 to 40 ps after the mean.
@@ -222,7 +222,7 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
    * - R-1.3-6
      - Review: the 1.15 GHz insertion delay at TT and FF came from routed wire that the better estimates remove, so a tree of cells cannot meet all three corners of release 1.2.
      - serious
-     - The root buffers are sized to SS and FF together; what remains at 1.15 GHz is listed in ``signoff/pending`` with its figures.
+     - The root buffers are sized to SS and FF together; what remains at 1.15 GHz stays open with its figures (README, "Toward release 1.3").
      - ``make GRADE=1150 clock-targets``
    * - R-1.3-7
      - Review: the group bounds were not tied to the routed database, where two groups may drift 10 ps each way from the tree stage's estimate.

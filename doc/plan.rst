@@ -750,6 +750,9 @@ Hold
 Hold is repaired once, on the global routes, where the estimate is that of the routed tree, instead of on the placement and again on the global routes.
 The repair uses RVT cells only, the kit's delay cells (``HB1xp67`` to ``HB4xp67``) included, which the layout otherwise keeps out with the other thin cells, so that no LVT or SLVT hold cell is locked in by recovery's rule that keeps the flavours on the tiles' paths.
 Per picosecond at FF an ``HB4xp67_ASAP7_75t_R`` takes about 0.7 of a ``BUFx2``'s area and a sixth of its leakage.
+The repair pads only the ends that miss its margin.
+Left to pad ends that already met the margin, it went on doing so once one end could not reach it, and took the ``tex_data`` outputs from 13 to 22 ps of hold to 39 to 46 ps, with 5,398 cells where 1,806 met the same margin (layout 18 of ``runs/clock_plan.rst``).
+Since the ends then sit at the margin, the top's hold margin is 13 ps instead of 10: on layout 19, with 10 ps, flat timing of the recovered pair read one scan path 6 ps under it at FF, 1 ps under its bound of 5 ps.
 
 .. list-table:: Release 1.2's hold cells and the means of this plan (``runs/hold_cells_1_2.rst``)
    :header-rows: 1
@@ -764,8 +767,8 @@ Per picosecond at FF an ``HB4xp67_ASAP7_75t_R`` takes about 0.7 of a ``BUFx2``'s
      - the SRAM pins 26 to 34 ps after their launching registers, against 50 ps of hold
      - at 1.06 GHz the SRAM pins 35 ps ahead, delay cells for the rest
    * - ``tex_data`` outputs
-     - not needed on the tiles' own views; added on the global routes
-     - one hold repair on accurate clock estimates, RVT delay cells
+     - not needed on the tiles' own views or their budget views; added on the global routes past the margin
+     - one hold repair that pads only the ends that miss its margin
    * - scan inputs of the top's registers
      - shift-mode hold with ``scan_en`` free
      - delay cells
@@ -799,7 +802,7 @@ The grid over the SRAM cluster is sized for that larger figure.
 Timing margins
 --------------
 
-Both levels repair hold to 10 ps at every corner loaded, and the top repairs setup to 25 ps past the clock.
+The tile repairs hold to 10 ps and the top to 13 ps at every corner loaded (see "Clock plan", "Hold"), and the top repairs setup to 25 ps past the clock.
 Without that setup margin the SRAM read bus to the far tiles closed at under 1 ps, which would have left nothing for leakage recovery.
 
 Leakage recovery then spends slack down to a margin at each level.

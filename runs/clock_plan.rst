@@ -106,6 +106,13 @@ The layouts were made one after another in one working build, so only the last o
      - 315.3 / 189.8
      - 5,414
      - +24.7 / +9.7
+   * - 21
+     - as 18, hold repair padding only the ends that miss its margin of 13 ps, the root sized against the estimate's measured offset
+     - 309.4 / 187.0
+     - 304.9 / 185.6
+     - 305.5 / 185.8
+     - 1,968
+     - +24.7 / +4.4
 
 What moved the figures
 ----------------------
@@ -126,10 +133,20 @@ In layout 18 every group of the routed tree lay 2.9 to 3.5 ps before the tree st
 Hold cells and leakage
 ----------------------
 
+Layout 19 has the hold repair pad only the ends that miss its margin.
+On layout 18's global routes, before its hold repair, the ``tex_data`` outputs kept 13.7 to 22.9 ps of hold at FF, over the 10 ps margin, and the repair reached the margin everywhere but one scan input (9.2 ps) after 2,548 cells; it then went on for eighteen more passes padding ends that met the margin, to 5,398 cells, and left the outputs at 39 to 46 ps.
+With the rule it took 1,806 cells to reach the same margin (a session of the stage's own steps on layout 18).
+On layout 19 the top's hold cells came to 1,822, 146.84 um2, 24.0% of release 1.2's area and 1.3% of its leakage, but the ends sat at the margin, and flat timing of the recovered pair read one scan path (``u_request.entry1_data[16]`` into ``u_pass_sched.pass_line[54]``'s scan input) at 4.0 ps at FF, under the bound of 5 ps.
+Layout 20 raises the top's hold margin to 13 ps: 1,980 cells, 158.97 um2, 26.0% of release 1.2's area and 1.4% of its leakage, and every flat bound met, with the insertion delay at SS 6.2 ps long.
+Layout 21 aims the root's size 4.3 ps early at SS and 3.5 ps at FF, by which flat timing of layouts 17, 18 and 20 read the top's mean later than the tree stage's estimate; all 16 clock targets of the grade then passed (insertion delay 309.4, 230.6 and 187.0 ps) and the hold cells came to 1,968, 160.15 um2, 26.2% of release 1.2's area.
+On that layout one scan path (``u_request.entry1_data[14]`` into ``u_pass_sched.pass_word[14]``'s scan input) keeps only 4.4 ps of hold at FF flat, closed and recovered: the global routes read it at the 13 ps margin, the routed wires at 5.8 ps, and the final stage's repair rounds on the routed wires, which took it to 12.9 ps, were undone because they put more pins near their slew and load limits.
+The 1.15 GHz top on the same flow met 13 of its 16 clock targets and the hold cells (2,067 cells, 25.2% of release 1.2's area), and missed the skew (50.4 ps), the insertion delay at TT and FF (7.9 and 11.8 ps short) and its SLVT and leakage targets (13.0% and 76.07 uW).
+
+The figures below of layout 18 were taken before that rule.
 On layout 18 the top's hold cells are 5,433 delay cells and buffers, all RVT, 363.96 um2 and 0.184 uW at TT: 59.5% of release 1.2's area and 6.0% of its leakage (``make hold-cells``), against the bound of half of each.
-Of them, 1,636 (95 um2 on layout 16) sit on ``tex_data`` outputs that the tiles' own views do not need them on; the layout times the tiles with their budget views, which put each output's earliest change at the tile's minimum budget less the budget margin.
-Before the global-route stage's hold repair, the ``tex_data`` outputs keep at least 12.4 ps of hold at FF on the budget views, over the 10 ps margin (a session of the stage's own steps on layout 18), so why the repair pads them is not found yet.
-The 1,551 on the fill and request input registers (128.5 um2 on layout 16) answer a clock offset of 26 ps at FF that the tree stage's estimate did not show, and the repair took the registers' hold about 18 ps past its 10 ps margin on average there and on the SRAM write data.
+Of them, 1,636 (95 um2 on layout 16) sit on ``tex_data`` outputs that need none.
+Before the global-route stage's hold repair, the ``tex_data`` outputs keep at least 12.4 ps of hold at FF on the budget views, over the 10 ps margin, so these are the cells that the repair added past its margin (above).
+The 1,551 on the fill and request input registers (128.5 um2 on layout 16) answer a clock offset of 26 ps at FF against the inputs' reference register, and the repair took their hold about 18 ps past its 10 ps margin on average, as it did on the SRAM write data.
 Without the LVT and SLVT hold cells of release 1.2, the top's own cells leak 18.34 uW at TT after recovery (26.49 in release 1.2), so the macro's own cells leak 75.62 uW, under release 1.2's 83.76 uW.
 
 Robustness of layout 18

@@ -18,24 +18,26 @@ Release 1.2's hold cells, sorted by endpoint and cause, are in [runs/hold_cells_
 `make checks` now also holds each grade to the plan's clock targets (`make clock-targets`), to half of release 1.2's hold-cell area and leakage (`make hold-cells`) and to the grade's leakage targets (`make grade-targets`), and `make signoff` compares each grade's macro abstract with release 1.2's; `make robustness`, outside CI, lays out the grade's top twice more with the placement density 0.01 up and down and bounds the spread.
 Until the targets below are met, `make signoff` on the main branch reports those checks as failed; release 1.2 stays buildable from e8060f6.
 
-The working build of the main branch's layout (layout 18 of [runs/clock_plan.rst](runs/clock_plan.rst); own checks of both grades, no sign-off run yet) against release 1.2, with the plan's targets:
+The working build of the main branch's layout (layout 21 of [runs/clock_plan.rst](runs/clock_plan.rst); own checks of both grades, no sign-off run yet) against release 1.2, with the plan's targets:
 
 | figure | 1.06 GHz, release 1.2 | 1.06 GHz, now | 1.15 GHz, release 1.2 | 1.15 GHz, now | target |
 | --- | --- | --- | --- | --- | --- |
-| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 318.9 / 236.6 / 190.9 | 319.4 / 243.0 / 201.1 | 320.1 / 236.8 / 190.6 | release 1.2's within 5 ps |
-| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -3.6 / -1.1 | +0.1 / -5.7 | +6.1 / +1.9 | within 5 ps |
-| skew off the SRAM gates at SS, flat (ps) | 44.3 | 28.3 | 55.3 | 48.9 | at most 35 |
-| routed tree against the tree stage, worst group (ps) | +14.1 | -3.5 | +14.1 | -4.2 | within 10 |
-| hold cells of the top, count / area (um2) | 7,546 / 611.8 | 5,433 / 364.0 (59.5%) | 8,313 / 700.4 | 5,831 / 417.5 (59.6%) | at most 50% of area |
-| hold cells' leakage at TT (uW) | 3.087 | 0.184 (6.0%) | 0.845 | 0.209 (24.8%) | at most 50% |
-| top's placed logic cells | 33,750 | 29,587 | 39,889 | 30,736 | reported |
-| SLVT, top's own cells, closed / recovered | 1.0 / 1.0% | 0.0 / 0.0% | 20.7 / 14.1% | 11.4 / 8.2% | 1.15 GHz: at most 10% closed |
-| top's own cells' leakage at TT, recovered (uW) | 26.49 | 18.34 | 185.67 | 64.92 | 1.15 GHz: at most 50 |
-| macro's own cells' leakage at TT, recovered (uW) | 83.76 | 75.62 | 359.65 | 238.91 | 83.76 / 224 |
-| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +9.9 | +17.2 / +7.8 | +17.2 / +6.0 | +10 / +5 |
+| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 309.4 / 230.6 / 187.0 | 319.4 / 243.0 / 201.1 | 318.3 / 235.2 / 189.3 | release 1.2's within 5 ps |
+| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -3.9 / -1.2 | +0.1 / -5.7 | +4.3 / +0.4 | within 5 ps |
+| skew off the SRAM gates at SS, flat (ps) | 44.3 | 34.4 | 55.3 | 50.4 | at most 35 |
+| SRAM clock pins from the top's mean at SS (ps) | -1.7 to +27.5 | -35.8 to -16.4 | -17.4 to +20.4 | -11.6 to +17.7 | -55 to -15; -20 to +20 |
+| routed tree against the tree stage, worst group (ps) | +14.1 | -4.4 | +14.1 | -2.3 | within 10 |
+| hold cells of the top, count / area (um2) | 7,546 / 611.8 | 1,968 / 160.2 (26.2%) | 8,313 / 700.4 | 2,067 / 176.3 (25.2%) | at most 50% of area |
+| hold cells' leakage at TT (uW) | 3.087 | 0.044 (1.4%) | 0.845 | 0.046 (5.5%) | at most 50% |
+| top's placed logic cells | 33,750 | 26,176 | 39,889 | 27,727 | reported |
+| SLVT, top's own cells, closed / recovered | 1.0 / 1.0% | 0.0 / 0.0% | 20.7 / 14.1% | 13.0 / 8.3% | 1.15 GHz: at most 10% closed |
+| top's own cells' leakage at TT, recovered (uW) | 26.49 | 14.45 | 185.67 | 76.07 | 1.15 GHz: at most 50 |
+| macro's own cells' leakage at TT, recovered (uW) | 83.76 | 71.72 | 359.65 | 250.05 | 83.76 / 224 |
+| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +4.4 | +17.2 / +7.8 | +17.2 / +8.8 | +10 / +5 |
 
-Met on the 1.06 GHz grade: 15 of the 16 clock targets (the insertion delay at SS is 1.4 ps past its bound), the macro's own leakage and every check that release 1.2 met among the own checks run here.
-Open on both grades: the hold cells' area (59.5% and 59.6% against 50%; on the `tex_data` outputs the layout pads the tiles' budget views, and the repair takes the input registers' hold about 18 ps past its margin), and at 1.15 GHz the insertion delay at TT and FF (a tree of buffers that meets SS comes out 6 and 10 ps short there, since release 1.2's figures at those corners came from routed wire that the tree stage did not foresee), the mean offset at SS (+6.1 ps), the skew (48.9 ps), the SLVT share (11.4%) and the top's own leakage (64.92 uW).
+Met on the 1.06 GHz grade: all 16 clock targets, the hold cells (a quarter of release 1.2's area), the macro's own leakage, and every own check run here but one: flat timing of the recovered pair reads one scan path (`u_request.entry1_data[14]` into `u_pass_sched.pass_word[14]`'s scan input) at +4.4 ps of hold at FF, under its bound of 5 ps, because the final stage's repair rounds on the routed wires that mended it were undone for the pins they put near their limits.
+Met on the 1.15 GHz grade: the hold cells, 13 of the 16 clock targets and the tile's leakage.
+Open at 1.15 GHz: the skew (50.4 ps against 35), the insertion delay at TT and FF (7.9 and 11.8 ps short: a tree of buffers that meets SS comes out short there, since release 1.2's figures at those corners came from routed wire that the tree stage did not foresee), the SLVT share (13.0% against 10%) and the top's own leakage (76.07 against 50 uW).
 `make robustness` on the 1.06 GHz top held the clock and the hold cells (5,433 to 5,637) but not setup repair: with the placement density 0.01 lower the top's own leakage rose 135% and its SLVT to 5.8%, as release 1.2's flow did ([runs/clock_plan.rst](runs/clock_plan.rst)); the 1.15 GHz grade's robustness, the sign-off runs and the release run of the new layouts are still to come.
 
 ## Release 1.2
