@@ -149,6 +149,28 @@ Before the global-route stage's hold repair, the ``tex_data`` outputs keep at le
 The 1,551 on the fill and request input registers (128.5 um2 on layout 16) answer a clock offset of 26 ps at FF against the inputs' reference register, and the repair took their hold about 18 ps past its 10 ps margin on average, as it did on the SRAM write data.
 Without the LVT and SLVT hold cells of release 1.2, the top's own cells leak 18.34 uW at TT after recovery (26.49 in release 1.2), so the macro's own cells leak 75.62 uW, under release 1.2's 83.76 uW.
 
+Sign-off's slack and electrical checks on layout 21
+---------------------------------------------------
+
+Only these two checks of the sign-off command were run on layout 21's closed tops (``signoff run ... --only slack,electrical``); no whole sign-off run was made, so nothing here is signed off.
+
+.. code-block:: text
+
+   signoff 1.6d: tfu (block, asap7)
+   PASS  electrical   13 of 13 items passed, 110 s
+   PASS  slack        36 of 36 items passed, 110 s
+   figures: period_ns=0.943 setup_slack_ns=0.061825 hold_slack_ns=0.004498
+   SIGNOFF PARTIAL tfu (not signed off): 2 passed
+
+   signoff 1.6d: tfu-1150 (block, asap7)
+           fail slew/shift/SS: 3 pins over; worst _21364_/B1 0.3594 ns (at most 0.32), max_length29438/A 0.3594 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 113 s
+   figures: period_ns=0.87 setup_slack_ns=0.064429 hold_slack_ns=0.00887
+   SIGNOFF FAIL tfu-1150 (not signed off): 1 passed; failed: electrical
+
+The 1.15 GHz top has three pins of one long net over the slew limit in every mode and corner, which its final stage did not mend.
+The routed 1.06 GHz top of layout 21 is ``runs/top_route_clock_plan.png``.
+
 Robustness of layout 18
 -----------------------
 

@@ -18,7 +18,7 @@ Release 1.2's hold cells, sorted by endpoint and cause, are in [runs/hold_cells_
 `make checks` now also holds each grade to the plan's clock targets (`make clock-targets`), to half of release 1.2's hold-cell area and leakage (`make hold-cells`) and to the grade's leakage targets (`make grade-targets`), and `make signoff` compares each grade's macro abstract with release 1.2's; `make robustness`, outside CI, lays out the grade's top twice more with the placement density 0.01 up and down and bounds the spread.
 Until the targets below are met, `make signoff` on the main branch reports those checks as failed; release 1.2 stays buildable from e8060f6.
 
-The working build of the main branch's layout (layout 21 of [runs/clock_plan.rst](runs/clock_plan.rst); own checks of both grades, no sign-off run yet) against release 1.2, with the plan's targets:
+The working build of the main branch's layout (layout 21 of [runs/clock_plan.rst](runs/clock_plan.rst); own checks of both grades, and of the sign-off command only its slack and electrical checks on the closed tops) against release 1.2, with the plan's targets:
 
 | figure | 1.06 GHz, release 1.2 | 1.06 GHz, now | 1.15 GHz, release 1.2 | 1.15 GHz, now | target |
 | --- | --- | --- | --- | --- | --- |
@@ -37,7 +37,7 @@ The working build of the main branch's layout (layout 21 of [runs/clock_plan.rst
 
 Met on the 1.06 GHz grade: all 16 clock targets, the hold cells (a quarter of release 1.2's area), the macro's own leakage, and every own check run here but one: flat timing of the recovered pair reads one scan path (`u_request.entry1_data[14]` into `u_pass_sched.pass_word[14]`'s scan input) at +4.4 ps of hold at FF, under its bound of 5 ps, because the final stage's repair rounds on the routed wires that mended it were undone for the pins they put near their limits.
 Met on the 1.15 GHz grade: the hold cells, 13 of the 16 clock targets and the tile's leakage.
-Open at 1.15 GHz: the skew (50.4 ps against 35), the insertion delay at TT and FF (7.9 and 11.8 ps short: a tree of buffers that meets SS comes out short there, since release 1.2's figures at those corners came from routed wire that the tree stage did not foresee), the SLVT share (13.0% against 10%) and the top's own leakage (76.07 against 50 uW).
+Open at 1.15 GHz: the skew (50.4 ps against 35), the insertion delay at TT and FF (7.9 and 11.8 ps short: a tree of buffers that meets SS comes out short there, since release 1.2's figures at those corners came from routed wire that the tree stage did not foresee), the SLVT share (13.0% against 10%) and the top's own leakage (76.07 against 50 uW), and sign-off's electrical check finds three pins of one long net over the slew limit (0.359 against 0.32 ns); at 1.06 GHz sign-off's slack and electrical checks passed.
 `make robustness` on the 1.06 GHz top held the clock and the hold cells (5,433 to 5,637) but not setup repair: with the placement density 0.01 lower the top's own leakage rose 135% and its SLVT to 5.8%, as release 1.2's flow did ([runs/clock_plan.rst](runs/clock_plan.rst)); the 1.15 GHz grade's robustness, the sign-off runs and the release run of the new layouts are still to come.
 
 ## Release 1.2
