@@ -45,11 +45,19 @@ proc hook_clock_tree_synthesis {} {
 }
 
 # Routed repair: repair on extracted wires, routing again what changed and
-# undoing rounds that lose. The fillers make room for it first.
+# undoing rounds that lose, to the level's routed_hold_margin where it
+# names one. Where the level's settings set routed_repair_skip_design, the
+# rounds make no design repair (-skip_design). The fillers make room for it
+# first.
 proc hook_repair_routed {} {
   remove_fillers
   set setup_margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $::hold_margin \
+  set hold_margin [expr {[info exists ::routed_hold_margin] ? $::routed_hold_margin : $::hold_margin}]
+  set options {}
+  if {[info exists ::routed_repair_skip_design] && $::routed_repair_skip_design} {
+    lappend options -skip_design
+  }
+  repair_routed_timing {*}$options -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -case_ports] \
     -extract_args [list -ext_model_file [extraction_rules]] \
     -route_args [list -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer]
