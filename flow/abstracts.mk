@@ -109,7 +109,7 @@ cell-kinds:
 	  > $(CELL_KINDS_DIR)/table.rst
 	grep -H -A2 '^other cells' $(CELL_KINDS_DIR)/*_*.txt
 
-# The count must sort a buffer on a routed wire and a delay cell of any
+# The count must sort a buffer on a routed wire, a limit ECO buffer and a delay cell of any
 # name, fail on an added cell of a name that it does not know and list it,
 # and fail on a netlist with a statement that is no instance and on a
 # database cut short
@@ -120,6 +120,7 @@ cell-kinds-cases:
 	grep -q '^repair_design buffers of placement  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
 	grep -q '^synthesized, removed by layout  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
 	grep -q '^repair_design buffers on routed wires  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
+	grep -q '^limit buffers on routed wires  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
 	grep -q '^hold buffers  *2$$' $(CELL_KINDS_DIR)/cases/sorted.txt
 	grep -q '^hold buffers, delay cells (HB\*)  *1$$' $(CELL_KINDS_DIR)/cases/sorted.txt
 	! python3 flow/scripts/cell_kinds.py --design $(TILE) --synth $(CELL_KINDS_CASES)/synth.v \

@@ -13,11 +13,13 @@ from collections import Counter, defaultdict
 # Added cells by the names that the layout flow gives them, in the order
 # tried. Buffers named rebuffer come from two steps, so they are split by
 # the placed database further down. The final stage's repair on the routed
-# wires names its buffers wire<N>.
+# wires names its buffers wire<N>, and the top's ECO for pins over their
+# limits on the routed wires (flow/top/final.tcl) limit_buffer<N>.
 ADDED_KINDS = [
     ("port buffers", r"(input|output)\d+"),
     ("repair_design buffers", r"(load_slew|max_length|fanout|max_cap)\d+"),
     ("repair_design buffers on routed wires", r"wire\d+"),
+    ("limit buffers on routed wires", r"limit_buffer\d+"),
     ("repair_timing buffers", r"(rebuffer|split|clone)\d+"),
     ("repair_timing rebuilt logic", r"remap\d+"),
     ("hold buffers", r"hold\d+"),
@@ -43,6 +45,7 @@ ROWS = [
     "repair_design buffers",
     "repair_design buffers of placement",
     "repair_design buffers on routed wires",
+    "limit buffers on routed wires",
     "repair_timing buffers",
     "repair_timing rebuilt logic",
     "hold buffers",
@@ -175,6 +178,7 @@ TABLE_ROWS = [
     ("repair_design buffers of placement", "repair_design buffers, timing-driven placement"),
     ("repair_design buffers", "repair_design buffers, repair stages"),
     ("repair_design buffers on routed wires", "repair_design buffers, routed wires"),
+    ("limit buffers on routed wires", "limit ECO buffers, routed wires"),
     ("repair_timing buffers", "repair_timing buffers"),
     ("repair_timing rebuilt logic", "repair_timing rebuilt logic"),
     ("hold buffers", "hold buffers"),

@@ -40,6 +40,103 @@ if {[llength $bare]} {
   global_connect
 }
 
+# Pins over their library's slew or load limit at a corner loaded, as the
+# layout tool's timing reads them, from its report of violators, which is
+# read line by line: a line of no known form stops the stage
+proc limit_faults {path} {
+  report_check_types -max_slew -max_capacitance -violators > $path
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*$} $line] || [regexp {^(max slew|max capacitance)$} $line]
+        || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    error "limit faults: a line of $path is of no known form: $line"
+  }
+  return [lsort -unique $pins]
+}
+
+# ECO on the routed wires for pins over their limits: on each net, a buffer
+# at the middle of the loads over their limit drives them (or, where only
+# the driver is over its limit, the half of the loads farthest from it);
+# the changed nets are routed again. Returns the number of nets mended.
+proc mend_limit_faults {report cell} {
+  set pins [limit_faults $report]
+  if {![llength $pins]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set loads_of {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[get_property $pin direction] eq "output"} {
+      dict lappend drivers_over $net $name
+    } else {
+      dict lappend loads_of $net $name
+    }
+  }
+  if {[info exists drivers_over]} {
+    foreach net [dict keys $drivers_over] {
+      if {[dict exists $loads_of $net]} {
+        continue
+      }
+      set driver [lindex [dict get $drivers_over $net] 0]
+      set at [pin_place $driver]
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        set place [pin_place [get_full_name $pin]]
+        lappend loads [list [expr {hypot([lindex $place 0] - [lindex $at 0], [lindex $place 1] - [lindex $at 1])}] \
+                         [get_full_name $pin]]
+      }
+      set loads [lsort -real -decreasing -index 0 $loads]
+      set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+      dict set loads_of $net [lmap load $far {lindex $load 1}]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach net [dict keys $loads_of] {
+    set loads [dict get $loads_of $net]
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set place [pin_place $load]
+      set x [expr {$x + [lindex $place 0]}]
+      set y [expr {$y + [lindex $place 1]}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    puts [format "limit fault: net %s, buffer %s at %.1f %.1f um before %s" $net $cell $x $y [join $loads]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name limit_buffer -net_name limit_net
+  }
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $::fill_cells
+  global_connect
+  detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer \
+    -output_drc [report_file 6_final.drc_limits.rpt]
+  return [dict size $loads_of]
+}
+
+# Place of a pin's instance, in microns
+proc pin_place {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+  set box [$inst getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
 # Markers that the route left are cleared first, since shorts stop the
 # extraction
 set markers [router_markers [report_file 5_2_route.drc_check.rpt]]
@@ -54,12 +151,12 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
 
-if {$setup < $setup_margin / 2.0 || $hold < $hold_margin / 2.0 || $markers > 0} {
+if {$setup < $setup_margin / 2.0 || $hold < $routed_hold_margin || $markers > 0} {
   if {![run_hook repair_routed]} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $routed_hold_margin
     detailed_placement
     global_route -end_incremental
     filler_placement $fill_cells
@@ -70,6 +167,18 @@ if {$setup < $setup_margin / 2.0 || $hold < $hold_margin / 2.0 || $markers > 0} 
   check_placement
   check_slvt_share $slvt_stop
   set markers [router_markers [report_file 6_final.drc_check.rpt]]
+  read_extracted $results/6_final.spef
+}
+
+# Pins that the routed wires took over their limits, which the repair above
+# leaves to this ECO, and the faults left after it
+if {[mend_limit_faults [report_file 6_final.limits.rpt] $limit_buffer_cell] > 0} {
+  check_placement
+  set markers [router_markers [report_file 6_final.drc_check.rpt]]
+  read_extracted $results/6_final.spef
+  set left [llength [limit_faults [report_file 6_final.limits_left.rpt]]]
+  puts [format "after the limit ECO: setup %.1f ps, hold %.1f ps, %d router markers, %d pins over their limits" \
+          [sta::worst_slack -max] [sta::worst_slack -min] $markers $left]
 }
 
 global_connect

@@ -187,6 +187,27 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set repair_corners {SS FF}
 set hold_margin 13
 
+# The final stage's repair on the routed wires aims hold at 10 ps and runs
+# wherever the routed top is under it. There the repair reads the wires that
+# sign-off extracts, so the 13 ps above, which also covers the drift from
+# global routes to wires (a scan input at 13 ps on layout 21's global routes
+# and 5.8 ps routed), is more than it needs: flat timing of layout 21's
+# recovered pair read its worst end 1.4 ps under the routed top alone (4.4
+# against 5.8 ps), and leakage recovery keeps 7 ps (runs/clock_plan.rst).
+# A round that stops short of the margin is weighed against the pins it
+# brings near their limits and was undone at 12.9 ps against 13.
+set routed_hold_margin 10
+
+# The repair on the routed wires makes no design repair. On both grades'
+# routed tops of this flow its design repair took every net into or over a
+# tile for one that wants sharper edges (3,400 to 4,100 nets), added 3,400
+# to 4,500 buffers, lost 190 to 230 ps of setup and was undone each round,
+# and at 1.15 GHz every later round was undone with it. Pins over their
+# library's slew or load limit are mended instead by the ECO of
+# flow/top/final.tcl, one net at a time.
+set routed_repair_skip_design 1
+set limit_buffer_cell BUFx4_ASAP7_75t_R
+
 # scan_en is held at 0 in the functional constraints. The repairs after the
 # tree see it free, so that shift paths get their hold buffers too.
 set case_free_ports {scan_en}
