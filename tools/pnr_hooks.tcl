@@ -47,8 +47,9 @@ proc hook_clock_tree_synthesis {} {
 # Routed repair: repair on extracted wires, routing again what changed and
 # undoing rounds that lose, to the level's routed_hold_margin where it
 # names one. Where the level's settings set routed_repair_skip_design, the
-# rounds make no design repair (-skip_design). The fillers make room for it
-# first.
+# rounds make no design repair (-skip_design); a level's hooks may give the
+# hold repair options of their own (routed_hold_args). The fillers make room
+# for it first.
 proc hook_repair_routed {} {
   remove_fillers
   set setup_margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
@@ -56,6 +57,9 @@ proc hook_repair_routed {} {
   set options {}
   if {[info exists ::routed_repair_skip_design] && $::routed_repair_skip_design} {
     lappend options -skip_design
+  }
+  if {[info exists ::routed_hold_args]} {
+    lappend options -hold_args $::routed_hold_args
   }
   repair_routed_timing {*}$options -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -case_ports] \
