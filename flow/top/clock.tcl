@@ -246,8 +246,13 @@ proc tile_view_insertion {corner slew} {
 # The buffers that drive only tile clock pins take the size and flavour
 # that bring the tiles' registers, at their pins' arrival plus the tile's
 # insertion delay at the pins' slew, nearest the mean over the top's own
-# registers at both corners.
-proc trim_tile_branch {corners} {
+# registers at both corners: first all of them one cell, then each buffer
+# the cell that does so for its own tiles. The tree stage does so before and
+# after sizing the root and its two buffers, each of which drives half the
+# tiles: with those sized after the tiles' branch, layout 25's 1.15 GHz
+# tiles came out 186 to 203 ps at their pins at SS, where the branch's own
+# sizing had put the pairs of tiles within 2 ps of each other.
+proc trim_tile_branch {corners {report 4_cts.tile_branch.rpt}} {
   set block [ord::get_db_block]
   set drivers {}
   set pins {}
@@ -268,7 +273,7 @@ proc trim_tile_branch {corners} {
   foreach corner $corners {
     dict set references $corner [own_register_arrival $corner]
   }
-  set channel [open [report_file 4_cts.tile_branch.rpt] w]
+  set channel [open [report_file $report] w]
   puts $channel "tile branch buffers: [lmap driver $drivers {$driver getName}]"
   puts $channel [format "%-24s %s" cell [join [lmap corner $corners {format "%9s" ${corner}_offset_ps}]]]
   set best ""
@@ -304,6 +309,145 @@ proc trim_tile_branch {corners} {
   }
   estimate_parasitics $::tree_estimate
   puts $channel "chosen: $best"
+
+  # Then each buffer alone, for the tiles that it drives
+  foreach driver $drivers {
+    set own {}
+    foreach pin $pins {
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {[[$net getFirstOutput] getInst] eq $driver} {
+        lappend own $pin
+      }
+    }
+    set was [[$driver getMaster] getName]
+    set chosen $was
+    set chosen_error 1e9
+    foreach cell $::tile_branch_cells {
+      replace_cell [$driver getName] $cell
+      estimate_parasitics $::tree_estimate
+      set offsets [tile_pins_offsets $own $corners $references]
+      set error [tcl::mathop::+ {*}[lmap offset $offsets {expr {abs($offset)}}]]
+      if {$error < $chosen_error} {
+        set chosen $cell
+        set chosen_error $error
+        set chosen_offsets $offsets
+      }
+    }
+    replace_cell [$driver getName] $chosen
+    estimate_parasitics $::tree_estimate
+    puts $channel [format "%-24s %-24s %s  (%d tiles)" [$driver getName] $chosen \
+      [join [lmap offset $chosen_offsets {format "%9.1f" $offset}]] [llength $own]]
+  }
+  close $channel
+}
+
+# Offsets of the tiles' registers behind the given tile clock pins, at each
+# corner, from the references (mean over the top's own registers by corner)
+proc tile_pins_offsets {pins corners references} {
+  set offsets {}
+  foreach corner $corners {
+    set total 0.0
+    foreach pin $pins {
+      with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+      if {![regexp {\^\s+[-0-9.]+:([-0-9.]+)} $text -> slew]} {
+        error "no rising slew at [get_full_name $pin]: $text"
+      }
+      set total [expr {$total + [clock_arrival $pin $corner] + [tile_view_insertion $corner $slew]}]
+    }
+    lappend offsets [expr {$total / [llength $pins] - [dict get $references $corner]}]
+  }
+  return $offsets
+}
+
+# Register groups
+#
+# Each buffer or gate of the tree whose subtree clocks only the top's own
+# registers, and at most leaf_trim_share of them, is a group. Largest first,
+# a group whose mean lies more than leaf_trim_threshold ps from the mean
+# over the top's own registers takes the size of its driver, among the
+# cells of leaf_trim_cells of the same kind (BUF or ICG), that brings its
+# mean nearest that mean. A group already sized as part of a larger one is
+# judged again at its own place.
+proc tree_group_sinks {inst} {
+  set pins {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
+        return {}
+      }
+      if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc trim_leaf_groups {corner} {
+  set block [ord::get_db_block]
+  set reference [own_register_arrival $corner]
+  set total [llength [all_registers -edge_triggered -clock_pins]]
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^clkbuf_} [$inst getName]] && ![regexp {^ICG} $master]} {
+      continue
+    }
+    set sinks [tree_group_sinks $inst]
+    if {![llength $sinks] || [llength $sinks] > $::leaf_trim_share * $total} {
+      continue
+    }
+    lappend groups [list [llength $sinks] $inst $sinks]
+  }
+  set channel [open [report_file 4_cts.leaf_groups.rpt] w]
+  puts $channel [format "top's own registers' mean %.1f ps at %s, groups of at most %d registers off it by over %.1f ps" \
+    $reference $corner [expr {int($::leaf_trim_share * $total)}] $::leaf_trim_threshold]
+  puts $channel [format "%-44s %6s %-24s %-24s %9s %9s" group sinks was now before_ps after_ps]
+  foreach group [lsort -integer -decreasing -index 0 $groups] {
+    lassign $group count inst sinks
+    set before [expr {[mean_arrival $sinks $corner] - $reference}]
+    if {abs($before) <= $::leaf_trim_threshold} {
+      continue
+    }
+    set was [[$inst getMaster] getName]
+    set kind [expr {[regexp {^ICG} $was] ? "ICG" : "BUF"}]
+    set best $was
+    set best_offset $before
+    foreach cell $::leaf_trim_cells {
+      if {![string match $kind* $cell] || $cell eq $was} {
+        continue
+      }
+      replace_cell [$inst getName] $cell
+      estimate_parasitics $::tree_estimate
+      set offset [expr {[mean_arrival $sinks $corner] - $reference}]
+      if {abs($offset) < abs($best_offset)} {
+        set best $cell
+        set best_offset $offset
+      }
+    }
+    replace_cell [$inst getName] $best
+    estimate_parasitics $::tree_estimate
+    puts $channel [format "%-44s %6d %-24s %-24s %9.1f %9.1f" [$inst getName] $count $was $best $before $best_offset]
+  }
   close $channel
 }
 
@@ -329,6 +473,7 @@ proc trim_insertion {corners} {
   set channel [open [report_file 4_cts.insertion.rpt] w]
   puts $channel "insertion delay: $::clock_insertion, less the estimate's offset: $::clock_estimate_offset"
   puts $channel [format "%-12s %-24s %s" buffers cell [join [lmap corner $corners {format "%12s" ${corner}_mean_ps}]]]
+
   foreach {label buffers} [list root [list $root] branches $branches] {
     set best ""
     set best_error 1e9

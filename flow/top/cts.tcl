@@ -38,20 +38,27 @@ set tree_estimate -global_routing
 global_route -congestion_report_file [report_file 4_cts.congestion.rpt]
 estimate_parasitics -global_routing
 
-# Clock gates up the tree, then the root and the tiles' branch, by plan
+# Clock gates up the tree, then the tiles' branch, the root and the tiles'
+# branch again, and last the groups of the top's registers, by plan
 global_route -start_incremental
 advance_clock_gates [lindex $repair_corners 0]
 global_route -end_incremental -congestion_report_file [report_file 4_cts.congestion.rpt]
 estimate_parasitics -global_routing
-trim_insertion $repair_corners
 trim_tile_branch $repair_corners
+trim_insertion $repair_corners
+trim_tile_branch $repair_corners 4_cts.tile_branch_after.rpt
+trim_leaf_groups [lindex $repair_corners 0]
 freeze_clock_tree
 report_clock_skew > [report_file 4_cts.skew_before.rpt]
 report_clock_balance 4_cts_before $repair_corners
 report_corner_slack 4_cts_before $repair_corners
 estimate_parasitics -placement
 
-# Setup, SLVT only if it still fails. Hold waits for the global routes.
+# Setup, SLVT only if it still fails, and then only on the failing paths
+# (-few_cells): sizing all cells together, the SLVT pass of the 1.15 GHz
+# top of layout 21 swapped 1,905 cells to SLVT on paths that met, and none
+# of the ten ends that missed (ports into the tiles) came in. Hold waits
+# for the global routes.
 if {![run_hook repair_design]} {
   repair_design
 }
@@ -59,7 +66,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {[sta::worst_slack -max] < 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [get_lib_cells $dont_use]
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -few_cells
 }
 detailed_placement
 check_placement

@@ -27,12 +27,13 @@ report_clock_balance 5_1_global_before $repair_corners
 # nets of the spine against what routing might add, and the centre of the
 # spine could then not be routed. The tree stage's repair_design holds the
 # limits, and sign-off's electrical check judges them on the routed wires.
+# SLVT only on the paths that still fail, as in the tree stage.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 if {[sta::worst_slack -max] < 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   set_dont_use [get_lib_cells $dont_use]
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -few_cells
 }
 repair_hold_both_modes
 detailed_placement

@@ -177,6 +177,23 @@ set root_trim_cells {
   BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 }
 
+# Register groups off the mean: the tree's buffers and gates that clock at
+# most 5% of the top's own registers and nothing else, whose registers' mean
+# lies over 8 ps from the mean over the top's own registers on the tree
+# stage's global route, take the size among these that brings them nearest
+# it. On the 1.15 GHz top of layout 21 two such groups, 17 registers behind
+# one request table gate 21 ps early and six crossbar and SRAM-side
+# registers 25 to 27 ps late, set the skew of 50.4 ps at SS
+# (runs/clock_plan.rst).
+set leaf_trim_share 0.05
+set leaf_trim_threshold 8
+set leaf_trim_cells {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx4DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+}
+
 # Delay cells that hold repair may use
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
