@@ -37,12 +37,21 @@ CLOCK_SRAM_WINDOW_PS_1150 ?= -20 20
 CLOCK_GATED_WINDOW_PS ?= -20 20
 
 # clock_targets: folder of the SS and FF reports, TT report, tree and
-# routed balance reports, SRAM window, insertion delays, report
+# routed balance reports, SRAM window, insertion delays, report, gated
+# window and further options
+#
+# A target that stays open after the attempts that the plan records has a
+# row clock-targets-GRADE:ITEM in signoff/pending, with its figure and what
+# limits it; the check then reports it OPEN, and fails on a row whose
+# target is met (flow/scripts/clock_targets.py). The name is the project's
+# own, since the sign-off command takes a row that names one of its
+# configurations for one of its own checks.
+CLOCK_PENDING_NAME = clock-targets-$(GRADE)
 define clock_targets
 python3 flow/scripts/clock_targets.py --flat $(1) --tt $(2) --tree-balance $(3) --routed-balance $(4) \
   --mean-agreement-ps $(CLOCK_MEAN_AGREEMENT_PS) --skew-limit-ps $(CLOCK_SKEW_LIMIT_PS) \
   --sram-window-ps $(5) $(if $(8),--gated-window-ps $(8)) --balance-agreement-ps $(CLOCK_BALANCE_AGREEMENT_PS) \
-  --insertion-ps $(6) --insertion-tolerance-ps $(CLOCK_INSERTION_TOLERANCE_PS) --out $(7)
+  --insertion-ps $(6) --insertion-tolerance-ps $(CLOCK_INSERTION_TOLERANCE_PS) --out $(7) $(9)
 endef
 
 # A TT session that ends on a slack fault still leaves its latency table,
@@ -54,7 +63,7 @@ clock-targets:
 	  || echo "the TT session failed, see $(CLOCK_TARGETS_DIR)/tt_func.log"
 	@$(call clock_targets,$(CLOCK_FLAT_DIR),$(CLOCK_TARGETS_DIR)/tt_func.txt,$(CLOCK_TREE_BALANCE),\
 	  $(CLOCK_ROUTED_BALANCE),$(CLOCK_SRAM_WINDOW_PS_$(GRADE)),$(CLOCK_INSERTION_PS_$(GRADE)),$(CLOCK_TARGETS_DIR)/report.txt,\
-	  $(CLOCK_GATED_WINDOW_PS))
+	  $(CLOCK_GATED_WINDOW_PS),--pending signoff/pending --name $(CLOCK_PENDING_NAME))
 
 # Grade targets
 #
@@ -115,7 +124,9 @@ endif
 # fail most targets. Hand-made inputs fail the rest: a clock that meets every
 # clock target but the insertion at TT, leakage reports over the 1.06 GHz
 # macro's and the 1.15 GHz tile's bounds, and sign-off's figures of run 41
-# with the whole macro's leakage raised from 1.0484 to 1.0612 mW. The cases
+# with the whole macro's leakage raised from 1.0484 to 1.0612 mW. Pending
+# rows (tests/cases/targets/pending) turn the late TT insertion OPEN, and
+# fail where the row's target is met, has no reason or names no target. The cases
 # hold the SRAM window at -40 to -5 ps, whatever the plan sets, so that
 # release 1.2's arrivals stay outside it.
 TARGETS_CASES_DIR = $(CASES_DIR)/targets
@@ -128,10 +139,10 @@ $(call clock_targets,$(TARGET_CASES)/release_1_2_$(1),$(TARGET_CASES)/release_1_
   $(TARGETS_CASES_WINDOW_PS),$(CLOCK_INSERTION_PS_$(1)),$(TARGETS_CASES_DIR)/clock_$(1).txt)
 endef
 
-# targets_case_met: TT report, report
+# targets_case_met: TT report, report, further options
 define targets_case_met
 $(call clock_targets,$(TARGET_CASES)/clock_met,$(TARGET_CASES)/clock_met/$(1),$(TARGET_CASES)/clock_met/4_cts.balance.rpt,\
-  $(TARGET_CASES)/clock_met/6_final.balance.rpt,$(TARGETS_CASES_WINDOW_PS),$(CLOCK_INSERTION_PS_1060),$(2))
+  $(TARGET_CASES)/clock_met/6_final.balance.rpt,$(TARGETS_CASES_WINDOW_PS),$(CLOCK_INSERTION_PS_1060),$(2),,$(3))
 endef
 
 targets-cases:
@@ -153,6 +164,19 @@ targets-cases:
 	! $(call targets_case_met,tt_late.txt,$(TARGETS_CASES_DIR)/clock_tt_late.txt) > $(TARGETS_CASES_DIR)/clock_tt_late.log 2>&1
 	grep -q '^insertion at TT against 232.2 ps  *238.0 (+5.8)  *within 5.0  FAIL' $(TARGETS_CASES_DIR)/clock_tt_late.txt
 	grep -q '^FAIL clock targets: 1 of 16 failed' $(TARGETS_CASES_DIR)/clock_tt_late.txt
+	$(call targets_case_met,tt_late.txt,$(TARGETS_CASES_DIR)/clock_tt_open.txt,--pending $(TARGET_CASES)/pending/tt_late --name clock-targets-1060) \
+	  > $(TARGETS_CASES_DIR)/clock_tt_open.log 2>&1
+	grep -q '^insertion at TT against 232.2 ps  *238.0 (+5.8)  *within 5.0  OPEN' $(TARGETS_CASES_DIR)/clock_tt_open.txt
+	grep -q '^OPEN clock targets: 15 of 16 met, 1 open on the pending list' $(TARGETS_CASES_DIR)/clock_tt_open.txt
+	! $(call targets_case_met,tt_func.txt,$(TARGETS_CASES_DIR)/clock_met_pending.txt,--pending $(TARGET_CASES)/pending/tt_late --name clock-targets-1060) \
+	  > $(TARGETS_CASES_DIR)/clock_met_pending.log 2>&1
+	grep -q '^insertion at TT .*FAIL (pending row, but met)' $(TARGETS_CASES_DIR)/clock_met_pending.txt
+	! $(call targets_case_met,tt_late.txt,$(TARGETS_CASES_DIR)/clock_no_reason.txt,--pending $(TARGET_CASES)/pending/no_reason --name clock-targets-1060) \
+	  > $(TARGETS_CASES_DIR)/clock_no_reason.log 2>&1
+	grep -q '^FAIL clock targets: .*row clock-targets-1060:insertion_tt has no reason' $(TARGETS_CASES_DIR)/clock_no_reason.txt
+	! $(call targets_case_met,tt_late.txt,$(TARGETS_CASES_DIR)/clock_unknown.txt,--pending $(TARGET_CASES)/pending/unknown --name clock-targets-1060) \
+	  > $(TARGETS_CASES_DIR)/clock_unknown.log 2>&1
+	grep -q '^FAIL pending row clock-targets-1060:insertion_xx names no clock target' $(TARGETS_CASES_DIR)/clock_unknown.txt
 	! $(call clock_targets,$(TARGETS_CASES_DIR)/no_such_folder,$(TARGET_CASES)/clock_met/tt_func.txt,\
 	  $(CLOCK_TREE_BALANCE),$(CLOCK_ROUTED_BALANCE),$(TARGETS_CASES_WINDOW_PS),$(CLOCK_INSERTION_PS_$(GRADE)),\
 	  $(TARGETS_CASES_DIR)/clock_missing.txt) > $(TARGETS_CASES_DIR)/clock_missing.log 2>&1
