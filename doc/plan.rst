@@ -707,11 +707,14 @@ Tiles
 In release 1.2 a ``BUFx4`` on each tile's clock pin put the tiles' flip-flops 25 ps after the top's own at SS and 15 ps at FF, on purpose, to give ``tex_ready`` and the SRAM read bus into the tiles more setup.
 On release 1.2's routed 1.06 GHz top the read bus into the far tiles kept 154 to 161 ps at SS, and 33 to 40 ps at 1.15 GHz (the layout's own timing with the tiles' views), so the buffer goes.
 The tree builder balances each tile's clock pin with the insertion delay in the tile's view.
-What is left after the gates move (below) is taken up by the size and flavour of the four buffers that drive only tile clock pins: the tree stage tries each of eight cells on them and keeps the one that brings the tiles' flip-flops nearest the top's mean at SS and FF (``trim_tile_branch``, report ``4_cts.tile_branch.rpt``).
+What is left after the gates move (below) is taken up by the size and flavour of the four buffers that drive only tile clock pins: the tree stage tries each of eight cells on them and keeps the one that brings the tiles' flip-flops nearest the top's mean at SS and FF, then tries the eight cells on each buffer alone for the two tiles that it drives (``trim_tile_branch``, reports ``4_cts.tile_branch.rpt`` and ``4_cts.tile_branch_after.rpt``).
+It does so before and after the root and its two buffers are sized (below), since each of those two drives half the tiles.
+With one cell for all four, the 1.15 GHz top of layout 23 (``runs/clock_plan.rst``) had its tiles' pins 186 to 205 ps from ``clk`` at SS, and the tiles' flip-flops spread over 32.8 ps; with each buffer sized before the root alone (layout 25), 186 to 203 ps.
 A tile's flip-flops are counted at its pin's arrival plus the tile's insertion delay at the pin's slew, midway between the shortest and longest clock tree path of its view (125 to 160 ps at SS over the view's range of slews); on layout 12 of ``runs/clock_plan.rst`` that midpoint read 137.1 ps at SS against 135.9 ps flat.
 Likewise the root buffer, then the two buffers it drives, take in turn the cell that brings the top's mean nearest the insertion delay at SS and FF (``trim_insertion``, report ``4_cts.insertion.rpt``).
 The gates, the root and the tiles' branch are set on a global route of the whole design, whose estimate reads the routed tree within about 4 ps, where the placement's estimate read it 7 to 17 ps early at SS and by different amounts on different branches.
 TT is not aimed at, since it lies between the two.
+At 1.15 GHz release 1.2's insertion delay is 0.63 times as long at FF as at SS, and this tree of cells gives 0.59 to 0.60, so with SS on aim FF comes out 8 to 12 ps short (review finding R-1.3-6); wire, which delays every corner alike, could take that up only with the root farther from the clock pin, and the spine north of the root has no row left (layout 24 of ``runs/clock_plan.rst``), so that target stays open in ``signoff/pending``.
 From the global routes on, the tree's buffers and gates are kept out of every repair (``freeze_clock_tree``), so that the routed tree is the one the tree stage estimated.
 
 Clock gates
@@ -735,6 +738,14 @@ Every other clock gate of the top is then moved up the tree, by hand, to the net
 In release 1.2 the registers behind the fill and request input gates sat 27 to 39 ps after the mean, where each input's minimum delay of 0 ps counts from, and those behind the crossbar's control gates up to 40 ps after it, past the skew bound.
 The move only goes up the tree, one level of 15 to 25 ps at SS at a time, so a gate whose registers already lie at or before the mean stays.
 
+Register groups
+~~~~~~~~~~~~~~~
+
+Last, each buffer or gate of the tree that clocks the top's own flip-flops and nothing else, at most 5% of them, is a group, and largest first, a group whose flip-flops' mean lies more than 8 ps from the top's mean on the tree stage's global route takes the size and flavour of its driver that brings that mean nearest (``trim_leaf_groups``, report ``4_cts.leaf_groups.rpt``; six buffer and seven gate sizes, each in LVT and RVT).
+The tree builder balances its own estimate, and the gate moves go a whole level at a time, so a few small groups came out far from the mean.
+On layout 21's 1.15 GHz top two of them set the skew of 50.4 ps at SS: the 17 flip-flops of one request table entry, whose gate the move had taken from 15 ps late to 13 ps early on the global route (21 ps early routed), and six crossbar and SRAM-side flip-flops under one ``BUFx4`` 25 to 27 ps late.
+Sized so, the skew at SS came to 21.9 ps at 1.06 GHz and 38.4 ps at 1.15 GHz on layout 23, where the rest at 1.15 GHz lay in the tiles' pins (above).
+
 Estimates and layers
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -753,6 +764,11 @@ Per picosecond at FF an ``HB4xp67_ASAP7_75t_R`` takes about 0.7 of a ``BUFx2``'s
 The repair pads only the ends that miss its margin.
 Left to pad ends that already met the margin, it went on doing so once one end could not reach it, and took the ``tex_data`` outputs from 13 to 22 ps of hold to 39 to 46 ps, with 5,398 cells where 1,806 met the same margin (layout 18 of ``runs/clock_plan.rst``).
 Since the ends then sit at the margin, the top's hold margin is 13 ps instead of 10: on layout 19, with 10 ps, flat timing of the recovered pair read one scan path 6 ps under it at FF, 1 ps under its bound of 5 ps.
+The final stage repairs hold once more on the routed wires wherever the routed top is under 10 ps, by the same rule of padding only the ends that miss.
+On layout 21 one scan path read 13 ps on the global routes and 5.8 ps routed, and flat timing of the recovered pair 4.4 ps at FF; the final stage's repair rounds that mended it had been undone, since with a target of 13 ps they stopped short of it and were weighed against the pins they brought near their limits.
+With 10 ps on the routed wires the round is kept (layout 22: 9.6 ps flat at FF).
+That repair makes no design repair: on both grades it took every net into or over a tile for one that wants sharper edges (3,400 to 4,100 nets), added 3,400 to 4,500 buffers, lost 190 to 230 ps of setup and was undone each round.
+Pins that the routed wires take over their library's slew or load limit get a buffer instead, by an ECO of the final stage on each such net, at the middle of the loads over the limit (``mend_limit_faults`` in ``flow/top/final.tcl``, report ``6_final.limits.rpt``): on the 1.15 GHz top of layout 21 one net of 125 um behind a ``BUFx6f`` left four pins at up to 376 ps against 320 ps, which sign-off's electrical check failed (at 359 ps on its own extraction).
 
 .. list-table:: Release 1.2's hold cells and the means of this plan (``runs/hold_cells_1_2.rst``)
    :header-rows: 1
@@ -872,6 +888,8 @@ Threshold voltages
 ------------------
 
 Logic is mapped to LVT and RVT cells, and timing repair may use SLVT on critical paths only.
+At the top, the tree stage and the global-route stage repair setup in LVT and RVT, and only where a path still fails allow SLVT, to the cells of the failing paths alone (``-few_cells``).
+Sizing every cell together instead, the SLVT pass of the 1.15 GHz top of layout 21 swapped 1,905 cells to SLVT on paths that met while none of the ten ends that failed (``tex_ready`` and ``rst_n`` into the tiles, which the global routes then closed) came in, and the closed top kept 13.0% SLVT; on layout 23 those stages added no SLVT cell, the final stage 46 (0.2%).
 Every saved database keeps SLVT at or under 32% of its cells, and the flow stops at 30%.
 
 Leakage recovery

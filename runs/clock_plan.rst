@@ -149,6 +149,115 @@ Before the global-route stage's hold repair, the ``tex_data`` outputs keep at le
 The 1,551 on the fill and request input registers (128.5 um2 on layout 16) answer a clock offset of 26 ps at FF against the inputs' reference register, and the repair took their hold about 18 ps past its 10 ps margin on average, as it did on the SRAM write data.
 Without the LVT and SLVT hold cells of release 1.2, the top's own cells leak 18.34 uW at TT after recovery (26.49 in release 1.2), so the macro's own cells leak 75.62 uW, under release 1.2's 83.76 uW.
 
+Layouts 22 to 26: both grades
+------------------------------
+
+From layout 22 on, both grades were laid out on each change, in one working build each (figures from ``make checks`` of each grade on that build; sign-off's slack and electrical checks on the closed tops where named).
+
+- Layout 22: the final stage's repair on the routed wires aims hold at 10 ps instead of 13 and makes no design repair, and pins over their library's limits get a buffer by an ECO of the final stage (doc/plan.rst, "Clock plan", "Hold").
+- Layout 23: the tree stage sizes the drivers of the top's register groups that lie over 8 ps from the mean (``trim_leaf_groups``), and the tree stage's and the global-route stage's SLVT passes change only the cells of the failing paths (``-few_cells``).
+- Layout 24: the routed repair pads only the ends that miss its margin, the tiles' branch buffers are sized each for its own two tiles, and the root took a place 40 to 80 um north of the tree builder's (below); the place was lost in the stage.
+- Layout 25: as 24 without the root's new place, with the tiles' branch sized before the root.
+- Layout 26: as 25 with the tiles' branch sized again after the root.
+
+.. list-table:: 1.06 GHz, flat on the routed pair
+   :header-rows: 1
+
+   * - layout
+     - skew at SS (ps)
+     - insertion SS / TT / FF (ps)
+     - all against own, SS / FF (ps)
+     - hold cells, count / area
+     - recovered pair, setup / hold (ps)
+   * - 21
+     - 34.4
+     - 309.4 / 230.6 / 187.0
+     - -3.9 / -1.2
+     - 1,968 / 160.2 um2
+     - +15.0 / +4.4
+   * - 22
+     - 34.4
+     - 309.4 / 230.6 / 187.0
+     - -3.9 / -1.2
+     - 1,971 / 160.4 um2 (26.2%)
+     - +15.0 / +9.6
+   * - 23
+     - 21.9
+     - 309.9 / 231.2 / 187.6
+     - -3.4 / -1.2
+     - 1,908 / 154.5 um2 (25.2%)
+     - +15.0 / +8.7
+   * - 24
+     - 21.7
+     - 304.9 / 227.4 / 184.3
+     - -0.2 / +1.1
+     - 1,976 / 154.4 um2 (25.2%)
+     - +15.0 / +5.4
+   * - 25
+     - 20.8
+     - 310.7 / 232.5 / 188.8
+     - -1.8 / +0.3
+     - 1,929 / 154.9 um2 (25.3%)
+     - +15.0 / +8.5
+
+.. list-table:: 1.15 GHz, flat on the routed pair
+   :header-rows: 1
+
+   * - layout
+     - skew at SS (ps)
+     - insertion SS / TT / FF (ps)
+     - all against own, SS / FF (ps)
+     - hold cells, count / area
+     - SLVT closed, own leakage recovered, macro's own (uW)
+     - recovered pair, setup / hold (ps)
+   * - 21, 22
+     - 50.4
+     - 318.3 / 235.2 / 189.3
+     - +4.3 / +0.4
+     - 2,067 / 176.3 um2 (25.2%)
+     - 13.0%, 76.07, 250.06
+     - +17.2 / +8.8
+   * - 23
+     - 38.4
+     - 317.7 / 234.7 / 188.9
+     - +4.2 / +0.3
+     - 4,727 / 371.4 um2 (53.0%)
+     - 0.2%, 25.13, 199.12
+     - +17.2 / +9.8
+   * - 24
+     - 40.0
+     - 285.5 / 213.8 / 174.3
+     - +8.6 / +1.1
+     - 2,456 / 199.8 um2 (28.5%)
+     - 0.0%, 22.26, 196.25
+     - +8.4 / +9.8
+   * - 25
+     - 36.5
+     - 322.5 / 238.9 / 192.5
+     - 0.0 / -3.4
+     - 2,931 / 240.4 um2 (34.3%)
+     - 0.0%, 22.29, 196.27
+     - +17.1 / +8.4
+
+What each change did:
+
+- The hold round on the routed wires is kept with a target of 10 ps, where with 13 ps it stopped at 12.9 ps and was weighed against the pins that it brought near their limits: the scan path that layout 21 left at 4.4 ps flat at FF came to 9.6 ps.
+  With padding of every end near the margin the 1.15 GHz top's routed round of layout 23 took 2,306 hold cells for 58 ends under the margin, 53.0% of release 1.2's area; padding only the ends that miss (layout 24) took it back to 28.5%.
+  At 1.06 GHz the ends then sit at 10 ps in the layout's own timing, and flat timing read one scan path 4.6 ps lower on layout 24 (5.4 ps, against the bound of 5 ps) and 8.5 ps on layout 25.
+- The routed repair's design repair was undone in every round of layout 21 at both grades; without it the 1.15 GHz top's one net over the slew limit (``net29436``, 125 um behind a ``BUFx6f_ASAP7_75t_SL``, four pins at up to 376 ps against 320 ps) took one ``BUFx4_ASAP7_75t_R`` from the ECO, and sign-off's electrical check of layout 22 passed at both grades (setup +61.8 and +64.4 ps, hold +9.6 and +8.9 ps in its slack check).
+- Sizing the register groups took the 1.06 GHz skew from 34.4 to 21.9 ps, and the 1.15 GHz top's own registers from 50.4 to 31.2 ps; what was left at 1.15 GHz lay in the tiles' pins, 186 to 205 ps from ``clk`` at SS with one cell on all four branch buffers.
+- With SLVT only on failing paths, the 1.15 GHz top's tree stage and global-route stage added no SLVT cell, where layout 21's tree stage had swapped 1,905 cells to SLVT on paths that met and none of its ten failing ends (``tex_ready`` and ``rst_n`` into the tiles) came in; the closed top's own cells went from 13.0% SLVT to 0.2% and their recovered leakage from 76.07 to 25.13 uW, and the routed repair closed setup from -0.4 to +15.0 ps without SLVT.
+- Each branch buffer sized for its own two tiles brought the tiles' pins within 7.5 ps of each other at SS in the tree stage's estimate of layout 24; sizing the root and its two buffers after that (layout 25) spread them again, to 186 to 203 ps routed, since each of the root's two buffers drives half the tiles.
+
+The root's place (layout 24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's insertion delay at 1.15 GHz is 0.63 times as long at FF as at SS, and the trees of cells of layouts 21 to 23 gave 0.59, so with SS on aim FF came out 11.8 to 12.2 ps short (review finding R-1.3-6).
+Wire delays every corner alike, so the tree stage of layout 23's 1.15 GHz top was timed with the root buffer moved north of the tree builder's place: 40 um north with a ``BUFx12f_ASAP7_75t_R`` read 319.2 and 196.5 ps at SS and FF on its global routes, against 315.7 and 186.7 ps in place, and the tree stage of layout 24 chose 50 um with a ``BUFx12f_ASAP7_75t_L`` (316.6 and 199.4 ps against the aims of 315.1 and 197.6 ps).
+That place lies inside the tiles' row, though, which begins 10 um north of the root's place: a later step of layout 24's tree stage took the root back to 6 um north of its place, and the insertion delay came out 34 ps short at SS; with the place held (a scratch run of the same tree stage), the stage's placement check failed on the root over a tile.
+North of the root the spine has no row left, so the root keeps the tree builder's place; places east or west of it, which would lengthen one of the root's two branches against the other, were not tried.
+The insertion delay at FF of the 1.15 GHz grade stays open in ``signoff/pending``.
+
 Sign-off's slack and electrical checks on layout 21
 ---------------------------------------------------
 
