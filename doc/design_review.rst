@@ -222,8 +222,8 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
    * - R-1.3-6
      - Review: the 1.15 GHz insertion delay at TT and FF came from routed wire that the better estimates remove, so a tree of cells cannot meet all three corners of release 1.2.
      - serious
-     - The root buffers are sized to SS and FF together; what remains at 1.15 GHz stays open with its figures (README, "Toward release 1.3").
-     - ``make GRADE=1150 clock-targets``
+     - The root buffers are sized to SS and FF together, and the tiles' branch before and after them; a root placed 40 to 80 um farther from the clock pin, whose wire would delay all corners alike, met SS and FF together on the tree stage's global route but lies inside the tiles' row (layout 24 of ``runs/clock_plan.rst``). The insertion delay at TT and FF of the 1.15 GHz grade stays open in ``signoff/pending`` with its best figures.
+     - ``make GRADE=1150 clock-targets``, which reports the two pending targets OPEN
    * - R-1.3-7
      - Review: the group bounds were not tied to the routed database, where two groups may drift 10 ps each way from the tree stage's estimate.
      - minor
@@ -237,10 +237,15 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
    * - R-1.3-9
      - Review: the timing margins were not derived again for the tiles on the top's mean, which takes the fourth row of "Timing margins" from 10.6 and 17.7 ps to at most 5 ps.
      - minor
-     - Open: the margins stay as derived until a routed pair on the plan measures the row.
-     - ``make flat-timing-recovery``
+     - The margins stay as derived: on layout 26 of ``runs/clock_plan.rst`` the row measured -1.8 ps at 1.06 GHz and +0.8 ps at 1.15 GHz at SS (the mean over all the macro's registers against the top's own), under the 10.6 ps that the top's setup margin takes for it; the margins were not lowered to it.
+     - ``make clock-targets`` and ``make flat-timing-recovery`` of both grades
    * - R-1.3-10
      - Review: figures that the plan rested on (the SRAM window, the TT and FF insertion delays) were only referred to, and the SRAM-derived figures were not marked as estimates.
      - minor
      - The plan states the window and every insertion delay and marks the SRAM's figures as estimates from its typical view.
      - ``python3 flow/scripts/check_rst.py doc``
+   * - R-1.3-11
+     - Sign-off's drc of layout 26's 1.06 GHz top found two M5 end-of-line spacing markers (39 nm against 40 nm) at tile 4's south edge: the top's scan net ``_01264_`` ended its via landing under the tile's ``scan_en`` via metal, which lay inside the pin's window in no shape of the tile's abstract, since the window clears the writer's cover and via metal that joins no pieces of the pin's wire was left out of the pin (R-1.1-10).
+     - serious
+     - Open. Covering that via metal as an obstruction (layout 27 of ``runs/clock_plan.rst``) put 375 end-of-line keep-out markers of M5 between the top's wires into the tiles' pins and the new obstructions in sign-off's routing check of the 1.06 GHz top, and was taken back; the via metal that extends a pin's own wire has to join the pin, or the top's router has to keep its spacing another way.
+     - sign-off's drc and routing checks of the tops (``runs/clock_plan.rst``, layouts 26 and 27)

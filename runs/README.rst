@@ -527,6 +527,28 @@ Area is the die's.
      - 0
      - 70,960
      - :doc:`release_1_2`
+   * - 46
+     - 8ddd0b8
+     - ``tfu_tile``
+     - layout 26, recording run (``--record``) in the working build, SIGNOFF PASS; figures equal to release 1.2's, ``signoff.csv`` unchanged
+     - +23.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,930
+     - :doc:`clock_plan`
+   * - 47
+     - 8ddd0b8
+     - ``tfu``
+     - layout 26, recording run (``--record``) in the working build, SIGNOFF FAIL on drc alone (two M5.S.2 markers); its figures not kept
+     - +62.9
+     - 0
+     - +8.5
+     - 0
+     - 2
+     - 70,960
+     - :doc:`clock_plan`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
@@ -536,3 +558,4 @@ Run 28 is the 1.06 GHz tile laid out again at the fixed outline of commit 3f5908
 Runs 29 to 32 are the 1.06 GHz grade laid out from commit a4be169, with the top against the tile's budget views and the new tile budgets, in the working build at 8 threads, signed off there with ``--record`` (:doc:`release_1_2`), and runs 33 and 34 the 1.15 GHz tile laid out from commit afa7ae6, closed and recovered, likewise (run 34 with the recovered tile's goals at run 33's closed figures).
 Run 35 is the 1.15 GHz top laid out from commit a433b4b, and runs 36 and 37 the one laid out from commit 3c06a32 against the tile of run 33, closed and recovered, in the working build at 8 threads.
 Runs 38 to 45 are the release run of release 1.2: one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of e8060f6, both grades, closed and recovered (:doc:`release_1_2`, "The release run").
+Runs 46 and 47 are the first two whole runs of the recording run of layout 26 of the clock plan (:doc:`clock_plan`), which was stopped after run 47's drc fault; the figures that run 47 wrote to ``signoff.csv`` were taken back.

@@ -199,6 +199,12 @@ From layout 22 on, both grades were laid out on each change, in one working buil
      - -1.8 / +0.3
      - 1,929 / 154.9 um2 (25.3%)
      - +15.0 / +8.5
+   * - 26
+     - 20.8
+     - 310.7 / 232.5 / 188.8
+     - -1.8 / +0.3
+     - 1,929 / 154.9 um2 (25.3%)
+     - +15.0 / +8.5
 
 .. list-table:: 1.15 GHz, flat on the routed pair
    :header-rows: 1
@@ -238,6 +244,13 @@ From layout 22 on, both grades were laid out on each change, in one working buil
      - 2,931 / 240.4 um2 (34.3%)
      - 0.0%, 22.29, 196.27
      - +17.1 / +8.4
+   * - 26
+     - 23.9
+     - 319.9 / 236.5 / 190.4
+     - +0.8 / -2.7
+     - 2,598 / 207.5 um2 (29.6%)
+     - 0.0%, 23.42, 197.40
+     - +17.2 / +5.9
 
 What each change did:
 
@@ -248,6 +261,8 @@ What each change did:
 - Sizing the register groups took the 1.06 GHz skew from 34.4 to 21.9 ps, and the 1.15 GHz top's own registers from 50.4 to 31.2 ps; what was left at 1.15 GHz lay in the tiles' pins, 186 to 205 ps from ``clk`` at SS with one cell on all four branch buffers.
 - With SLVT only on failing paths, the 1.15 GHz top's tree stage and global-route stage added no SLVT cell, where layout 21's tree stage had swapped 1,905 cells to SLVT on paths that met and none of its ten failing ends (``tex_ready`` and ``rst_n`` into the tiles) came in; the closed top's own cells went from 13.0% SLVT to 0.2% and their recovered leakage from 76.07 to 25.13 uW, and the routed repair closed setup from -0.4 to +15.0 ps without SLVT.
 - Each branch buffer sized for its own two tiles brought the tiles' pins within 7.5 ps of each other at SS in the tree stage's estimate of layout 24; sizing the root and its two buffers after that (layout 25) spread them again, to 186 to 203 ps routed, since each of the root's two buffers drives half the tiles.
+- Sizing the tiles' branch again after the root (layout 26) took the 1.15 GHz skew to 23.9 ps and met every clock target of the grade but the insertion delay at TT and FF (6.6 and 10.7 ps short); at 1.06 GHz the second sizing kept the first one's cells, and every figure of layout 26 equals layout 25's.
+  Layout 26 is the flow of 8a214a0; its 1.15 GHz own checks (``make GRADE=1150 checks``) passed but for the two clock targets listed in ``signoff/pending``, which the check reports OPEN.
 
 The root's place (layout 24)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,6 +272,61 @@ Wire delays every corner alike, so the tree stage of layout 23's 1.15 GHz top wa
 That place lies inside the tiles' row, though, which begins 10 um north of the root's place: a later step of layout 24's tree stage took the root back to 6 um north of its place, and the insertion delay came out 34 ps short at SS; with the place held (a scratch run of the same tree stage), the stage's placement check failed on the root over a tile.
 North of the root the spine has no row left, so the root keeps the tree builder's place; places east or west of it, which would lengthen one of the root's two branches against the other, were not tried.
 The insertion delay at FF of the 1.15 GHz grade stays open in ``signoff/pending``.
+
+Robustness of layout 26
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make robustness`` of each grade laid out layout 26's top twice more, with the placement density 0.01 up and down, at 8 threads as the release layout; both grades passed, with no SLVT in any of the six tops and the own cells' leakage within 10% of the release layout's.
+The spread that release 1.2's flow and layout 18 showed (own leakage +135% with the density down) came from setup repair spending SLVT on paths that met, which the SLVT passes on failing paths alone no longer do.
+
+.. list-table:: Robustness of the top's layout 26
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz: release / up / down
+     - 1.15 GHz: release / up / down
+   * - worst setup, 7_recovery (ps)
+     - +27.1 / +27.3 / +27.3
+     - +35.0 / +35.1 / +32.5
+   * - worst hold, 7_recovery (ps)
+     - +8.5 / +8.4 / +7.8
+     - +7.8 / +6.4 / +8.1
+   * - SLVT of the own cells, 6_final / 7_recovery (%)
+     - 0.0 / 0.0, 0.0 / 0.0, 0.0 / 0.0
+     - 0.0 / 0.0, 0.0 / 0.0, 0.0 / 0.0
+   * - hold cells, 6_final
+     - 1,929 / 1,933 / 2,400
+     - 2,598 / 2,871 / 2,857
+   * - own leakage at TT, 7_recovery (uW)
+     - 14.66 / 13.29 / 14.73
+     - 23.42 / 22.02 / 23.64
+   * - leakage against the release layout
+     - - / -9.4% / +0.4%
+     - - / -6.0% / +0.9%
+   * - verdict
+     - PASS / PASS
+     - PASS / PASS
+
+Sign-off's drc on layout 26, and layout 27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A recording run of layout 26 (``make signoff SIGNOFF_ARGS=--record`` on 8ddd0b8) gave SIGNOFF PASS for the 1.06 GHz tile, whose recorded figures equalled release 1.2's, and SIGNOFF FAIL for the 1.06 GHz top on drc alone (28 checks passed), and was then stopped:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2054 s
+           fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (281.15, 52.24) in tfu, (281.15, 52.20) in tfu; stock blocks have none
+           note: the deck ran on 153 of the die's 765 windows; --seed draws others
+
+The top's scan net ``_01264_`` ran up over tile 4 and ended its M5 via landing 39 nm below the tile's own M5 via metal of ``scan_en`` (tile x 28.416 um, 0.133 to 0.179 um), which lay inside ``scan_en``'s pin window but in no shape of the abstract: the windows clear the abstract writer's cover, and via metal that joins no pieces of the pin's wire was left out of the pin (R-1.1-10) and out of the cover alike.
+Layout 27 kept every via's metal in a pin window covered in ``flow/scripts/abstract_pins.py``, but where it lay on its own pin's metal (23 more obstruction rectangles in the 1.06 GHz tile's abstract), and laid both grades out again, the tiles unchanged.
+That change was taken back:
+
+- sign-off's routing check of the 1.06 GHz top (a whole run with ``--record``, stopped after it, its figures not kept) failed on 375 end-of-line keep-out markers of M5 (``Lef58EolKeepOut``) between the top's wires into the tiles' pins and the new obstructions, the first at tile 0's south edge (54.384, 52.326 um, net ``_03202_``);
+- the 1.06 GHz top against the new abstract came out with another tree: its fastest root and branch cells gave 313.5 and 192.9 ps at SS and FF on the tree stage's estimate, over the aims of 308.2 and 184.2 ps, and flat timing read the insertion delay at TT and FF 6.5 and 8.1 ps long and one input path (``req_data[43]`` into ``u_request.entry1_data[43]``) at 1.4 ps of hold at FF, under the bound of 5 ps: the registers behind the request gate were clocked 20 ps after the mean at FF, and the input's reference register, a tile's register near the mean at SS, 14 ps before it;
+- the 1.15 GHz grade's own checks passed against it but for the two pending clock targets (skew 31.2 ps, macro's own cells 193.02 uW, hold cells 25.8% of release 1.2's area).
+
+The M5 spacing at the tiles' pins stays open (R-1.3-11 in :doc:`../doc/design_review`): the via metal that extends a pin's own wire has to join the pin, or the top's router has to keep its spacing another way, and the next layout of either grade is to be judged by sign-off's drc and routing checks as well as by the own checks.
 
 Sign-off's slack and electrical checks on layout 21
 ---------------------------------------------------

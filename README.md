@@ -8,37 +8,39 @@ Both grades are built from the same RTL and have the same function, latency in c
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
 Release 1.2 is the released macro, in both speed grades.
-Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3").
+Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3"): its layouts meet every own check and target but the 1.15 GHz insertion delay at TT and FF, which stays in `signoff/pending`, and sign-off's drc at the tiles' pins is open.
 
 ## Toward release 1.3
 
 Release 1.3 is to be a drop-in revision of either grade that takes back the hold cells and the 1.15 GHz top's SLVT that the clock skew cost, with the function, latency, outline, pins, port budgets, insertion delay and the form of the views unchanged.
-The clock plan is in [doc/plan.rst](doc/plan.rst), "Clock plan", with its review in [doc/design_review.rst](doc/design_review.rst) (R-1.2-1 to R-1.3-10), and the layouts that led to it in [runs/clock_plan.rst](runs/clock_plan.rst).
+The clock plan is in [doc/plan.rst](doc/plan.rst), "Clock plan", with its review in [doc/design_review.rst](doc/design_review.rst) (R-1.2-1 to R-1.3-10), and the layouts that led to it in [runs/clock_plan.rst](runs/clock_plan.rst) (layouts 1 to 26).
 Release 1.2's hold cells, sorted by endpoint and cause, are in [runs/hold_cells_1_2.rst](runs/hold_cells_1_2.rst), and its layout's spread under a changed placement density in [runs/robustness_1_2.rst](runs/robustness_1_2.rst).
 `make checks` now also holds each grade to the plan's clock targets (`make clock-targets`), to half of release 1.2's hold-cell area and leakage (`make hold-cells`) and to the grade's leakage targets (`make grade-targets`), and `make signoff` compares each grade's macro abstract with release 1.2's; `make robustness`, outside CI, lays out the grade's top twice more with the placement density 0.01 up and down and bounds the spread.
-Until the targets below are met, `make signoff` on the main branch reports those checks as failed; release 1.2 stays buildable from e8060f6.
+A clock target that stays open has a row in `signoff/pending` (`clock-targets-GRADE:ITEM`), and `make clock-targets` then reports it OPEN instead of failing; a row whose target is met fails the check.
 
-The working build of the main branch's layout (layout 21 of [runs/clock_plan.rst](runs/clock_plan.rst); own checks of both grades, and of the sign-off command only its slack and electrical checks on the closed tops) against release 1.2, with the plan's targets:
+The main branch's layout is layout 26 of [runs/clock_plan.rst](runs/clock_plan.rst) (the layout files of 8a214a0).
+Its figures below are the own checks of both grades (`make checks`; at 1.06 GHz on the build of the recording run of 8ddd0b8, at 1.15 GHz on a working build of the same layout files), against release 1.2 and the plan's targets:
 
-| figure | 1.06 GHz, release 1.2 | 1.06 GHz, now | 1.15 GHz, release 1.2 | 1.15 GHz, now | target |
+| figure | 1.06 GHz, release 1.2 | 1.06 GHz, layout 26 | 1.15 GHz, release 1.2 | 1.15 GHz, layout 26 | target |
 | --- | --- | --- | --- | --- | --- |
-| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 309.4 / 230.6 / 187.0 | 319.4 / 243.0 / 201.1 | 318.3 / 235.2 / 189.3 | release 1.2's within 5 ps |
-| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -3.9 / -1.2 | +0.1 / -5.7 | +4.3 / +0.4 | within 5 ps |
-| skew off the SRAM gates at SS, flat (ps) | 44.3 | 34.4 | 55.3 | 50.4 | at most 35 |
-| SRAM clock pins from the top's mean at SS (ps) | -1.7 to +27.5 | -35.8 to -16.4 | -17.4 to +20.4 | -11.6 to +17.7 | -55 to -15; -20 to +20 |
-| routed tree against the tree stage, worst group (ps) | +14.1 | -4.4 | +14.1 | -2.3 | within 10 |
-| hold cells of the top, count / area (um2) | 7,546 / 611.8 | 1,968 / 160.2 (26.2%) | 8,313 / 700.4 | 2,067 / 176.3 (25.2%) | at most 50% of area |
-| hold cells' leakage at TT (uW) | 3.087 | 0.044 (1.4%) | 0.845 | 0.046 (5.5%) | at most 50% |
-| top's placed logic cells | 33,750 | 26,176 | 39,889 | 27,727 | reported |
-| SLVT, top's own cells, closed / recovered | 1.0 / 1.0% | 0.0 / 0.0% | 20.7 / 14.1% | 13.0 / 8.3% | 1.15 GHz: at most 10% closed |
-| top's own cells' leakage at TT, recovered (uW) | 26.49 | 14.45 | 185.67 | 76.07 | 1.15 GHz: at most 50 |
-| macro's own cells' leakage at TT, recovered (uW) | 83.76 | 71.72 | 359.65 | 250.05 | 83.76 / 224 |
-| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +4.4 | +17.2 / +7.8 | +17.2 / +8.8 | +10 / +5 |
+| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 310.7 / 232.5 / 188.8 | 319.4 / 243.0 / 201.1 | 319.9 / 236.5 / 190.4 | release 1.2's within 5 ps |
+| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -1.8 / +0.3 | +0.1 / -5.7 | +0.8 / -2.7 | within 5 ps |
+| skew off the SRAM gates at SS, flat (ps) | 44.3 | 20.8 | 55.3 | 23.9 | at most 35 |
+| SRAM clock pins from the top's mean at SS (ps) | -1.7 to +27.5 | -32.9 to -17.6 | -17.4 to +20.4 | -11.2 to +15.2 | -55 to -15; -20 to +20 |
+| routed tree against the tree stage, worst group (ps) | +14.1 | -2.6 | +14.1 | +4.7 | within 10 |
+| hold cells of the top, count / area (um2) | 7,546 / 611.8 | 1,929 / 154.9 (25.3%) | 8,313 / 700.4 | 2,598 / 207.5 (29.6%) | at most 50% of area |
+| hold cells' leakage at TT (uW) | 3.087 | 0.043 (1.4%) | 0.845 | 0.075 (8.9%) | at most 50% |
+| top's placed logic cells | 33,750 | 26,127 | 39,889 | 27,020 | reported |
+| SLVT, top's own cells, closed / recovered | 1.0 / 1.0% | 0.0 / 0.0% | 20.7 / 14.1% | 0.0 / 0.0% | 1.15 GHz: at most 10% closed |
+| top's own cells' leakage at TT, recovered (uW) | 26.49 | 14.66 | 185.67 | 23.42 | 1.15 GHz: at most 50 |
+| macro's own cells' leakage at TT, recovered (uW) | 83.76 | 71.93 | 359.65 | 197.40 | 83.76 / 224 |
+| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +8.5 | +17.2 / +7.8 | +17.2 / +5.9 | +10 / +5 |
 
-Met on the 1.06 GHz grade: all 16 clock targets, the hold cells (a quarter of release 1.2's area), the macro's own leakage, and every own check run here but one: flat timing of the recovered pair reads one scan path (`u_request.entry1_data[14]` into `u_pass_sched.pass_word[14]`'s scan input) at +4.4 ps of hold at FF, under its bound of 5 ps, because the final stage's repair rounds on the routed wires that mended it were undone for the pins they put near their limits.
-Met on the 1.15 GHz grade: the hold cells, 13 of the 16 clock targets and the tile's leakage.
-Open at 1.15 GHz: the skew (50.4 ps against 35), the insertion delay at TT and FF (7.9 and 11.8 ps short: a tree of buffers that meets SS comes out short there, since release 1.2's figures at those corners came from routed wire that the tree stage did not foresee), the SLVT share (13.0% against 10%) and the top's own leakage (76.07 against 50 uW), and sign-off's electrical check finds three pins of one long net over the slew limit (0.359 against 0.32 ns); at 1.06 GHz sign-off's slack and electrical checks passed.
-`make robustness` on the 1.06 GHz top held the clock and the hold cells (5,433 to 5,637) but not setup repair: with the placement density 0.01 lower the top's own leakage rose 135% and its SLVT to 5.8%, as release 1.2's flow did ([runs/clock_plan.rst](runs/clock_plan.rst)); the 1.15 GHz grade's robustness, the sign-off runs and the release run of the new layouts are still to come.
+Met on both grades: every own check, the hold cells (a quarter of release 1.2's area at 1.06 GHz, under a third at 1.15 GHz), the skew, the mean offset, the SRAM windows, the routed tree against its estimate, and the 1.15 GHz grade's SLVT and leakage targets (no SLVT left in the top's own cells, whose leakage fell from 185.67 to 23.42 uW).
+`make robustness` passed on both grades' tops of layout 26: with the placement density 0.01 up and down, no SLVT in any of the six tops and the own cells' leakage within 10% of the release layout's ([runs/clock_plan.rst](runs/clock_plan.rst), "Robustness of layout 26").
+Open at 1.15 GHz, in `signoff/pending`: the insertion delay at TT and FF, 6.6 and 10.7 ps short of release 1.2's; a tree of cells gives 0.59 to 0.60 times the SS delay at FF where release 1.2's gave 0.63, and no row is left north of the root for the wire that would delay all corners alike (review finding R-1.3-6).
+Open: sign-off's drc of layout 26's 1.06 GHz top found two M5 end-of-line spacing markers at a tile's pin (R-1.3-11), where a tile's via metal lies in a pin window of its abstract in no shape, and the fix tried (layout 27, the via metal covered) broke sign-off's routing check on 375 end-of-line keep-out markers and was taken back; the 1.06 GHz tile signed off (SIGNOFF PASS with `--record`, its figures equal to release 1.2's) and every other check of the 1.06 GHz top's whole run passed; the 1.15 GHz grade's whole runs were not made on layout 26, and its tiles' pins are laid out the same way.
+No release run was made: the recording run of layout 26 was stopped after the 1.06 GHz top, and `runs/signoff.csv` still holds release 1.2's figures.
 
 ## Release 1.2
 
@@ -86,7 +88,7 @@ Its record, with the release's figures, is [runs/release.rst](runs/release.rst).
 ## Closed and open
 
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, frozen at afe8bb7, the testbench with its coverage and mutant checks ([doc/verification.rst](doc/verification.rst)), constraints for both modes, levels and speed grades, both levels of both grades to GDS with scan, clock trees and views, leakage recovery of both levels with margins by plan, the tile port budgets from flat timing of the macro, the checks of timing in context, and the sign-off of all eight configurations.
-`signoff/pending` holds no row, and the project keeps no `tb/pending`.
+`signoff/pending` holds two rows of the project's own (`clock-targets-1150:insertion_tt` and `insertion_ff`, which `make clock-targets` reads; the sign-off command's checks have none), and the project keeps no `tb/pending`.
 Open: what the "Release 1.2" and "Toward release 1.3" sections list.
 
 ## Building and testing
