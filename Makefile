@@ -213,7 +213,10 @@ check-cases:
 	python3 flow/scripts/abstract_pins.py $(CASES)/pin_keepout.lef $(CASES)/pin_bridge.tsv \
 	  $(BUILD)/check_cases/abstract_bridge.lef > $(BUILD)/check_cases/abstract_bridge.log 2>&1
 	grep -q 'RECT  2.16 0.23 2.184 0.233 ;' $(BUILD)/check_cases/abstract_bridge.lef
-	! grep -q '0.31 ;' $(BUILD)/check_cases/abstract_bridge.lef
+	sed -n '/PIN lane_word/,/END lane_word/p' $(BUILD)/check_cases/abstract_bridge.lef | grep -q 'RECT  2.16 0.3 2.184 0.31 ;'
+	python3 flow/scripts/abstract_pins.py $(CASES)/pin_keepout.lef $(CASES)/pin_via_foreign.tsv \
+	  $(BUILD)/check_cases/abstract_via_foreign.lef > $(BUILD)/check_cases/abstract_via_foreign.log 2>&1
+	sed -n '/^  OBS/,/^  END/p' $(BUILD)/check_cases/abstract_via_foreign.lef | grep -q 'RECT  2.064 0.1 2.088 0.15 ;'
 	! python3 flow/scripts/abstract_pins.py --check $(CASES)/pin_keepout_top.lef $(CASES)/pin_keepout_top.tsv \
 	  > $(BUILD)/check_cases/abstract_top.log 2>&1
 	grep -q "FAIL  obstruction \['2.16', '0.12', '2.184', '0.3'\] on M5 inside the keep-out of pin fill_data\[0\]" \

@@ -71,7 +71,7 @@ def read_pins(path):
                 shapes.append((name, layer, rect))
     if not windows:
         sys.exit(f"{path}: no pin windows")
-    return windows, keepouts, caps, shapes, bridges(shapes, vias)
+    return windows, keepouts, caps, shapes, vias, bridges(shapes, vias)
 
 
 def touches(a, b):
@@ -82,8 +82,7 @@ def touches(a, b):
 def bridges(shapes, vias):
     """Each part of a via's metal that joins two wire pieces of its net on
     the same layer across a gap that the wires leave between them. The
-    rest of a via's metal is left out, as it was before vias were listed,
-    so that a pin's outline does not move."""
+    rest of a via's metal is handled by rewrite."""
     wires = defaultdict(list)
     for net, layer, rect in shapes:
         wires[net, layer].append(rect)
@@ -147,13 +146,14 @@ def pin_shapes(lines):
     return rects
 
 
-def check(lef, keepouts, shapes=()):
+def check(lef, keepouts, shapes=(), vias=()):
     """No obstruction inside a pin's keep-out, but for the pin's own net's
-    metal, which is covered where the pin is its placed shape alone."""
+    metal, wires and via metal, which is covered where the pin is its placed
+    shape alone."""
     lines = open(lef).read().splitlines()
     _, _, by_layer = obstructions(lines, lef)
     own = defaultdict(list)
-    for net, layer, rect in shapes:
+    for net, layer, rect in list(shapes) + list(vias):
         own[net, layer].append(rect)
     count = sum(len(pins) for pins in keepouts.values())
     if not count:
@@ -171,7 +171,7 @@ def check(lef, keepouts, shapes=()):
     print(f"abstract_pins: {count} pin keep-outs clear of obstructions")
 
 
-def rewrite(raw, windows, keepouts, caps, shapes, joins, out, cover_own=False):
+def rewrite(raw, windows, keepouts, caps, shapes, vias, joins, out, cover_own=False):
     lines = open(raw).read().splitlines()
     start, stop, by_layer = obstructions(lines, raw)
 
@@ -231,6 +231,30 @@ def rewrite(raw, windows, keepouts, caps, shapes, joins, out, cover_own=False):
                     if overlaps(rect, window):
                         port_shapes[net].append((layer, intersect(rect, window)))
 
+    # Any other via metal in a window: where it touches its own pin's metal
+    # on the pin's layer it joins the pin, and elsewhere it stays covered.
+    # The windows clear the writer's cover, so a via landing that reached
+    # past its wire's end was in no shape at all, and the top's router ended
+    # another net's wire 39 nm from it, under M5's 40 nm (layout 26 of
+    # runs/clock_plan.rst); covered next to the pin instead, it put the
+    # top's wires into the pins inside the end-of-line keep-out of an
+    # obstruction (layout 27).
+    for net, layer, rect in vias:
+        for name, window in windows.get(layer, []):
+            if not overlaps(rect, window):
+                continue
+            piece = intersect(rect, window)
+            if cover_own:
+                covered[layer].extend(subtract_all([piece], pin_rects.get((net, layer), [])))
+                continue
+            pin_metal = [shape for shape_layer, shape in port_shapes.get(net, []) if shape_layer == layer]
+            extra = subtract_all([piece], pin_metal)
+            if name == net and layer in pin_layers[net] and any(touches(part, metal) for part in extra
+                                                                 for metal in pin_metal):
+                port_shapes[net].extend((layer, part) for part in extra)
+            else:
+                covered[layer].extend(extra)
+
     # Obstructions less the windows
     kept = 0
     obs = ["  OBS"]
@@ -278,14 +302,14 @@ def rewrite(raw, windows, keepouts, caps, shapes, joins, out, cover_own=False):
 
 def main(argv):
     if len(argv) == 4 and argv[1] == "--check":
-        _, keepouts, _, shapes, _ = read_pins(argv[3])
-        check(argv[2], keepouts, shapes)
+        _, keepouts, _, shapes, vias, _ = read_pins(argv[3])
+        check(argv[2], keepouts, shapes, vias)
     elif len(argv) == 4:
-        windows, keepouts, caps, shapes, joins = read_pins(argv[2])
-        rewrite(argv[1], windows, keepouts, caps, shapes, joins, argv[3])
+        windows, keepouts, caps, shapes, vias, joins = read_pins(argv[2])
+        rewrite(argv[1], windows, keepouts, caps, shapes, vias, joins, argv[3])
     elif len(argv) == 5 and argv[1] == "--cover-own":
-        windows, keepouts, caps, shapes, joins = read_pins(argv[3])
-        rewrite(argv[2], windows, keepouts, caps, shapes, joins, argv[4], cover_own=True)
+        windows, keepouts, caps, shapes, vias, joins = read_pins(argv[3])
+        rewrite(argv[2], windows, keepouts, caps, shapes, vias, joins, argv[4], cover_own=True)
     else:
         sys.exit(__doc__)
 
