@@ -307,8 +307,8 @@ The spread that release 1.2's flow and layout 18 showed (own leakage +135% with 
      - PASS / PASS
      - PASS / PASS
 
-Sign-off's drc on layout 26, and layout 27
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off's drc on layout 26, and layouts 27 and 28
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A recording run of layout 26 (``make signoff SIGNOFF_ARGS=--record`` on 8ddd0b8) gave SIGNOFF PASS for the 1.06 GHz tile, whose recorded figures equalled release 1.2's, and SIGNOFF FAIL for the 1.06 GHz top on drc alone (28 checks passed), and was then stopped:
 
@@ -326,7 +326,11 @@ That change was taken back:
 - the 1.06 GHz top against the new abstract came out with another tree: its fastest root and branch cells gave 313.5 and 192.9 ps at SS and FF on the tree stage's estimate, over the aims of 308.2 and 184.2 ps, and flat timing read the insertion delay at TT and FF 6.5 and 8.1 ps long and one input path (``req_data[43]`` into ``u_request.entry1_data[43]``) at 1.4 ps of hold at FF, under the bound of 5 ps: the registers behind the request gate were clocked 20 ps after the mean at FF, and the input's reference register, a tile's register near the mean at SS, 14 ps before it;
 - the 1.15 GHz grade's own checks passed against it but for the two pending clock targets (skew 31.2 ps, macro's own cells 193.02 uW, hold cells 25.8% of release 1.2's area).
 
-The M5 spacing at the tiles' pins stays open (R-1.3-11 in :doc:`../doc/design_review`): the via metal that extends a pin's own wire has to join the pin, or the top's router has to keep its spacing another way, and the next layout of either grade is to be judged by sign-off's drc and routing checks as well as by the own checks.
+Layout 28 lets a via's metal in a window join its pin where it touches the pin's own metal on the pin's layer, and keeps any other via metal in a window covered (``flow/scripts/abstract_pins.py``, with a case for another net's via).
+On the 1.06 GHz top, sign-off's routing, electrical and slack checks then passed (``signoff run signoff/tfu.toml --only drc,routing,slack,electrical``; setup +46.4 and hold +10.3 ps in the layout's own timing); its drc passed too, on the same 153 windows that had found layout 26's markers (3 of 3 items, 1,164 s).
+Both grades' tops against the new abstract missed clock targets, though: at 1.06 GHz the insertion delay came out 19.3 to 19.8 ps long at every corner, and at 1.15 GHz the insertion delay at SS 8.9 ps short, the mean offset +8.4 ps, the skew 35.4 ps and flat hold at FF 4.7 ps.
+Each time the top's inputs changed (the abstract in layouts 27 and 28), the tree builder built another tree, and the tree stage's steps after the trims moved it: on layout 28's 1.06 GHz top the top's mean was 315.3 ps at SS when the trims ended (``4_cts_before.balance.rpt``) and 328.6 ps once the stage's repairs and legalization had run (``4_cts.balance.rpt``), and the tiles' pins spread from 7.0 to 20.5 ps.
+The trims are judged before the cells that they resize are legalized; they have to be judged on the legal placement, after the stage's repairs, for the plan's targets to hold across such changes.
 
 Sign-off's slack and electrical checks on layout 21
 ---------------------------------------------------

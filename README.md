@@ -8,7 +8,7 @@ Both grades are built from the same RTL and have the same function, latency in c
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
 Release 1.2 is the released macro, in both speed grades.
-Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3"): its layouts meet every own check and target but the 1.15 GHz insertion delay at TT and FF, which stays in `signoff/pending`, and sign-off's drc at the tiles' pins is open.
+Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3"): its layout 26 met every own check and target but the 1.15 GHz insertion delay at TT and FF, which stays in `signoff/pending`; the fix of sign-off's drc fault at the tiles' pins that followed moved the clock trees off their targets again.
 
 ## Toward release 1.3
 
@@ -18,7 +18,7 @@ Release 1.2's hold cells, sorted by endpoint and cause, are in [runs/hold_cells_
 `make checks` now also holds each grade to the plan's clock targets (`make clock-targets`), to half of release 1.2's hold-cell area and leakage (`make hold-cells`) and to the grade's leakage targets (`make grade-targets`), and `make signoff` compares each grade's macro abstract with release 1.2's; `make robustness`, outside CI, lays out the grade's top twice more with the placement density 0.01 up and down and bounds the spread.
 A clock target that stays open has a row in `signoff/pending` (`clock-targets-GRADE:ITEM`), and `make clock-targets` then reports it OPEN instead of failing; a row whose target is met fails the check.
 
-The main branch's layout is layout 26 of [runs/clock_plan.rst](runs/clock_plan.rst) (the layout files of 8a214a0).
+Layout 26 of [runs/clock_plan.rst](runs/clock_plan.rst) (the layout files of 8a214a0) is the best of the plan's layouts so far.
 Its figures below are the own checks of both grades (`make checks`; at 1.06 GHz on the build of the recording run of 8ddd0b8, at 1.15 GHz on a working build of the same layout files), against release 1.2 and the plan's targets:
 
 | figure | 1.06 GHz, release 1.2 | 1.06 GHz, layout 26 | 1.15 GHz, release 1.2 | 1.15 GHz, layout 26 | target |
@@ -39,7 +39,9 @@ Its figures below are the own checks of both grades (`make checks`; at 1.06 GHz 
 Met on both grades: every own check, the hold cells (a quarter of release 1.2's area at 1.06 GHz, under a third at 1.15 GHz), the skew, the mean offset, the SRAM windows, the routed tree against its estimate, and the 1.15 GHz grade's SLVT and leakage targets (no SLVT left in the top's own cells, whose leakage fell from 185.67 to 23.42 uW).
 `make robustness` passed on both grades' tops of layout 26: with the placement density 0.01 up and down, no SLVT in any of the six tops and the own cells' leakage within 10% of the release layout's ([runs/clock_plan.rst](runs/clock_plan.rst), "Robustness of layout 26").
 Open at 1.15 GHz, in `signoff/pending`: the insertion delay at TT and FF, 6.6 and 10.7 ps short of release 1.2's; a tree of cells gives 0.59 to 0.60 times the SS delay at FF where release 1.2's gave 0.63, and no row is left north of the root for the wire that would delay all corners alike (review finding R-1.3-6).
-Open: sign-off's drc of layout 26's 1.06 GHz top found two M5 end-of-line spacing markers at a tile's pin (R-1.3-11), where a tile's via metal lies in a pin window of its abstract in no shape, and the fix tried (layout 27, the via metal covered) broke sign-off's routing check on 375 end-of-line keep-out markers and was taken back; the 1.06 GHz tile signed off (SIGNOFF PASS with `--record`, its figures equal to release 1.2's) and every other check of the 1.06 GHz top's whole run passed; the 1.15 GHz grade's whole runs were not made on layout 26, and its tiles' pins are laid out the same way.
+Open: sign-off's drc of layout 26's 1.06 GHz top found two M5 end-of-line spacing markers at a tile's pin (R-1.3-11), where a tile's via metal lay in a pin window of its abstract in no shape; the 1.06 GHz tile signed off (SIGNOFF PASS with `--record`, its figures equal to release 1.2's) and every other check of the 1.06 GHz top's whole run passed.
+The main branch now lets that via metal join its pin (`flow/scripts/abstract_pins.py`), and with it lays out layout 28: sign-off's drc, routing, electrical and slack checks of its 1.06 GHz top passed, but the tops laid out against the new abstract miss clock targets that layout 26 met, since each change of the top's inputs gives another tree and the tree stage's repairs and legalization after the trims move it (at 1.06 GHz the insertion delay 19.3 to 19.8 ps long; at 1.15 GHz the insertion delay at SS 8.9 ps short, the mean offset +8.4 ps, the skew 35.4 ps and flat hold of the recovered pair 4.7 ps at FF; [runs/clock_plan.rst](runs/clock_plan.rst), "Sign-off's drc on layout 26, and layouts 27 and 28").
+The trims have to be judged on the legal placement after the stage's repairs before a recording run and the release run.
 No release run was made: the recording run of layout 26 was stopped after the 1.06 GHz top, and `runs/signoff.csv` still holds release 1.2's figures.
 
 ## Release 1.2
