@@ -329,8 +329,9 @@ That change was taken back:
 Layout 28 lets a via's metal in a window join its pin where it touches the pin's own metal on the pin's layer, and keeps any other via metal in a window covered (``flow/scripts/abstract_pins.py``, with a case for another net's via).
 On the 1.06 GHz top, sign-off's routing, electrical and slack checks then passed (``signoff run signoff/tfu.toml --only drc,routing,slack,electrical``; setup +46.4 and hold +10.3 ps in the layout's own timing); its drc passed too, on the same 153 windows that had found layout 26's markers (3 of 3 items, 1,164 s).
 Both grades' tops against the new abstract missed clock targets, though: at 1.06 GHz the insertion delay came out 19.3 to 19.8 ps long at every corner, and at 1.15 GHz the insertion delay at SS 8.9 ps short, the mean offset +8.4 ps, the skew 35.4 ps and flat hold at FF 4.7 ps.
-Each time the top's inputs changed (the abstract in layouts 27 and 28), the tree builder built another tree, and the tree stage's steps after the trims moved it: on layout 28's 1.06 GHz top the top's mean was 315.3 ps at SS when the trims ended (``4_cts_before.balance.rpt``) and 328.6 ps once the stage's repairs and legalization had run (``4_cts.balance.rpt``), and the tiles' pins spread from 7.0 to 20.5 ps.
-The trims are judged before the cells that they resize are legalized; they have to be judged on the legal placement, after the stage's repairs, for the plan's targets to hold across such changes.
+Each time the top's inputs changed (the abstract in layouts 27 and 28), the tree builder built another tree, and the tree stage's steps after the trims moved it: on layout 28's 1.06 GHz top the top's mean was 315.3 ps at SS when the trims ended (``4_cts_before.balance.rpt``) and 328.6 ps at the stage's end (``4_cts.balance.rpt``), and the tiles' pins spread from 7.0 to 20.5 ps.
+A scratch run of the same tree stage that legalized the placement and routed the changed nets again right after the trims read the same 315.3 ps and 7.0 ps there, and 323.3 ps and 12.9 ps at the stage's end, so the move comes with the stage's repairs and its closing global route of the whole design, not with the legalization of the resized cells.
+The trims are judged on an incremental global route before those; they have to be judged after them, or the tree's routes kept through them, for the plan's targets to hold across such changes.
 
 Sign-off's slack and electrical checks on layout 21
 ---------------------------------------------------

@@ -40,8 +40,8 @@ Met on both grades: every own check, the hold cells (a quarter of release 1.2's 
 `make robustness` passed on both grades' tops of layout 26: with the placement density 0.01 up and down, no SLVT in any of the six tops and the own cells' leakage within 10% of the release layout's ([runs/clock_plan.rst](runs/clock_plan.rst), "Robustness of layout 26").
 Open at 1.15 GHz, in `signoff/pending`: the insertion delay at TT and FF, 6.6 and 10.7 ps short of release 1.2's; a tree of cells gives 0.59 to 0.60 times the SS delay at FF where release 1.2's gave 0.63, and no row is left north of the root for the wire that would delay all corners alike (review finding R-1.3-6).
 Open: sign-off's drc of layout 26's 1.06 GHz top found two M5 end-of-line spacing markers at a tile's pin (R-1.3-11), where a tile's via metal lay in a pin window of its abstract in no shape; the 1.06 GHz tile signed off (SIGNOFF PASS with `--record`, its figures equal to release 1.2's) and every other check of the 1.06 GHz top's whole run passed.
-The main branch now lets that via metal join its pin (`flow/scripts/abstract_pins.py`), and with it lays out layout 28: sign-off's drc, routing, electrical and slack checks of its 1.06 GHz top passed, but the tops laid out against the new abstract miss clock targets that layout 26 met, since each change of the top's inputs gives another tree and the tree stage's repairs and legalization after the trims move it (at 1.06 GHz the insertion delay 19.3 to 19.8 ps long; at 1.15 GHz the insertion delay at SS 8.9 ps short, the mean offset +8.4 ps, the skew 35.4 ps and flat hold of the recovered pair 4.7 ps at FF; [runs/clock_plan.rst](runs/clock_plan.rst), "Sign-off's drc on layout 26, and layouts 27 and 28").
-The trims have to be judged on the legal placement after the stage's repairs before a recording run and the release run.
+The main branch now lets that via metal join its pin (`flow/scripts/abstract_pins.py`), and with it lays out layout 28: sign-off's drc, routing, electrical and slack checks of its 1.06 GHz top passed, but the tops laid out against the new abstract miss clock targets that layout 26 met, since each change of the top's inputs gives another tree and the tree stage's repairs and closing global route after the trims move it (at 1.06 GHz the insertion delay 19.3 to 19.8 ps long; at 1.15 GHz the insertion delay at SS 8.9 ps short, the mean offset +8.4 ps, the skew 35.4 ps and flat hold of the recovered pair 4.7 ps at FF; [runs/clock_plan.rst](runs/clock_plan.rst), "Sign-off's drc on layout 26, and layouts 27 and 28").
+The trims have to be judged after the stage's repairs and its closing global route, or the tree's routes kept through them, before a recording run and the release run.
 No release run was made: the recording run of layout 26 was stopped after the 1.06 GHz top, and `runs/signoff.csv` still holds release 1.2's figures.
 
 ## Release 1.2
