@@ -103,7 +103,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bound checks and the proof of mutant 27 (`make mutant-checks`), the flow's own failing cases, a parse of every document under `doc/`, `runs/` and `tools/` with its failing case, and for each grade the tile's flow through global placement with its equivalence proof, early sign-off and floorplan check, and the top's flow through global placement with its early sign-off.
-It took 17 minutes on a clean clone of da62a38 with an empty HOME, beside layout runs on the same machine.
+It took 34 minutes on a clean clone of 933d3cf with an empty HOME, beside a layout run on the same machine (13 of 13 steps passed).
 
 The two speed grades build side by side from the same RTL.
 `GRADE=1060` (the default) is the 1.06 GHz grade, from `constraints/` into `build/`, and `GRADE=1150` the 1.15 GHz grade, from `constraints/1150/` and the `settings_1150.tcl` files into `build/1150/`, with its sign-off configurations named `*_1150*.toml`.
