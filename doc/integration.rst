@@ -510,7 +510,7 @@ The SRAM has a typical view only, which serves at every corner with its cell del
 These figures rest on it and are estimates:
 
 * the slack of the top's paths that start or end at an SRAM, at every corner, in sign-off and in the views
-* the tile's ``lane_word`` input budget of 630 ps, which counts 240 ps of SRAM clock to output at SS
+* the tile's ``lane_word`` input budgets (:doc:`plan`, "Tile port budgets"), which follow from flat timing of the macro's SRAM read path and so from the SRAM's clock to output in that view
 * the top's power and static drop, which count each SRAM at its view's power plus 2.0 mW
 
 The sessions that wrote the models found no port whose path reaches an SRAM without a register between, so no arc of ``tfu_*.lib`` rests on the SRAM's view, but the models hold only while the SRAM paths inside meet.

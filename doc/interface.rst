@@ -108,7 +108,7 @@ Fills are never refused outside reset.
 
 A packet is accepted at every edge where ``req_valid`` and ``req_ready`` are high.
 Packets are served in the order accepted, requests and configuration packets alike.
-``req_ready`` is high in a cycle if the queue holds at most one packet after the edge that starts it, so a stream of single-pass requests is accepted at every edge.
+``req_ready`` is high in a cycle exactly when the queue holds at most one packet after the edge that starts it, so a stream of single-pass requests is accepted at every edge.
 The packet at the head counts in the queue until its last slot issues.
 
 Each request gives exactly one beat, in the order of acceptance.

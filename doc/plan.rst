@@ -882,7 +882,7 @@ Paths into the top's outputs read better by the same amount, and register-to-reg
 The tile's port paths keep their cells' flavours in recovery, so none of its terms covers them.
 
 Hold only gains from a swap to a slower flavour, so the hold margin decides which swaps are undone at FF rather than what the swaps may spend.
-The ports' own budgets are not margins: the tile times ``lane_word`` against 630 ps, while the top's real path from the SRAM arrives up to 88 ps later at SS (``make boundary-timing-recovery``, port-fed table) and still meets timing, because the tile's internal path behind the pin is short.
+The ports' own budgets are not margins: they follow from flat timing of the macro, and ``make tile-budgets`` holds the top's real arrivals at the tile's pins inside them with its own margin ("Tile port budgets", where the table gives each budget).
 
 Threshold voltages
 ------------------
@@ -948,7 +948,7 @@ The classes and what the grade does about each are below.
      - as above
    * - SRAM read bus into the tiles
      - -30.3 ps
-     - most of it came from the tile's own part behind ``lane_word``, which had 140 ps under the old 630 ps budget; under the new budget of 755 ps the tile keeps 85 ps there, and the top repairs the bus at high effort with wider rules on long late nets
+     - most of it came from the tile's own part behind ``lane_word``, whose budget "Tile port budgets" gives; the top repairs the bus at high effort with wider rules on long late nets
    * - ``req_valid`` into the request queue's clock gates
      - -31.0 ps
      - top repair at high effort, the gates' enables being the only failing ends of the class
