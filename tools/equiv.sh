@@ -1,7 +1,13 @@
 #!/bin/bash
-# Proves a synthesized netlist equal to the RTL with eqcheck
+# Proves a netlist (synthesized or placed) equal to the RTL with eqcheck
 #
 # Usage: tools/equiv.sh TOP NETLIST STAGES WORK SOURCES..
+# Environment: EQUIV_BOXES, modules that both sides keep as black boxes and
+# that the proof compares at their pins; EQUIV_DROP, output ports left out of
+# both sides (the scan outputs, which the RTL ties and a stitched netlist
+# drives from its chains); EQUIV_MACRO_LIBS, Liberty files of macros that the
+# RTL instantiates as cells, read after the standard cells. scan_en is held
+# at 0.
 # WORK is emptied first. eqcheck refuses paths through a link and inputs in
 # its working folder, so it runs in the real folder with the inputs in in/.
 # Only exit 0 passes; 2 (no answer) fails like a difference.
@@ -17,7 +23,8 @@ sources=()
 for source in "$@"; do
   sources+=("$(realpath "$source")")
 done
-libs=$(echo 'source flow/common/libraries.tcl; puts [liberty_files SS {LVT RVT}]' | tclsh)
+libs=$(echo 'source flow/common/libraries.tcl; puts [liberty_files SS {LVT RVT SLVT}]' | tclsh)
+libs="$libs ${EQUIV_MACRO_LIBS:-}"
 lib_args=()
 lib_list=""
 for lib in $libs; do
@@ -28,11 +35,23 @@ done
 work=$(realpath -m "$work")
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
+drop=(${EQUIV_DROP:-})
+if [ ${#drop[@]} -gt 0 ]; then
+  python3 flow/scripts/drop_ports.py "$netlist" "$top" "$work/in/net.v" "${drop[@]}"
+else
+  cp "$netlist" "$work/in/net.v"
+fi
+ref_args=()
+for port in "${drop[@]}"; do
+  ref_args+=(--remove-port "$port")
+done
+for box in ${EQUIV_BOXES:-}; do
+  ref_args+=(--blackbox "$box")
+done
 cp -r "$stages" "$work/in/stages"
 
 # Reference: the RTL as word-level cells
-TMPDIR=/tmp gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" \
+TMPDIR=/tmp gatesyn ref --top "$top" "${lib_args[@]}" "${ref_args[@]}" -o "$work/in/ref.v" \
   --findings "$work/in/ref.findings" "${sources[@]}"
 
 boxes=""
