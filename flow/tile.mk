@@ -35,7 +35,7 @@ COMMON_TCL := $(wildcard flow/common/*.tcl)
 TILE_LAYOUT_INPUTS = $(COMMON_TCL) flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) $(LAYOUT_INPUTS) $(TILE_SDC_FUNC)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-repair tile-cts tile-global tile-route tile-final tile-gds tile-views \
-        tile-equiv tile-early tile-check tile-vt tile-picture tile-route-picture tile-ci
+        tile-equiv tile-equiv-place tile-equiv-case tile-early tile-check tile-vt tile-picture tile-route-picture tile-ci
 
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_scan.odb
@@ -186,6 +186,24 @@ tile-equiv: $(TILE_DIR)/1_synth.v $(EQUIV_INPUTS)
 	$(PROVE_EQUAL) $(TILE) $(TILE_DIR)/1_synth.v $(TILE_DIR)/synth_stages \
 	  $(TILE_DIR)/equiv $(TILE_SOURCES)
 
+# The placed netlist, which CI proves: scan flip-flops swapped in and
+# reconnected, chains stitched, scan_out taken off its tie and the
+# placement's buffers. The scan outputs, which the RTL ties, are left out
+# of both sides, and scan_en is held at 0.
+tile-equiv-place: $(TILE_DIR)/3_place.def $(EQUIV_INPUTS) flow/scripts/drop_ports.py
+	EQUIV_DROP=scan_out $(PROVE_EQUAL) $(TILE) $(TILE_DIR)/3_place.v $(TILE_DIR)/synth_stages \
+	  $(TILE_DIR)/equiv_place $(TILE_SOURCES)
+
+# The same proof on a copy of the placed netlist with one scan flip-flop's
+# D pin moved to its neighbour's data net, which it must find as a difference
+tile-equiv-case: $(TILE_DIR)/3_place.def $(EQUIV_INPUTS) flow/scripts/drop_ports.py flow/scripts/move_pin.py
+	@mkdir -p $(TILE_DIR)/equiv_case_in
+	python3 flow/scripts/move_pin.py $(TILE_DIR)/3_place.v SDFH D $(TILE_DIR)/equiv_case_in/3_place_moved.v
+	! EQUIV_DROP=scan_out $(PROVE_EQUAL) $(TILE) $(TILE_DIR)/equiv_case_in/3_place_moved.v $(TILE_DIR)/synth_stages \
+	  $(TILE_DIR)/equiv_case $(TILE_SOURCES) > $(TILE_DIR)/equiv_case_in/equiv.log 2>&1
+	grep -q 'is not proved equal to its RTL (eqcheck exit 1)' $(TILE_DIR)/equiv_case_in/equiv.log
+	@echo "tile-equiv-case: the proof found the moved D pin as a difference"
+
 tile-early: $(TILE_DIR)/3_place.def
 	$(SIGNOFF) run signoff/$(TILE)$(CONFIG_SUFFIX).toml -j $(THREADS) --early $(TILE_DIR)/3_place.def \
 	  --out $(TILE_DIR)/signoff_early
@@ -207,7 +225,8 @@ tile-route-picture: $(TILE_DIR)/6_final.def
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/picture.tcl
 
 tile-ci: tile-place
-	$(MAKE) tile-equiv
+	$(MAKE) tile-equiv-place
+	$(MAKE) tile-equiv-case
 	$(MAKE) tile-early
 	$(MAKE) tile-check
 	$(MAKE) tile-vt

@@ -30,7 +30,7 @@ TOP_LAYOUT_INPUTS = $(COMMON_TCL) flow/top/settings.tcl $(TOP_GRADE_SETTINGS) fl
 TOP_ROUTE_INPUTS = $(TOP_LAYOUT_INPUTS) $(TOP_PNR_HOOKS) flow/top/clock.tcl
 
 .PHONY: top-synth top-floorplan top-place top-repair top-cts top-global top-route top-final top-gds \
-        top-early top-check top-picture top-route-picture top-small-picture top-sram-read top-ir top-ci
+        top-equiv-place top-equiv-case top-early top-check top-picture top-route-picture top-small-picture top-sram-read top-ir top-ci
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_scan.odb
@@ -148,6 +148,25 @@ $(TOP_DIR)/6_final.rcx.spef: $(TOP_STAMPS)/extract
 	$(call extract_stage,$(TOP_ENV) SDC_FUNC=$(TOP_SDC_FUNC),6_final,$(TOP_DIR)/logs/6_final.extract.log)
 
 # Checks and pictures
+#
+# The placed netlist proved equal to the RTL, with the tiles and the SRAMs
+# compared at their pins, scan_en held at 0 and the scan outputs, which the
+# RTL ties, left out of both sides. CI runs it.
+top-equiv-place: $(TOP_DIR)/3_place.def $(EQUIV_INPUTS) flow/scripts/drop_ports.py
+	EQUIV_DROP=scan_out EQUIV_BOXES=$(TILE) EQUIV_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PROVE_EQUAL) $(TOP) $(TOP_DIR)/3_place.v \
+	  $(TOP_DIR)/synth_stages $(TOP_DIR)/equiv_place $(TOP_SOURCES)
+
+# The same proof on a copy of the placed netlist with one scan flip-flop's
+# D pin moved to its neighbour's data net, which it must find as a difference
+top-equiv-case: $(TOP_DIR)/3_place.def $(EQUIV_INPUTS) flow/scripts/drop_ports.py flow/scripts/move_pin.py
+	@mkdir -p $(TOP_DIR)/equiv_case_in
+	python3 flow/scripts/move_pin.py $(TOP_DIR)/3_place.v SDFH D $(TOP_DIR)/equiv_case_in/3_place_moved.v
+	! EQUIV_DROP=scan_out EQUIV_BOXES=$(TILE) EQUIV_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+	  $(PROVE_EQUAL) $(TOP) $(TOP_DIR)/equiv_case_in/3_place_moved.v $(TOP_DIR)/synth_stages $(TOP_DIR)/equiv_case \
+	  $(TOP_SOURCES) > $(TOP_DIR)/equiv_case_in/equiv.log 2>&1
+	grep -q 'is not proved equal to its RTL (eqcheck exit 1)' $(TOP_DIR)/equiv_case_in/equiv.log
+	@echo "top-equiv-case: the proof found the moved D pin as a difference"
+
 top-early: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/$(TOP)$(CONFIG_SUFFIX).toml -j $(THREADS) --early $(TOP_DIR)/3_place.def \
 	  --out $(TOP_DIR)/signoff_early
@@ -184,7 +203,10 @@ top-ir: $(TOP_DIR)/3_repair.def flow/top/ir_estimate.tcl
 	grep 'worst drop' $(TOP_DIR)/logs/ir_estimate.log
 
 # The top's share of CI: placement with its constraint and supply checks,
-# then the floorplan check and early sign-off of the placed layout
+# the placed netlist's proof and its failing case, then the floorplan check
+# and early sign-off of the placed layout
 top-ci: top-place
+	$(MAKE) top-equiv-place
+	$(MAKE) top-equiv-case
 	$(MAKE) top-check
 	$(MAKE) top-early

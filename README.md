@@ -102,7 +102,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bound checks and the proof of mutant 27 (`make mutant-checks`), the flow's own failing cases, a parse of every document under `doc/`, `runs/` and `tools/` with its failing case, and for each grade the tile's flow through global placement with its equivalence proof, early sign-off and floorplan check, and the top's flow through global placement with its early sign-off.
+It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bound checks and the proof of mutant 27 (`make mutant-checks`), the flow's own failing cases, a parse of every document under `doc/`, `runs/` and `tools/` with its failing case, and for each grade the tile's and the top's flows through global placement, each with the proof that its placed netlist (`3_place.v`, scan flip-flops, chains and the placement's buffers in) equals the RTL with `scan_en` held at 0 and the scan outputs left out of both sides, the same proof failing on a copy with one scan flip-flop's D pin moved to its neighbour's net, early sign-off and the floorplan check.
 It took 34 minutes on a clean clone of 933d3cf with an empty HOME, beside a layout run on the same machine (13 of 13 steps passed).
 
 The two speed grades build side by side from the same RTL.
