@@ -55,7 +55,8 @@ set_output_delay {*}$outside -min -30 [get_ports {texel_valid texel_data*}]
 set_input_delay {*}$outside -max 725 [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
 
-# scan_en is held at 0 above and timed in shift mode. This budget only
+# scan_en is held at 0 above, and the shift constraints hold it at 1, so its
+# switch is timed in neither mode (doc/integration.rst, "Not checked"). This budget only
 # steers the layout's repairs, which time it free of the case analysis,
 # and stays at release 1.1's 600 ps.
 set_input_delay {*}$outside -max 600 [get_ports scan_en]

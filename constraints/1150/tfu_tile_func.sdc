@@ -62,7 +62,8 @@ set_output_delay {*}$outside -min -30 [get_ports {texel_valid texel_data*}]
 set_input_delay {*}$outside -max 680 [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -min 5 [get_ports {rst_n scan_in*}]
 
-# scan_en is held at 0 above and timed in shift mode. This budget only
+# scan_en is held at 0 above, and the shift constraints hold it at 1, so its
+# switch is timed in neither mode (doc/integration.rst, "Not checked"). This budget only
 # steers the layout's repairs, which time it free of the case analysis. At
 # the reset's 600 ps its paths to the clock gates' SE pins missed 870 ps
 # and held back the repair of the functional paths.
