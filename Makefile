@@ -200,6 +200,7 @@ check-cases:
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl > $(BUILD)/check_cases/top_floorplan.log 2>&1
 	grep -q "FAIL  row .* below the core's north edge" $(BUILD)/check_cases/top_floorplan.log
 	grep -q 'FAIL  widest channel of the row 22.86 um, limit 10.0' $(BUILD)/check_cases/top_floorplan.log
+	grep -q 'FAIL  widest channel between fakeregfile_128x64 macros 10.216 um over 1 pairs, limit 10.0' $(BUILD)/check_cases/top_floorplan.log
 	grep -q "FAIL  2 rows in the row's channels ROW_0 ROW_2" $(BUILD)/check_cases/top_floorplan.log
 	grep -q "FAIL  2 fixed cells in the row's channels tap_0" $(BUILD)/check_cases/top_floorplan.log
 	grep -q 'FAIL  macro .* in the east half in R0, expected MY' $(BUILD)/check_cases/top_floorplan.log

@@ -447,7 +447,7 @@ That outline of 4,930 um2 is the tile's size goal, with up to 4,950 um2 for the 
 The top is a row of eight tiles along the north edge, with 4 um channels between them that hold only wiring.
 Each tile's texel pins face the ``tex_data`` ports directly above it.
 The spine south of the tiles holds the eight SRAMs in a row across its middle, the western four in R0 with their pins facing west and the eastern four in MY facing east.
-Each SRAM has a channel of about 10 um on its pin side for its write registers, address drivers and read-bus repeaters.
+Each SRAM has a channel of 9.784 um on its pin side for its write registers, address drivers and read-bus repeaters.
 The request queue, descriptor table and pass scheduler sit between the two halves, over the fill and request pins on the south edge, and each crossbar slice sits under its own tile.
 Top-level signals route up to M7, and M8 and M9 carry power.
 
@@ -457,7 +457,8 @@ Its height is a channel above the tiles for the texel port buffers, the tile, a 
 That is wider than the first estimate of 460 um, because the tile came out at 57.78 um rather than 53 um.
 The outline of 70,960 um2 is the macro's size goal, with up to 71,100 um2 for the tile's grid rounding.
 The channels between the tiles reach up through the tiles' 1.08 um halo, so that no short row is left between two halos, whose rails the grid could feed only over the tiles.
-The SRAMs are placed in two groups of four at a pitch of their width plus a 10 um channel, and the request queue, descriptor table and pass scheduler fill the 76 um between the groups.
+The SRAMs are placed in two groups of four at a pitch of 18.144 um: their width of 8.36 um plus the 10 um channel, snapped down to the placement grid of 0.432 um (the least common multiple of the 0.054 um site and the 0.048 um M5 pitch), so that neighbours stand 9.784 um apart, within the limit of 10 um on channels; the request queue, descriptor table and pass scheduler fill the 76.3 um between the groups.
+The floorplan check measures the gaps between neighbouring SRAMs as well as the tile row's channels, against the same limit.
 
 Pins
 ----

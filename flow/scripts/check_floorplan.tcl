@@ -301,6 +301,36 @@ if {[info exists row_macro]} {
   }
 }
 
+# Channels between macros of each kind that the settings name, where they
+# stand side by side in the same half of the die and overlap in height
+if {[info exists channel_macros]} {
+  foreach kind $channel_macros {
+    set widest 0.0
+    set pairs 0
+    foreach half {west east} {
+      set group {}
+      foreach inst $macros {
+        set box [$inst getBBox]
+        set side [expr {([$box xMin] + [$box xMax]) / 2 < $die_centre ? "west" : "east"}]
+        if {[[$inst getMaster] getName] eq $kind && $side eq $half} {
+          lappend group [list [$box xMin] $inst]
+        }
+      }
+      set group [lmap pair [lsort -integer -index 0 $group] {lindex $pair 1}]
+      foreach a [lrange $group 0 end-1] b [lrange $group 1 end] {
+        set box_a [$a getBBox]
+        set box_b [$b getBBox]
+        if {[$box_a yMax] > [$box_b yMin] && [$box_a yMin] < [$box_b yMax]} {
+          incr pairs
+          set widest [expr {max($widest, [microns [expr {[$box_b xMin] - [$box_a xMax]}]])}]
+        }
+      }
+    }
+    verdict [expr {$pairs > 0 && $widest <= $max_channel}] \
+      [format "widest channel between %s macros %.3f um over %d pairs, limit %.1f" $kind $widest $pairs $max_channel]
+  }
+}
+
 # Supplies: every supply pin of every cell on a net of its kind
 set open_supply {}
 foreach inst [$block getInsts] {

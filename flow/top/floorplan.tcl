@@ -88,7 +88,12 @@ set sram [[lindex $srams 0] getMaster]
 set sram_w [$sram getWidth]
 set sram_h [$sram getHeight]
 set half [expr {[llength $srams] / 2}]
-set sram_pitch [snap_up [expr {$sram_w + [dbu $sram_channel]}] $grid_x]
+#
+# The pitch snaps down to the placement grid, so that the channel between
+# neighbours (sram_gap) stays within sram_channel, which is the limit on
+# channels between macros.
+set sram_pitch [snap_down [expr {$sram_w + [dbu $sram_channel]}] $grid_x]
+set sram_gap [expr {$sram_pitch - $sram_w}]
 set sram_y [snap_near [expr {([$core yMin] + $spine_top - $sram_h) / 2}] $grid_y]
 set inner_x [snap_down [expr {$die_w / 2 - [dbu $control_width] / 2 - $sram_w}] $grid_x]
 set m5_offset [lindex [[$block findTrackGrid [$tech findLayer M5]] getGridX] 0]

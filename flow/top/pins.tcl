@@ -98,11 +98,11 @@ foreach inst $srams {
   regexp {\[(\d+)\]} [plain_name $inst] -> m
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
-    set from [expr {[$box xMin] - [dbu $sram_channel]}]
+    set from [expr {[$box xMin] - $sram_gap}]
     set to [$box xMin]
   } else {
     set from [$box xMax]
-    set to [expr {[$box xMax] + [dbu $sram_channel]}]
+    set to [expr {[$box xMax] + $sram_gap}]
   }
   set names {}
   for {set bit [expr {$word_bits * $m}]} {$bit < $word_bits * ($m + 1)} {incr bit} {

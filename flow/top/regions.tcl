@@ -122,11 +122,11 @@ foreach inst $srams {
   regexp {\[(\d+)\]} [plain_name $inst] -> m
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
-    set x0 [expr {[$box xMin] - [dbu $sram_channel]}]
+    set x0 [expr {[$box xMin] - $sram_gap}]
     set x1 [expr {[$box xMin] - $halo}]
   } else {
     set x0 [expr {[$box xMax] + $halo}]
-    set x1 [expr {[$box xMax] + [dbu $sram_channel]}]
+    set x1 [expr {[$box xMax] + $sram_gap}]
   }
   dict set boxes sram_$m [list $x0 [$box yMin] $x1 [$box yMax]]
 }

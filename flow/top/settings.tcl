@@ -67,6 +67,7 @@ set macro_orientations {
   tfu_tile {west R0 east R0}
 }
 set row_macro tfu_tile
+set channel_macros {fakeregfile_128x64}
 set max_channel 10.0
 
 # Power grid
