@@ -12,4 +12,6 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set srams [indexed_instances $sram_master]
 set half [expr {[llength $srams] / 2}]
+# The floorplan sets the channel between SRAMs; here it is the setting's
+set sram_gap [dbu $sram_channel]
 source flow/top/pins.tcl
