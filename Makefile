@@ -195,6 +195,19 @@ check-cases:
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl > $(BUILD)/check_cases/floorplan.log 2>&1
 	grep -q 'FAIL  .*clk on the north edge, not south' $(BUILD)/check_cases/floorplan.log
 	grep -q 'FAIL  signal routing up to M7, limit M6' $(BUILD)/check_cases/floorplan.log
+	! CHECK_DEF=$(CASES)/clock_north.def CHECK_SETTINGS=$(CASES)/high_routing.tcl \
+	  CHECK_LIMITS=signoff/tfu_tile.limits.toml CHECK_PENDING=$(CASES)/pending_floorplan.txt CHECK_NAME=case-tile \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl > $(BUILD)/check_cases/floorplan_pending.log 2>&1
+	grep -q 'OPEN  utilization 0.163, target 0.62 within 0.03 (pending row case-tile:utilization)' \
+	  $(BUILD)/check_cases/floorplan_pending.log
+	grep -q 'FAIL  .*pending_floorplan.txt:3: row case-tile:lanes has no reason' $(BUILD)/check_cases/floorplan_pending.log
+	grep -q 'FAIL  pending row case-tile:aspect names no item of this check' $(BUILD)/check_cases/floorplan_pending.log
+	! grep -q 'other-tile' $(BUILD)/check_cases/floorplan_pending.log
+	! CHECK_DEF=$(CASES)/clock_north.def CHECK_SETTINGS=$(CASES)/utilization_met.tcl \
+	  CHECK_LIMITS=signoff/tfu_tile.limits.toml CHECK_PENDING=$(CASES)/pending_floorplan.txt CHECK_NAME=case-tile \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl > $(BUILD)/check_cases/floorplan_met.log 2>&1
+	grep -q 'FAIL  utilization 0.163, target 0.16 within 0.03 (pending row case-tile:utilization, but met)' \
+	  $(BUILD)/check_cases/floorplan_met.log
 	! CHECK_DEF=$(CASES)/top_row_south.def CHECK_SETTINGS=$(CASES)/top_stub.tcl \
 	  CHECK_LIMITS=signoff/tfu.limits.toml \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl > $(BUILD)/check_cases/top_floorplan.log 2>&1

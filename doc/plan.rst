@@ -439,7 +439,7 @@ Floorplan
 
 Each tile is one lane pair with its output buffer.
 Data flows north: the lane inputs enter on the south edge (lane 0 west, lane 1 east), the texel outputs and ``texel_ready`` leave on the north edge, and the clock pin is at the centre of the south edge.
-The tile is 1 wide by 1.5 tall at 62% starting utilization, and routes on M1 to M6 with its supply pins on M6 straps.
+The tile is 1 wide by 1.5 tall at 62% starting utilization (the floorplan check holds both grades to 0.62 within 0.03; the 1.15 GHz grade misses it, see "The 1.15 GHz grade"), and routes on M1 to M6 with its supply pins on M6 straps.
 The flow sizes the core from the synthesized cell area, with every flip-flop counted at the size of its scan twin.
 The first synthesis gave 2,817 um2 on that count, so the core is 55.08 um by 82.62 um (306 rows) inside a die of 57.78 um by 85.32 um.
 That outline of 4,930 um2 is the tile's size goal, with up to 4,950 um2 for the row and site grid.
@@ -930,6 +930,8 @@ The 1.15 GHz grade
 The 1.15 GHz grade is the same macro clocked at 870 ps, for a product bin that needs more texture rate.
 It keeps the RTL (frozen at afe8bb7), the latency in cycles, the outlines of tile and macro, the macro's pins and the top's port budgets, which are the neighbours' clock-to-output and wire times and do not scale with the period.
 It builds from ``constraints/1150/`` and ``flow/*/settings_1150.tcl`` into ``build/1150/`` (``make GRADE=1150``), and no result of the 1.06 GHz grade reads a file of it.
+Its tile misses the specification's 62% starting utilization: synthesis at 870 ps gives 2,913 um2 of cells with the scan twins counted (2,803 um2 at 943 ps), and in the outline that both grades share the placed tile starts at 0.662 (``make tile-check`` on the layout of 36fbe4b), against the floorplan check's 0.62 within 0.03 (the 1.06 GHz tile: 0.631).
+The miss stands in ``signoff/pending`` (``tile-floorplan-1150:utilization``), and the floorplan check reports it open and fails on any other item.
 Its sign-off configurations are ``signoff/*_1150*.toml``, with the design files ``designs/*_1150.json`` at 870 ps, so that the testbench and the workload behind power and IR drop run at the grade's clock.
 
 Timed at 870 ps, the released layout misses by up to 36 ps (``runs/grade_1150.rst``).

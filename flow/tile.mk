@@ -210,7 +210,7 @@ tile-early: $(TILE_DIR)/3_place.def
 
 tile-check: $(TILE_DIR)/3_place.def
 	CHECK_DEF=$(TILE_DIR)/3_place.def CHECK_SETTINGS="flow/tile/settings.tcl $(TILE_GRADE_SETTINGS)" \
-	  CHECK_LIMITS=signoff/$(TILE).limits.toml \
+	  CHECK_LIMITS=signoff/$(TILE).limits.toml CHECK_PENDING=signoff/pending CHECK_NAME=tile-floorplan-$(GRADE) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 
 tile-vt: $(TILE_DIR)/3_place.def

@@ -174,6 +174,7 @@ top-early: $(TOP_DIR)/3_place.def
 top-check: $(TOP_DIR)/3_place.def
 	CHECK_DEF=$(or $(CHECK_DEF),$(TOP_DIR)/3_place.def) CHECK_SETTINGS=flow/top/settings.tcl \
 	  CHECK_LIMITS=signoff/$(TOP).limits.toml TILE_VIEWS=$(TILE_VIEWS) \
+	  CHECK_PENDING=signoff/pending CHECK_NAME=top-floorplan-$(GRADE) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 
 top-picture: $(TOP_DIR)/3_repair.def flow/top/picture.tcl

@@ -6,6 +6,12 @@
 # level has: the tile's utilization and lanes, the top's row of macros
 # along the north edge. Every failed item is printed and the run exits
 # with 1.
+#
+# With CHECK_PENDING (the pending list) and CHECK_NAME, an item that fails
+# and whose NAME:ITEM row has a reason is reported OPEN instead; a row whose
+# item passes, a row without a reason and a row that names no item of this
+# check fail, as the clock targets' check treats its rows. Items with a
+# name: utilization.
 
 source [file dirname [info script]]/../common/libraries.tcl
 foreach settings $::env(CHECK_SETTINGS) {
@@ -23,9 +29,52 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set opened 0
 
-proc verdict {ok text} {
-  if {$ok} {
+# Rows of the pending list for this check: item -> reason
+set pending [dict create]
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  if {![info exists ::env(CHECK_NAME)] || $::env(CHECK_NAME) eq ""} {
+    puts "FAIL  CHECK_PENDING needs CHECK_NAME"
+    exit 1
+  }
+  set file [open $::env(CHECK_PENDING)]
+  set number 0
+  foreach line [split [read $file] "\n"] {
+    incr number
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    regexp {^(\S+)\s*(.*)$} $line -> key reason
+    set parts [split $key :]
+    if {[llength $parts] < 2 || ![string match [lindex $parts 0] $::env(CHECK_NAME)]} {
+      continue
+    }
+    if {[string trim $reason] eq ""} {
+      puts "FAIL  $::env(CHECK_PENDING):$number: row $key has no reason"
+      incr failures
+      continue
+    }
+    dict set pending [join [lrange $parts 1 end] :] [string trim $reason]
+  }
+  close $file
+}
+set judged {}
+
+proc verdict {ok text {item ""}} {
+  if {$item ne ""} {
+    lappend ::judged $item
+  }
+  if {$item ne "" && [dict exists $::pending $item]} {
+    if {$ok} {
+      puts "FAIL  $text (pending row $::env(CHECK_NAME):$item, but met)"
+      incr ::failures
+    } else {
+      puts "OPEN  $text (pending row $::env(CHECK_NAME):$item)"
+      incr ::opened
+    }
+  } elseif {$ok} {
     puts "pass  $text"
   } else {
     puts "FAIL  $text"
@@ -59,7 +108,8 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
 if {[info exists core_utilization]} {
   verdict [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}] \
-    [format "utilization %.3f, target %.2f within %.2f" $utilization $core_utilization $utilization_tolerance]
+    [format "utilization %.3f, target %.2f within %.2f" $utilization $core_utilization $utilization_tolerance] \
+    utilization
   set aspect [expr {double([$core dy]) / [$core dx]}]
   verdict [expr {abs($aspect - $core_aspect) <= 0.02 * $core_aspect}] \
     [format "core %.2f x %.2f um, aspect %.3f, target %.2f" [microns [$core dx]] [microns [$core dy]] $aspect $core_aspect]
@@ -461,8 +511,18 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $high]}] \
   "[llength $high] signal shapes above $max_routing_layer or supply shapes above $supply_pin_layer [lrange $high 0 4]"
 
+foreach item [dict keys $pending] {
+  if {$item ni $judged} {
+    puts "FAIL  pending row $::env(CHECK_NAME):$item names no item of this check"
+    incr failures
+  }
+}
 if {$failures} {
   puts "check_floorplan: $failures items failed"
   exit 1
 }
-puts "check_floorplan: all items passed"
+if {$opened} {
+  puts "check_floorplan: $opened items open on the pending list, all others passed"
+} else {
+  puts "check_floorplan: all items passed"
+}

@@ -2,10 +2,10 @@
 
 # Floorplan
 #
-# Synthesis at 870 ps gives 3.8% more cell area (2,922 against 2,816 um2)
-# in the same fixed outline, so the floorplan check takes 0.66 as the
-# starting utilization.
-set core_utilization 0.66
+# The outline and the starting utilization of 0.62 are those of
+# settings.tcl. Synthesis at 870 ps gives more cell area in the same fixed
+# outline, and the floorplan check reports the miss open while
+# signoff/pending holds its row (tile-floorplan-1150:utilization).
 
 # Repair
 #
