@@ -118,6 +118,39 @@ The end-of-line keep-out of M5 reaches 0.02425 um beside a line end and counts o
 The 1.06 GHz tile's abstract still keeps a side keep-out of 0.048 um, which its layout meets and the top was laid out against.
 The 1.15 GHz tile's router ran two wires of other nets on the track next to a pin, which M5's side spacing allows, so that grade's tile checks the end-of-line keep-out alone, like the macro, and its abstract covers that metal as drawn.
 
+Latency
+-------
+
+The specification asks for at most 13 cycles from request accepted to texels out without backpressure, and the block meets that for steady streams of one- and two-pass requests and for lone requests of up to three passes only.
+With ``tex_ready`` high, a request's beat is taken 10 edges after its last pass issues, and the passes of the queue's packets issue one a cycle in the order accepted (:doc:`interface`, "Latency").
+So a lone request of ``P`` passes takes ``10 + P`` cycles, and a request that waits adds one cycle for each pass or configuration packet still ahead of it.
+Each pass reads one word of each SRAM, and SRAM ``m`` holds word ``m`` of every line, so texels whose words lie in the same SRAM on ``k`` different lines take ``k`` passes (for example offset 0 of lines 0, 7, 14 and 21).
+By that rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests, ``tex_ready`` high throughout
+     - cycles
+   * - steady stream of single-pass requests
+     - 11
+   * - steady stream of two-pass requests
+     - 13
+   * - lone request of 1, 2 or 3 passes
+     - 11, 12, 13
+   * - lone request with texels on four lines of one SRAM (4 passes)
+     - 14
+   * - lone request of 16 texels on 16 lines of one SRAM (16 passes)
+     - 26
+   * - a 16-pass request accepted one edge after another one, the worst case
+     - 41 (10 + 16 + 15)
+   * - at ``LANES_PER_TILE`` = 1, steady stream of quads whose footprints straddle two lines
+     - 17
+
+The bench checks the rule on requests of 2 to 16 passes (``test=conflicts``) and on a single-pass request behind a four-pass one (``test=latency``, :doc:`verification`); the other rows follow from it and were not run as such.
+The chip's latency hiding should be sized by this rule and the chip's own mix of requests, not by 13 cycles.
+The misses stand in ``signoff/pending`` (``latency-target:passes``).
+
 Supply pins
 -----------
 

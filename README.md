@@ -71,7 +71,7 @@ The 1.06 GHz grade's layouts and figures differ from release 1.1's because its t
 | static drop, top VDD / VSS, tile (limits 2% / 1%) | 1.75% / 1.61%, 0.22% | 1.34% / 1.47%, 0.24% |
 | die area, tile / macro | 4,930 / 70,960 um2 | 4,930 / 70,960 um2 |
 | placed logic cells, tile / top's own | 22,785 / 33,750 | 24,710 / 39,889 |
-| latency, 13 cycles | 12.26 ns | 11.31 ns |
+| latency of steady one- and two-pass streams, 13 cycles (see "Latency") | 12.26 ns | 11.31 ns |
 
 Signed off: both grades, each level closed and recovered, with the sign-off command's release bars, and the own checks above.
 Open: mutant 29 is caught only by the bound checks of an extra bench, which does not count at a release ([doc/verification.rst](doc/verification.rst)); the top's drc judges the 153 of 765 windows that the sign-off command samples; and the 1.15 GHz top's layout reads its inputs a fixed 22 ps later than the constraints give, for the offset between flat timing and the top's own timing, which follows each layout's clock tree (on the released layout it was gone in the final database, so those paths were held tighter than flat timing needs and the closed top took 20.7% SLVT); an allowance measured from each layout's own clock arrivals is open ([doc/plan.rst](doc/plan.rst), "The 1.15 GHz grade").
@@ -87,10 +87,18 @@ That run, from a clean checkout, gave SIGNOFF PASS on all four configurations (t
 `signoff run --release` on the four configurations, run on the same clean build afterwards, gave SIGNOFF PASS on each.
 Its record, with the release's figures, is [runs/release.rst](runs/release.rst).
 
+## Latency
+
+The statement of work asks for at most 13 cycles from request accepted to texels out without backpressure.
+The block takes `10 + P` cycles for a lone request of `P` passes, plus one for each pass or configuration packet still ahead of a request that waits ([doc/interface.rst](doc/interface.rst), "Latency"), and a request takes one pass for each line that its texels need from the same SRAM.
+Met: steady streams of single-pass requests (11 cycles) and of two-pass requests (13, the workload's `bench_latency_cycles`), and lone requests of up to three passes.
+Missed, by the same rule: a lone request whose texels lie on four lines of one SRAM takes 14 cycles and one on sixteen lines 26, the worst case (a 16-pass request accepted one edge after another) 41, and at `LANES_PER_TILE` = 1 a steady stream of quads whose footprints straddle two lines 17.
+Each pass reads one word of each SRAM, so no pipeline holds a 16-pass request to 13 cycles; the miss stands in `signoff/pending` (`latency-target:passes`) and is not mended, and [doc/integration.rst](doc/integration.rst), "Latency", gives the rule for the chip team.
+
 ## Closed and open
 
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, frozen at afe8bb7, the testbench with its coverage and mutant checks ([doc/verification.rst](doc/verification.rst)), constraints for both modes, levels and speed grades, both levels of both grades to GDS with scan, clock trees and views, leakage recovery of both levels with margins by plan, the tile port budgets from flat timing of the macro, the checks of timing in context, and the sign-off of all eight configurations.
-`signoff/pending` holds two rows of the project's own (`clock-targets-1150:insertion_tt` and `insertion_ff`, which `make clock-targets` reads; the sign-off command's checks have none), and the project keeps no `tb/pending`.
+`signoff/pending` holds rows of the project's own alone (the sign-off command's checks have none): `clock-targets-1150:insertion_tt` and `insertion_ff`, which `make clock-targets` reads; `tile-floorplan-1150:utilization`, the 1.15 GHz tile's starting utilization of 0.662 against the specification's 62%, which the floorplan check (`make tile-check`) reads; and `latency-target:passes`, the latency of requests of more than two passes (see "Latency"), which no check reads. The project keeps no `tb/pending`.
 Open: what the "Release 1.2" and "Toward release 1.3" sections list.
 
 ## Building and testing
