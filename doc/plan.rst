@@ -459,6 +459,7 @@ The outline of 70,960 um2 is the macro's size goal, with up to 71,100 um2 for th
 The channels between the tiles reach up through the tiles' 1.08 um halo, so that no short row is left between two halos, whose rails the grid could feed only over the tiles.
 The SRAMs are placed in two groups of four at a pitch of 18.144 um: their width of 8.36 um plus the 10 um channel, snapped down to the placement grid of 0.432 um (the least common multiple of the 0.054 um site and the 0.048 um M5 pitch), so that neighbours stand 9.784 um apart, within the limit of 10 um on channels; the request queue, descriptor table and pass scheduler fill the 76.3 um between the groups.
 The floorplan check measures the gaps between neighbouring SRAMs as well as the tile row's channels, against the same limit.
+The ``fill_data`` pins keep release 1.2's places, which span the 10 um in front of where each SRAM stood at release 1.2's pitch of 18.576 um, so they lie within 1.3 um of each SRAM's channel now and the macro's pin map is unchanged (all 1,883 pins of both grades' floorplans at release 1.2's places).
 
 Pins
 ----

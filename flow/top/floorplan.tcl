@@ -97,20 +97,36 @@ set sram_gap [expr {$sram_pitch - $sram_w}]
 set sram_y [snap_near [expr {([$core yMin] + $spine_top - $sram_h) / 2}] $grid_y]
 set inner_x [snap_down [expr {$die_w / 2 - [dbu $control_width] / 2 - $sram_w}] $grid_x]
 set m5_offset [lindex [[$block findTrackGrid [$tech findLayer M5]] getGridX] 0]
+
+# Lower left x of the western and the eastern SRAM k places from the middle
+# at a pitch. The pins of a mirrored SRAM have their nearest M5 track just
+# outside the pin face. A western SRAM on the grid has one over its pins
+# instead, and the router's vias there break the spacing to the SRAM's own
+# supply pins. The western SRAMs move east by a few nanometres to match.
+proc sram_places {k pitch} {
+  global inner_x die_w sram_w grid_x pitch_m5 m5_offset
+  set x [expr {$inner_x - $k * $pitch}]
+  set x_mirror [snap_up [expr {$die_w - $x - $sram_w}] $grid_x]
+  set beyond [expr {$pitch_m5 - ($x_mirror + $sram_w - $m5_offset) % $pitch_m5}]
+  set x [expr {$x + ($m5_offset + $beyond - $x) % $pitch_m5}]
+  return [list $x $x_mirror]
+}
+
+# The fill_data pins of each SRAM keep the places of release 1.2, whose
+# SRAMs stood at the pitch snapped up (18.576 um): they span the 10 um in
+# front of where the SRAM stood then, within 1.3 um of its channel now, so
+# that the macro's pin map is unchanged (fill_pin_spans, read by pins.tcl).
+set release_pitch [snap_up [expr {$sram_w + [dbu $sram_channel]}] $grid_x]
+set fill_pin_spans [dict create]
 for {set k 0} {$k < $half} {incr k} {
   set west [lindex $srams [expr {$half - 1 - $k}]]
   set east [lindex $srams [expr {$half + $k}]]
-  set x [expr {$inner_x - $k * $sram_pitch}]
-  set x_mirror [snap_up [expr {$die_w - $x - $sram_w}] $grid_x]
-
-  # The pins of a mirrored SRAM have their nearest M5 track just outside
-  # the pin face. A western SRAM on the grid has one over its pins instead,
-  # and the router's vias there break the spacing to the SRAM's own supply
-  # pins. The western SRAMs move east by a few nanometres to match.
-  set beyond [expr {$pitch_m5 - ($x_mirror + $sram_w - $m5_offset) % $pitch_m5}]
-  set x [expr {$x + ($m5_offset + $beyond - $x) % $pitch_m5}]
+  lassign [sram_places $k $sram_pitch] x x_mirror
   place_macro -macro_name [$west getName] -location [list [microns $x] [microns $sram_y]] -orientation R0
   place_macro -macro_name [$east getName] -location [list [microns $x_mirror] [microns $sram_y]] -orientation MY
+  lassign [sram_places $k $release_pitch] x x_mirror
+  dict set fill_pin_spans [$west getName] [list [expr {$x - [dbu $sram_channel]}] $x]
+  dict set fill_pin_spans [$east getName] [list [expr {$x_mirror + $sram_w}] [expr {$x_mirror + $sram_w + [dbu $sram_channel]}]]
 }
 
 foreach inst [concat $tiles $srams] {

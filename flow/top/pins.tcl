@@ -97,7 +97,9 @@ set word_bits [expr {[llength [port_names fill_data*]] / [llength $srams]}]
 foreach inst $srams {
   regexp {\[(\d+)\]} [plain_name $inst] -> m
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
+  if {[info exists fill_pin_spans] && [dict exists $fill_pin_spans [$inst getName]]} {
+    lassign [dict get $fill_pin_spans [$inst getName]] from to
+  } elseif {[$inst getOrient] eq "R0"} {
     set from [expr {[$box xMin] - $sram_gap}]
     set to [$box xMin]
   } else {
