@@ -333,6 +333,81 @@ Each time the top's inputs changed (the abstract in layouts 27 and 28), the tree
 A scratch run of the same tree stage that legalized the placement and routed the changed nets again right after the trims read the same 315.3 ps and 7.0 ps there, and 323.3 ps and 12.9 ps at the stage's end, so the move comes with the stage's repairs and its closing global route of the whole design, not with the legalization of the resized cells.
 The trims are judged on an incremental global route before those; they have to be judged after them, or the tree's routes kept through them, for the plan's targets to hold across such changes.
 
+Layouts 29 and 30: SRAM channels within 10 um
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to layout 28 the SRAMs of each group of four stood 10.216 um apart, over the statement of work's limit of 10 um on channels (Targets), because the floorplan snapped their pitch of width plus channel up to the placement grid of 0.432 um; the floorplan check measured the tile row's channels alone.
+Both layouts below snap the pitch down (18.144 um, 9.784 um apart), and the floorplan check measures the gaps between the SRAMs too.
+Their tiles were laid out again for a comment in the tile's constraints, with the same results as before.
+
+Layout 29 put the ``fill_data`` pins in front of the new channels, which moved 503 of the macro's 1,883 pins by up to 1.5 um off release 1.2's places.
+Its tops came out with other trees: at 1.06 GHz the insertion delay 8.2 to 11.6 ps long at every corner and flat hold of both pairs 4.8 ps at FF (``req_data[79]`` into ``u_request.entry0_data[79]``), under the recovered pair's bound of 5 ps; at 1.15 GHz the insertion delay 9.7, 14.4 and 17.6 ps short at SS, TT and FF and the SRAM clock pins up to 25.2 ps after the top's mean, against the window's 20 ps.
+Its sign-off was stopped after the 1.06 GHz tile (SIGNOFF PASS), and nothing of it was kept but the pending rows of commit aee3ce6, which layout 30 took back.
+
+Layout 30 keeps every ``fill_data`` pin at its release 1.2 place, the 10 um in front of where each SRAM stood at release 1.2's pitch (within 1.3 um of its channel now), so that all 1,883 pins of both grades stand where release 1.2 has them; the SRAMs keep the new pitch.
+Its tops came out with other trees again, which meet every clock target but the 1.15 GHz insertion delay at FF.
+Nothing in the flow changed the trees on purpose between layouts 28 and 30: each change of the top's inputs gives another tree, and the tree stage's steps after its trims move it (layout 28, above), so these figures are those of this layout and not a fix of that cause.
+The figures are the own checks of both grades (``make checks`` on the working build at 8 threads, layout files of ec1a071):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz, layout 30
+     - 1.15 GHz, layout 30
+     - target
+   * - insertion delay at SS / TT / FF (ps)
+     - 312.4 / 234.3 / 190.4
+     - 321.0 / 238.9 / 193.2
+     - release 1.2's within 5 ps
+   * - mean over all registers against the top's own, SS / FF (ps)
+     - -1.4 / -0.1
+     - +3.8 / -1.7
+     - within 5 ps
+   * - skew off the SRAM gates at SS, flat (ps)
+     - 20.9
+     - 26.4
+     - at most 35
+   * - SRAM clock pins from the top's mean at SS (ps)
+     - -38.1 to -16.5
+     - -1.2 to +16.8
+     - -55 to -15; -20 to +20
+   * - routed tree against the tree stage, worst group (ps)
+     - -1.6
+     - +3.7
+     - within 10
+   * - hold cells of the top, count / area (um2)
+     - 1,930 / 156.5 (25.6%)
+     - 3,728 / 289.0 (41.3%)
+     - at most 50% of release 1.2's area
+   * - hold cells' leakage at TT (uW)
+     - 0.043 (1.4%)
+     - 0.191 (22.6%)
+     - at most 50%
+   * - top's placed logic cells
+     - 26,051
+     - 29,216
+     - reported
+   * - SLVT, top's own cells, closed / recovered
+     - 0.0 / 0.0%
+     - 0.1 / 0.1%
+     - 1.15 GHz: at most 10% closed
+   * - top's own cells' leakage at TT, recovered (uW)
+     - 14.71
+     - 19.30
+     - 1.15 GHz: at most 50
+   * - macro's own cells' leakage at TT, recovered (uW)
+     - 71.98
+     - 193.29
+     - 83.76 / 224
+   * - flat, setup at SS / hold at FF, recovered pair (ps)
+     - +15.0 / +8.5
+     - +17.1 / +5.1
+     - +10 / +5
+
+The 1.15 GHz insertion delay at FF, 7.9 ps short, stays in ``signoff/pending`` for the cause of layouts 21 to 26 (R-1.3-6); its TT delay, 4.2 ps short, is met.
+The 1.15 GHz recovered pair's flat hold at FF has 0.1 ps over its bound (``rst_n`` into ``u_hold.rst_q``).
+
 Sign-off's slack and electrical checks on layout 21
 ---------------------------------------------------
 

@@ -1,18 +1,18 @@
 name,figure,value
 tfu,bench_lane_throughput_pct,100
 tfu,bench_latency_cycles,13
-tfu,cell_area_um2,4374.17
+tfu,cell_area_um2,3581.14
 tfu,core_area_um2,69575.3
 tfu,die_area_um2,70959.6
 tfu,excepted_endpoints,0
 tfu,exceptions,2
-tfu,hold_slack_ns,0.009639
+tfu,hold_slack_ns,0.009298
 tfu,period_ns,0.943
-tfu,power_mw,140.309
-tfu,setup_slack_ns,0.048948
+tfu,power_mw,137.142
+tfu,setup_slack_ns,0.091061
 tfu,synth_cells,16940
 tfu,timed_endpoints,16674
-tfu,wire_length_um,582582
+tfu,wire_length_um,548325
 tfu-1150,bench_lane_throughput_pct,100
 tfu-1150,bench_latency_cycles,13
 tfu-1150,cell_area_um2,4896.81
@@ -43,18 +43,18 @@ tfu-1150-recovery,timed_endpoints,16674
 tfu-1150-recovery,wire_length_um,582270
 tfu-recovery,bench_lane_throughput_pct,100
 tfu-recovery,bench_latency_cycles,13
-tfu-recovery,cell_area_um2,4374.17
+tfu-recovery,cell_area_um2,3581.14
 tfu-recovery,core_area_um2,69575.3
 tfu-recovery,die_area_um2,70959.6
 tfu-recovery,excepted_endpoints,0
 tfu-recovery,exceptions,2
-tfu-recovery,hold_slack_ns,0.009639
+tfu-recovery,hold_slack_ns,0.009298
 tfu-recovery,period_ns,0.943
-tfu-recovery,power_mw,139.678
-tfu-recovery,setup_slack_ns,0.027254
+tfu-recovery,power_mw,136.509
+tfu-recovery,setup_slack_ns,0.027585
 tfu-recovery,synth_cells,16940
 tfu-recovery,timed_endpoints,16674
-tfu-recovery,wire_length_um,582582
+tfu-recovery,wire_length_um,548325
 tfu_tile,bench_lane_throughput_pct,100
 tfu_tile,bench_latency_cycles,13
 tfu_tile,cell_area_um2,2951.34

@@ -8,41 +8,44 @@ Both grades are built from the same RTL and have the same function, latency in c
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
 Release 1.2 is the released macro, in both speed grades.
-Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3"): its layout 26 met every own check and target but the 1.15 GHz insertion delay at TT and FF, which stays in `signoff/pending`; the fix of sign-off's drc fault at the tiles' pins that followed moved the clock trees off their targets again.
+Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3"): its layout 30, with the SRAMs within the specification's 10 um channels and every pin at release 1.2's place, meets every own check and target of both grades but the 1.15 GHz insertion delay at FF, which stays in `signoff/pending`.
 
 ## Toward release 1.3
 
 Release 1.3 is to be a drop-in revision of either grade that takes back the hold cells and the 1.15 GHz top's SLVT that the clock skew cost, with the function, latency, outline, pins, port budgets, insertion delay and the form of the views unchanged.
-The clock plan is in [doc/plan.rst](doc/plan.rst), "Clock plan", with its review in [doc/design_review.rst](doc/design_review.rst) (R-1.2-1 to R-1.3-10), and the layouts that led to it in [runs/clock_plan.rst](runs/clock_plan.rst) (layouts 1 to 26).
+The clock plan is in [doc/plan.rst](doc/plan.rst), "Clock plan", with its review in [doc/design_review.rst](doc/design_review.rst) (R-1.2-1 to R-1.3-11), and the layouts that led to it in [runs/clock_plan.rst](runs/clock_plan.rst) (layouts 1 to 30).
 Release 1.2's hold cells, sorted by endpoint and cause, are in [runs/hold_cells_1_2.rst](runs/hold_cells_1_2.rst), and its layout's spread under a changed placement density in [runs/robustness_1_2.rst](runs/robustness_1_2.rst).
 `make checks` now also holds each grade to the plan's clock targets (`make clock-targets`), to half of release 1.2's hold-cell area and leakage (`make hold-cells`) and to the grade's leakage targets (`make grade-targets`), and `make signoff` compares each grade's macro abstract with release 1.2's; `make robustness`, outside CI, lays out the grade's top twice more with the placement density 0.01 up and down and bounds the spread.
 A clock target that stays open has a row in `signoff/pending` (`clock-targets-GRADE:ITEM`), and `make clock-targets` then reports it OPEN instead of failing; a row whose target is met fails the check.
 
-Layout 26 of [runs/clock_plan.rst](runs/clock_plan.rst) (the layout files of 8a214a0) is the best of the plan's layouts so far.
-Its figures below are the own checks of both grades (`make checks`; at 1.06 GHz on the build of the recording run of 8ddd0b8, at 1.15 GHz on a working build of the same layout files), against release 1.2 and the plan's targets:
+Layout 30 of [runs/clock_plan.rst](runs/clock_plan.rst) (the layout files of ec1a071) is the main branch's layout.
+Its SRAMs stand at a pitch of 18.144 um, 9.784 um apart, within the specification's limit of 10 um on channels (release 1.2's stood 10.216 um apart), and its `fill_data` pins keep release 1.2's places, so all 1,883 pins of both grades are where release 1.2 has them.
+Its figures below are the own checks of both grades (`make checks` on the working build at 8 threads), against release 1.2 and the plan's targets:
 
-| figure | 1.06 GHz, release 1.2 | 1.06 GHz, layout 26 | 1.15 GHz, release 1.2 | 1.15 GHz, layout 26 | target |
+| figure | 1.06 GHz, release 1.2 | 1.06 GHz, layout 30 | 1.15 GHz, release 1.2 | 1.15 GHz, layout 30 | target |
 | --- | --- | --- | --- | --- | --- |
-| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 310.7 / 232.5 / 188.8 | 319.4 / 243.0 / 201.1 | 319.9 / 236.5 / 190.4 | release 1.2's within 5 ps |
-| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -1.8 / +0.3 | +0.1 / -5.7 | +0.8 / -2.7 | within 5 ps |
-| skew off the SRAM gates at SS, flat (ps) | 44.3 | 20.8 | 55.3 | 23.9 | at most 35 |
-| SRAM clock pins from the top's mean at SS (ps) | -1.7 to +27.5 | -32.9 to -17.6 | -17.4 to +20.4 | -11.2 to +15.2 | -55 to -15; -20 to +20 |
-| routed tree against the tree stage, worst group (ps) | +14.1 | -2.6 | +14.1 | +4.7 | within 10 |
-| hold cells of the top, count / area (um2) | 7,546 / 611.8 | 1,929 / 154.9 (25.3%) | 8,313 / 700.4 | 2,598 / 207.5 (29.6%) | at most 50% of area |
-| hold cells' leakage at TT (uW) | 3.087 | 0.043 (1.4%) | 0.845 | 0.075 (8.9%) | at most 50% |
-| top's placed logic cells | 33,750 | 26,127 | 39,889 | 27,020 | reported |
-| SLVT, top's own cells, closed / recovered | 1.0 / 1.0% | 0.0 / 0.0% | 20.7 / 14.1% | 0.0 / 0.0% | 1.15 GHz: at most 10% closed |
-| top's own cells' leakage at TT, recovered (uW) | 26.49 | 14.66 | 185.67 | 23.42 | 1.15 GHz: at most 50 |
-| macro's own cells' leakage at TT, recovered (uW) | 83.76 | 71.93 | 359.65 | 197.40 | 83.76 / 224 |
-| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +8.5 | +17.2 / +7.8 | +17.2 / +5.9 | +10 / +5 |
+| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 312.4 / 234.3 / 190.4 | 319.4 / 243.0 / 201.1 | 321.0 / 238.9 / 193.2 | release 1.2's within 5 ps |
+| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -1.4 / -0.1 | +0.1 / -5.7 | +3.8 / -1.7 | within 5 ps |
+| skew off the SRAM gates at SS, flat (ps) | 44.3 | 20.9 | 55.3 | 26.4 | at most 35 |
+| SRAM clock pins from the top's mean at SS (ps) | -1.7 to +27.5 | -38.1 to -16.5 | -17.4 to +20.4 | -1.2 to +16.8 | -55 to -15; -20 to +20 |
+| routed tree against the tree stage, worst group (ps) | +14.1 | -1.6 | +14.1 | +3.7 | within 10 |
+| hold cells of the top, count / area (um2) | 7,546 / 611.8 | 1,930 / 156.5 (25.6%) | 8,313 / 700.4 | 3,728 / 289.0 (41.3%) | at most 50% of area |
+| hold cells' leakage at TT (uW) | 3.087 | 0.043 (1.4%) | 0.845 | 0.191 (22.6%) | at most 50% |
+| top's placed logic cells | 33,750 | 26,051 | 39,889 | 29,216 | reported |
+| SLVT, top's own cells, closed / recovered | 1.0 / 1.0% | 0.0 / 0.0% | 20.7 / 14.1% | 0.1 / 0.1% | 1.15 GHz: at most 10% closed |
+| top's own cells' leakage at TT, recovered (uW) | 26.49 | 14.71 | 185.67 | 19.30 | 1.15 GHz: at most 50 |
+| macro's own cells' leakage at TT, recovered (uW) | 83.76 | 71.98 | 359.65 | 193.29 | 83.76 / 224 |
+| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +8.5 | +17.2 / +7.8 | +17.1 / +5.1 | +10 / +5 |
 
-Met on both grades: every own check, the hold cells (a quarter of release 1.2's area at 1.06 GHz, under a third at 1.15 GHz), the skew, the mean offset, the SRAM windows, the routed tree against its estimate, and the 1.15 GHz grade's SLVT and leakage targets (no SLVT left in the top's own cells, whose leakage fell from 185.67 to 23.42 uW).
-`make robustness` passed on both grades' tops of layout 26: with the placement density 0.01 up and down, no SLVT in any of the six tops and the own cells' leakage within 10% of the release layout's ([runs/clock_plan.rst](runs/clock_plan.rst), "Robustness of layout 26").
-Open at 1.15 GHz, in `signoff/pending`: the insertion delay at TT and FF, 6.6 and 10.7 ps short of release 1.2's; a tree of cells gives 0.59 to 0.60 times the SS delay at FF where release 1.2's gave 0.63, and no row is left north of the root for the wire that would delay all corners alike (review finding R-1.3-6).
-Open: sign-off's drc of layout 26's 1.06 GHz top found two M5 end-of-line spacing markers at a tile's pin (R-1.3-11), where a tile's via metal lay in a pin window of its abstract in no shape; the 1.06 GHz tile signed off (SIGNOFF PASS with `--record`, its figures equal to release 1.2's) and every other check of the 1.06 GHz top's whole run passed.
-The main branch now lets that via metal join its pin (`flow/scripts/abstract_pins.py`), and with it lays out layout 28: sign-off's drc, routing, electrical and slack checks of its 1.06 GHz top passed, but the tops laid out against the new abstract miss clock targets that layout 26 met, since each change of the top's inputs gives another tree and the tree stage's repairs and closing global route after the trims move it (at 1.06 GHz the insertion delay 19.3 to 19.8 ps long; at 1.15 GHz the insertion delay at SS 8.9 ps short, the mean offset +8.4 ps, the skew 35.4 ps and flat hold of the recovered pair 4.7 ps at FF; [runs/clock_plan.rst](runs/clock_plan.rst), "Sign-off's drc on layout 26, and layouts 27 and 28").
-The trims have to be judged after the stage's repairs and its closing global route, or the tree's routes kept through them, before a recording run and the release run.
-No release run was made: the recording run of layout 26 was stopped after the 1.06 GHz top, and `runs/signoff.csv` still holds release 1.2's figures.
+Met on both grades: every own check, the hold cells (a quarter of release 1.2's area at 1.06 GHz, 41% at 1.15 GHz), the skew, the mean offset, the SRAM windows, the routed tree against its estimate, the 1.06 GHz insertion delay at every corner, and the 1.15 GHz grade's SLVT and leakage targets.
+Open at 1.15 GHz, in `signoff/pending`: the insertion delay at FF, 7.9 ps short of release 1.2's; a tree of cells gives 0.59 to 0.60 times the SS delay at FF where release 1.2's gave 0.63, and no row is left north of the root for the wire that would delay all corners alike (review finding R-1.3-6).
+The 1.15 GHz recovered pair's flat hold at FF keeps 0.1 ps over its bound.
+Open: each change of the top's inputs gives another tree, and the tree stage's repairs and closing global route after its trims move it, so the clock targets hold for this layout and not by construction: layouts 28 and 29, against other inputs, missed the insertion delay by up to 19.8 ps ([runs/clock_plan.rst](runs/clock_plan.rst), "Sign-off's drc on layout 26, and layouts 27 and 28" and "Layouts 29 and 30").
+The trims have to be judged after the stage's repairs and its closing global route, or the tree's routes kept through them.
+`make robustness` was run on layout 26 and passed there; it was not run on layout 30.
+A recording run of layout 30 (`signoff run ... --record` on each configuration in the working build, runs 48 to 52 in [runs/README.rst](runs/README.rst), excerpts in [runs/layout_30_signoff.txt](runs/layout_30_signoff.txt)) gave SIGNOFF PASS on all four 1.06 GHz configurations (top +91.1 / +9.3 ps, 137.14 mW; recovered top +27.6 / +9.3 ps, 136.51 mW, 1,041.6 uW against the bound of 1,054) and on the 1.15 GHz tile; the recovery bounds and the grade's leakage targets passed, and `runs/signoff.csv` holds those runs' figures.
+The routed tops of layout 30 are [runs/top_route_layout30.png](runs/top_route_layout30.png) and [runs/top_route_layout30_1150.png](runs/top_route_layout30_1150.png).
+`make abstract-compare` and the comparison with release 1.2's abstracts passed on layout 30's views: both grades have release 1.2's outline and 1,883 pins with their 2,532 shapes.
 
 ## Release 1.2
 
@@ -111,7 +114,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-checks, the unit harnesses, the testbench under `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bound checks and the proof of mutant 27 (`make mutant-checks`), the flow's own failing cases, a parse of every document under `doc/`, `runs/` and `tools/` with its failing case, and for each grade the tile's and the top's flows through global placement, each with the proof that its placed netlist (`3_place.v`, scan flip-flops, chains and the placement's buffers in) equals the RTL with `scan_en` held at 0 and the scan outputs left out of both sides, the same proof failing on a copy with one scan flip-flop's D pin moved to its neighbour's net, early sign-off and the floorplan check.
-It took 34 minutes on a clean clone of 933d3cf with an empty HOME, beside a layout run on the same machine (13 of 13 steps passed).
+It took 48 minutes on a clean clone of 081f929 with an empty HOME, at low priority beside sign-off runs on the same machine (13 of 13 steps passed).
 
 The two speed grades build side by side from the same RTL.
 `GRADE=1060` (the default) is the 1.06 GHz grade, from `constraints/` into `build/`, and `GRADE=1150` the 1.15 GHz grade, from `constraints/1150/` and the `settings_1150.tcl` files into `build/1150/`, with its sign-off configurations named `*_1150*.toml`.
