@@ -222,8 +222,8 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
    * - R-1.3-6
      - Review: the 1.15 GHz insertion delay at TT and FF came from routed wire that the better estimates remove, so a tree of cells cannot meet all three corners of release 1.2.
      - serious
-     - The root buffers are sized to SS and FF together, and the tiles' branch before and after them; a root placed 40 to 80 um farther from the clock pin, whose wire would delay all corners alike, met SS and FF together on the tree stage's global route but lies inside the tiles' row (layout 24 of ``runs/clock_plan.rst``). The insertion delay at TT and FF of the 1.15 GHz grade stays open in ``signoff/pending`` with its best figures.
-     - ``make GRADE=1150 clock-targets``, which reports the two pending targets OPEN
+     - The root buffers are sized to SS and FF together, and the tiles' branch before and after them; a root placed 40 to 80 um farther from the clock pin, whose wire would delay all corners alike, met SS and FF together on the tree stage's global route but lies inside the tiles' row (layout 24 of ``runs/clock_plan.rst``). On layout 30 the 1.15 GHz insertion delay at TT is met (-4.2 ps) and the one at FF stays open in ``signoff/pending`` (-7.9 ps).
+     - ``make GRADE=1150 clock-targets``, which reports the pending target OPEN
    * - R-1.3-7
      - Review: the group bounds were not tied to the routed database, where two groups may drift 10 ps each way from the tree stage's estimate.
      - minor

@@ -101,7 +101,7 @@ Each pass reads one word of each SRAM, so no pipeline holds a 16-pass request to
 ## Closed and open
 
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the reference model, the RTL at full size, frozen at afe8bb7, the testbench with its coverage and mutant checks ([doc/verification.rst](doc/verification.rst)), constraints for both modes, levels and speed grades, both levels of both grades to GDS with scan, clock trees and views, leakage recovery of both levels with margins by plan, the tile port budgets from flat timing of the macro, the checks of timing in context, and the sign-off of all eight configurations.
-`signoff/pending` holds rows of the project's own alone (the sign-off command's checks have none): `clock-targets-1150:insertion_tt` and `insertion_ff`, which `make clock-targets` reads; `tile-floorplan-1150:utilization`, the 1.15 GHz tile's starting utilization of 0.662 against the specification's 62%, which the floorplan check (`make tile-check`) reads; and `latency-target:passes`, the latency of requests of more than two passes (see "Latency"), which no check reads. The project keeps no `tb/pending`.
+`signoff/pending` holds rows of the project's own alone (the sign-off command's checks have none): `clock-targets-1150:insertion_ff`, which `make clock-targets` reads; `tile-floorplan-1150:utilization`, the 1.15 GHz tile's starting utilization of 0.662 against the specification's 62%, which the floorplan check (`make tile-check`) reads; and `latency-target:passes`, the latency of requests of more than two passes (see "Latency"), which no check reads. The project keeps no `tb/pending`.
 Open: what the "Release 1.2" and "Toward release 1.3" sections list.
 
 ## Building and testing
