@@ -66,8 +66,11 @@ proc limit_faults {path} {
 # ECO on the routed wires for pins over their limits: on each net, a buffer
 # at the middle of the loads over their limit drives them (or, where only
 # the driver is over its limit, the half of the loads farthest from it);
-# the changed nets are routed again. Returns the number of nets mended.
-proc mend_limit_faults {report cell} {
+# the changed nets are routed again. With toward_driver, the buffer stands
+# halfway from the net's driver to that middle instead, which splits a long
+# wire where the loads over their limit are few and far from the driver.
+# Returns the number of nets mended.
+proc mend_limit_faults {report cell {toward_driver 0}} {
   set pins [limit_faults $report]
   if {![llength $pins]} {
     return 0
@@ -115,6 +118,14 @@ proc mend_limit_faults {report cell} {
     }
     set x [expr {$x / [llength $loads]}]
     set y [expr {$y / [llength $loads]}]
+    if {$toward_driver} {
+      set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        set at [pin_place [get_full_name $driver]]
+        set x [expr {([lindex $at 0] + $x) / 2.0}]
+        set y [expr {([lindex $at 1] + $y) / 2.0}]
+      }
+    }
     puts [format "limit fault: net %s, buffer %s at %.1f %.1f um before %s" $net $cell $x $y [join $loads]]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
       -buffer_name limit_buffer -net_name limit_net
@@ -179,6 +190,18 @@ if {[mend_limit_faults [report_file 6_final.limits.rpt] $limit_buffer_cell] > 0}
   set left [llength [limit_faults [report_file 6_final.limits_left.rpt]]]
   puts [format "after the limit ECO: setup %.1f ps, hold %.1f ps, %d router markers, %d pins over their limits" \
           [sta::worst_slack -max] [sta::worst_slack -min] $markers $left]
+
+  # A second round for the pins that the first left over their limits, such
+  # as the input of a first round's buffer at the far end of a long wire,
+  # with each buffer halfway from the net's driver
+  if {$left > 0 && [mend_limit_faults [report_file 6_final.limits_2.rpt] $limit_buffer_cell 1] > 0} {
+    check_placement
+    set markers [router_markers [report_file 6_final.drc_check.rpt]]
+    read_extracted $results/6_final.spef
+    set left [llength [limit_faults [report_file 6_final.limits_left_2.rpt]]]
+    puts [format "after the second limit ECO: setup %.1f ps, hold %.1f ps, %d router markers, %d pins over their limits" \
+            [sta::worst_slack -max] [sta::worst_slack -min] $markers $left]
+  }
 }
 
 global_connect
