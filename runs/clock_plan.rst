@@ -347,7 +347,7 @@ Its sign-off was stopped after the 1.06 GHz tile (SIGNOFF PASS), and nothing of 
 Layout 30 keeps every ``fill_data`` pin at its release 1.2 place, the 10 um in front of where each SRAM stood at release 1.2's pitch (within 1.3 um of its channel now), so that all 1,883 pins of both grades stand where release 1.2 has them; the SRAMs keep the new pitch.
 Its tops came out with other trees again, which meet every clock target but the 1.15 GHz insertion delay at FF.
 Nothing in the flow changed the trees on purpose between layouts 28 and 30: each change of the top's inputs gives another tree, and the tree stage's steps after its trims move it (layout 28, above), so these figures are those of this layout and not a fix of that cause.
-The figures are the own checks of both grades (``make checks`` on the working build at 8 threads, layout files of ec1a071):
+The figures are the own checks of both grades (``make checks`` on the working build at 8 threads, layout files of ec1a071, the 1.15 GHz top with the final stage of faeb227 below):
 
 .. list-table::
    :header-rows: 1
@@ -358,19 +358,19 @@ The figures are the own checks of both grades (``make checks`` on the working bu
      - target
    * - insertion delay at SS / TT / FF (ps)
      - 312.4 / 234.3 / 190.4
-     - 321.0 / 238.9 / 193.2
+     - 320.9 / 238.9 / 193.2
      - release 1.2's within 5 ps
    * - mean over all registers against the top's own, SS / FF (ps)
      - -1.4 / -0.1
-     - +3.8 / -1.7
+     - +3.9 / -1.7
      - within 5 ps
    * - skew off the SRAM gates at SS, flat (ps)
      - 20.9
-     - 26.4
+     - 26.5
      - at most 35
    * - SRAM clock pins from the top's mean at SS (ps)
      - -38.1 to -16.5
-     - -1.2 to +16.8
+     - -1.1 to +16.9
      - -55 to -15; -20 to +20
    * - routed tree against the tree stage, worst group (ps)
      - -1.6
@@ -386,7 +386,7 @@ The figures are the own checks of both grades (``make checks`` on the working bu
      - at most 50%
    * - top's placed logic cells
      - 26,051
-     - 29,216
+     - 29,217
      - reported
    * - SLVT, top's own cells, closed / recovered
      - 0.0 / 0.0%
@@ -402,11 +402,17 @@ The figures are the own checks of both grades (``make checks`` on the working bu
      - 83.76 / 224
    * - flat, setup at SS / hold at FF, recovered pair (ps)
      - +15.0 / +8.5
-     - +17.1 / +5.1
+     - +17.1 / +4.7
      - +10 / +5
 
 The 1.15 GHz insertion delay at FF, 7.9 ps short, stays in ``signoff/pending`` for the cause of layouts 21 to 26 (R-1.3-6); its TT delay, 4.2 ps short, is met.
-The 1.15 GHz recovered pair's flat hold at FF has 0.1 ps over its bound (``rst_n`` into ``u_hold.rst_q``).
+The 1.15 GHz pairs' flat hold at FF is 4.7 ps (``rst_n`` into ``u_hold.rst_q``), under the recovered pair's bound of 5 ps, so ``make checks`` fails there; the top's own timing reads 6.6 ps on the path, and the same layout before the final stage's second limit round gave 5.1 ps.
+
+Whole sign-off runs with ``--record`` in the working build (runs 48 to 54 in :doc:`README`, excerpts in ``layout_30_signoff.txt``) gave SIGNOFF PASS on the four 1.06 GHz configurations and on the 1.15 GHz tile, closed and recovered.
+The 1.15 GHz top failed sign-off's electrical check alone (run 53): one pin over the slew limit of 320 ps, ``limit_buffer80762/A`` at 344.9 ps at SS.
+That buffer was the final stage's limit ECO, which had put it at its one load, at the far end of a 146 um wire from ``max_length30050``, and which made one round only, leaving the pin that the layout's own timing read at 352.9 ps.
+The final stage now makes a second round for the pins that the first leaves, with each buffer halfway from the net's driver to its loads over the limit (commit faeb227); on the 1.15 GHz top it put one buffer at 304.0 um and left no pin over its limits.
+The 1.06 GHz top has no limit faults, and its final stage made again gave the same DEF and netlist byte for byte, so its runs stand.
 
 Sign-off's slack and electrical checks on layout 21
 ---------------------------------------------------

@@ -8,7 +8,7 @@ Both grades are built from the same RTL and have the same function, latency in c
 ![Routed top level: eight tiles along the north edge over the SRAM spine](runs/top_small.png)
 
 Release 1.2 is the released macro, in both speed grades.
-Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3"): its layout 30, with the SRAMs within the specification's 10 um channels and every pin at release 1.2's place, meets every own check and target of both grades but the 1.15 GHz insertion delay at FF, which stays in `signoff/pending`.
+Work toward release 1.3, a clock plan for both grades, is on the main branch and not released (see "Toward release 1.3"): its layout 30, with the SRAMs within the specification's 10 um channels and every pin at release 1.2's place, meets every own check and target of both grades but the 1.15 GHz insertion delay at FF, which stays in `signoff/pending`, and the 1.15 GHz recovered pair's flat hold at FF (4.7 ps against 5).
 
 ## Toward release 1.3
 
@@ -20,26 +20,26 @@ A clock target that stays open has a row in `signoff/pending` (`clock-targets-GR
 
 Layout 30 of [runs/clock_plan.rst](runs/clock_plan.rst) (the layout files of ec1a071) is the main branch's layout.
 Its SRAMs stand at a pitch of 18.144 um, 9.784 um apart, within the specification's limit of 10 um on channels (release 1.2's stood 10.216 um apart), and its `fill_data` pins keep release 1.2's places, so all 1,883 pins of both grades are where release 1.2 has them.
-Its figures below are the own checks of both grades (`make checks` on the working build at 8 threads), against release 1.2 and the plan's targets:
+Its figures below are the own checks of both grades (`make checks` on the working build at 8 threads; the 1.15 GHz top with the final stage of faeb227, see below), against release 1.2 and the plan's targets:
 
 | figure | 1.06 GHz, release 1.2 | 1.06 GHz, layout 30 | 1.15 GHz, release 1.2 | 1.15 GHz, layout 30 | target |
 | --- | --- | --- | --- | --- | --- |
-| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 312.4 / 234.3 / 190.4 | 319.4 / 243.0 / 201.1 | 321.0 / 238.9 / 193.2 | release 1.2's within 5 ps |
-| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -1.4 / -0.1 | +0.1 / -5.7 | +3.8 / -1.7 | within 5 ps |
-| skew off the SRAM gates at SS, flat (ps) | 44.3 | 20.9 | 55.3 | 26.4 | at most 35 |
-| SRAM clock pins from the top's mean at SS (ps) | -1.7 to +27.5 | -38.1 to -16.5 | -17.4 to +20.4 | -1.2 to +16.8 | -55 to -15; -20 to +20 |
+| insertion delay at SS / TT / FF (ps) | 312.6 / 232.3 / 187.7 | 312.4 / 234.3 / 190.4 | 319.4 / 243.0 / 201.1 | 320.9 / 238.9 / 193.2 | release 1.2's within 5 ps |
+| mean over all registers against the top's own, SS / FF (ps) | +21.7 / +12.8 | -1.4 / -0.1 | +0.1 / -5.7 | +3.9 / -1.7 | within 5 ps |
+| skew off the SRAM gates at SS, flat (ps) | 44.3 | 20.9 | 55.3 | 26.5 | at most 35 |
+| SRAM clock pins from the top's mean at SS (ps) | -1.7 to +27.5 | -38.1 to -16.5 | -17.4 to +20.4 | -1.1 to +16.9 | -55 to -15; -20 to +20 |
 | routed tree against the tree stage, worst group (ps) | +14.1 | -1.6 | +14.1 | +3.7 | within 10 |
 | hold cells of the top, count / area (um2) | 7,546 / 611.8 | 1,930 / 156.5 (25.6%) | 8,313 / 700.4 | 3,728 / 289.0 (41.3%) | at most 50% of area |
 | hold cells' leakage at TT (uW) | 3.087 | 0.043 (1.4%) | 0.845 | 0.191 (22.6%) | at most 50% |
-| top's placed logic cells | 33,750 | 26,051 | 39,889 | 29,216 | reported |
+| top's placed logic cells | 33,750 | 26,051 | 39,889 | 29,217 | reported |
 | SLVT, top's own cells, closed / recovered | 1.0 / 1.0% | 0.0 / 0.0% | 20.7 / 14.1% | 0.1 / 0.1% | 1.15 GHz: at most 10% closed |
 | top's own cells' leakage at TT, recovered (uW) | 26.49 | 14.71 | 185.67 | 19.30 | 1.15 GHz: at most 50 |
 | macro's own cells' leakage at TT, recovered (uW) | 83.76 | 71.98 | 359.65 | 193.29 | 83.76 / 224 |
-| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +8.5 | +17.2 / +7.8 | +17.1 / +5.1 | +10 / +5 |
+| flat, setup at SS / hold at FF, recovered pair (ps) | +13.2 / +9.7 | +15.0 / +8.5 | +17.2 / +7.8 | +17.1 / +4.7 | +10 / +5 |
 
-Met on both grades: every own check, the hold cells (a quarter of release 1.2's area at 1.06 GHz, 41% at 1.15 GHz), the skew, the mean offset, the SRAM windows, the routed tree against its estimate, the 1.06 GHz insertion delay at every corner, and the 1.15 GHz grade's SLVT and leakage targets.
+Met on both grades: every own check but the 1.15 GHz recovered pair's flat hold, the hold cells (a quarter of release 1.2's area at 1.06 GHz, 41% at 1.15 GHz), the skew, the mean offset, the SRAM windows, the routed tree against its estimate, the 1.06 GHz insertion delay at every corner, and the 1.15 GHz grade's SLVT and leakage targets.
 Open at 1.15 GHz, in `signoff/pending`: the insertion delay at FF, 7.9 ps short of release 1.2's; a tree of cells gives 0.59 to 0.60 times the SS delay at FF where release 1.2's gave 0.63, and no row is left north of the root for the wire that would delay all corners alike (review finding R-1.3-6).
-The 1.15 GHz recovered pair's flat hold at FF keeps 0.1 ps over its bound.
+Missed at 1.15 GHz: flat hold of both pairs at FF is 4.7 ps (`rst_n` into `u_hold.rst_q`), under the recovered pair's bound of 5 ps (the closed pair's bound of 0 holds), where the top's own timing reads 6.6 ps; before the final stage's second limit round the same layout had 5.1 ps. `make checks` fails on it, and it is not mended.
 Open: each change of the top's inputs gives another tree, and the tree stage's repairs and closing global route after its trims move it, so the clock targets hold for this layout and not by construction: layouts 28 and 29, against other inputs, missed the insertion delay by up to 19.8 ps ([runs/clock_plan.rst](runs/clock_plan.rst), "Sign-off's drc on layout 26, and layouts 27 and 28" and "Layouts 29 and 30").
 The trims have to be judged after the stage's repairs and its closing global route, or the tree's routes kept through them.
 `make robustness` was run on layout 26 and passed there; it was not run on layout 30.
