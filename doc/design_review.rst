@@ -248,4 +248,4 @@ Release 1.1 was read against its records in the same way before the 1.15 GHz gra
      - Sign-off's drc of layout 26's 1.06 GHz top found two M5 end-of-line spacing markers (39 nm against 40 nm) at tile 4's south edge: the top's scan net ``_01264_`` ended its via landing under the tile's ``scan_en`` via metal, which lay inside the pin's window in no shape of the tile's abstract, since the window clears the writer's cover and via metal that joins no pieces of the pin's wire was left out of the pin (R-1.1-10).
      - serious
      - Via metal in a pin window joins its pin where it touches the pin's own metal on the pin's layer, and any other via metal in a window stays covered (``flow/scripts/abstract_pins.py``). Covering the pin's own via metal instead (layout 27 of ``runs/clock_plan.rst``) put 375 end-of-line keep-out markers of M5 between the top's wires into the pins and the new obstructions in sign-off's routing check, and was taken back.
-     - ``make check-cases`` (a pin's via metal past its wire's end in the pin, another net's via metal in the obstructions); sign-off's drc, routing, electrical and slack checks of layout 28's 1.06 GHz top passed; the 1.15 GHz top's were not run
+     - ``make check-cases`` (a pin's via metal past its wire's end in the pin, another net's via metal in the obstructions); sign-off's drc, routing, electrical and slack checks of layout 28's 1.06 GHz top passed; the whole runs of layout 30 passed drc and routing on both grades' tops (runs 49, 51 and 53 of ``runs/README.rst``)
