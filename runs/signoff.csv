@@ -15,18 +15,18 @@ tfu,timed_endpoints,16674
 tfu,wire_length_um,548325
 tfu-1150,bench_lane_throughput_pct,100
 tfu-1150,bench_latency_cycles,13
-tfu-1150,cell_area_um2,4896.81
+tfu-1150,cell_area_um2,3826.64
 tfu-1150,core_area_um2,69575.3
 tfu-1150,die_area_um2,70959.6
 tfu-1150,excepted_endpoints,0
 tfu-1150,exceptions,2
-tfu-1150,hold_slack_ns,0.007825
+tfu-1150,hold_slack_ns,0.006583
 tfu-1150,period_ns,0.87
-tfu-1150,power_mw,158.687
-tfu-1150,setup_slack_ns,0.029197
+tfu-1150,power_mw,153.177
+tfu-1150,setup_slack_ns,0.023009
 tfu-1150,synth_cells,16996
 tfu-1150,timed_endpoints,16674
-tfu-1150,wire_length_um,582270
+tfu-1150,wire_length_um,546322
 tfu-1150-recovery,bench_lane_throughput_pct,100
 tfu-1150-recovery,bench_latency_cycles,13
 tfu-1150-recovery,cell_area_um2,4896.81
