@@ -637,6 +637,17 @@ Area is the die's.
      - 0
      - 70,960
      - :doc:`clock_plan`
+   * - 56
+     - faeb227
+     - ``tfu`` 1.15 GHz recovered
+     - layout 30 with the final stage's second limit round, recording run (``--record``), SIGNOFF PASS
+     - +23.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 70,960
+     - :doc:`clock_plan`
 
 The trial synthesis that set the lane count is in :doc:`trial_synthesis`.
 The closure of the top is in :doc:`closure`, and the closing run of release 1.0 in :doc:`release`.
@@ -647,4 +658,4 @@ Runs 29 to 32 are the 1.06 GHz grade laid out from commit a4be169, with the top 
 Run 35 is the 1.15 GHz top laid out from commit a433b4b, and runs 36 and 37 the one laid out from commit 3c06a32 against the tile of run 33, closed and recovered, in the working build at 8 threads.
 Runs 38 to 45 are the release run of release 1.2: one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of e8060f6, both grades, closed and recovered (:doc:`release_1_2`, "The release run").
 Runs 46 and 47 are the first two whole runs of the recording run of layout 26 of the clock plan (:doc:`clock_plan`), which was stopped after run 47's drc fault; the figures that run 47 wrote to ``signoff.csv`` were taken back.
-Runs 48 to 55 are whole sign-off runs with ``--record`` of layout 30 (run 55 with the final stage of faeb227) of the clock plan (:doc:`clock_plan`, "Layouts 29 and 30"), the layout files of ec1a071, in the working build at 8 threads; their excerpts are ``layout_30_signoff.txt``.
+Runs 48 to 56 are whole sign-off runs with ``--record`` of layout 30 (runs 55 and 56 with the final stage of faeb227) of the clock plan (:doc:`clock_plan`, "Layouts 29 and 30"), the layout files of ec1a071, in the working build at 8 threads; their excerpts are ``layout_30_signoff.txt``.

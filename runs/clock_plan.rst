@@ -412,6 +412,7 @@ Whole sign-off runs with ``--record`` in the working build (runs 48 to 54 in :do
 The 1.15 GHz top failed sign-off's electrical check alone (run 53): one pin over the slew limit of 320 ps, ``limit_buffer80762/A`` at 344.9 ps at SS.
 That buffer was the final stage's limit ECO, which had put it at its one load, at the far end of a 146 um wire from ``max_length30050``, and which made one round only, leaving the pin that the layout's own timing read at 352.9 ps.
 The final stage now makes a second round for the pins that the first leaves, with each buffer halfway from the net's driver to its loads over the limit (commit faeb227); on the 1.15 GHz top it put one buffer at 304.0 um and left no pin over its limits.
+With it the 1.15 GHz top gave SIGNOFF PASS closed and recovered (runs 55 and 56).
 The 1.06 GHz top has no limit faults, and its final stage made again gave the same DEF and netlist byte for byte, so its runs stand.
 
 Sign-off's slack and electrical checks on layout 21

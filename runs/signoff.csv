@@ -29,18 +29,18 @@ tfu-1150,timed_endpoints,16674
 tfu-1150,wire_length_um,546322
 tfu-1150-recovery,bench_lane_throughput_pct,100
 tfu-1150-recovery,bench_latency_cycles,13
-tfu-1150-recovery,cell_area_um2,4896.81
+tfu-1150-recovery,cell_area_um2,3826.64
 tfu-1150-recovery,core_area_um2,69575.3
 tfu-1150-recovery,die_area_um2,70959.6
 tfu-1150-recovery,excepted_endpoints,0
 tfu-1150-recovery,exceptions,2
-tfu-1150-recovery,hold_slack_ns,0.007825
+tfu-1150-recovery,hold_slack_ns,0.006583
 tfu-1150-recovery,period_ns,0.87
-tfu-1150-recovery,power_mw,156.956
-tfu-1150-recovery,setup_slack_ns,0.030543
+tfu-1150-recovery,power_mw,151.517
+tfu-1150-recovery,setup_slack_ns,0.023059
 tfu-1150-recovery,synth_cells,16996
 tfu-1150-recovery,timed_endpoints,16674
-tfu-1150-recovery,wire_length_um,582270
+tfu-1150-recovery,wire_length_um,546322
 tfu-recovery,bench_lane_throughput_pct,100
 tfu-recovery,bench_latency_cycles,13
 tfu-recovery,cell_area_um2,3581.14

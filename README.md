@@ -43,8 +43,8 @@ Missed at 1.15 GHz: flat hold of both pairs at FF is 4.7 ps (`rst_n` into `u_hol
 Open: each change of the top's inputs gives another tree, and the tree stage's repairs and closing global route after its trims move it, so the clock targets hold for this layout and not by construction: layouts 28 and 29, against other inputs, missed the insertion delay by up to 19.8 ps ([runs/clock_plan.rst](runs/clock_plan.rst), "Sign-off's drc on layout 26, and layouts 27 and 28" and "Layouts 29 and 30").
 The trims have to be judged after the stage's repairs and its closing global route, or the tree's routes kept through them.
 `make robustness` was run on layout 26 and passed there; it was not run on layout 30.
-A recording run of layout 30 (`signoff run ... --record` on each configuration in the working build, runs 48 to 55 in [runs/README.rst](runs/README.rst), excerpts in [runs/layout_30_signoff.txt](runs/layout_30_signoff.txt)) gave SIGNOFF PASS on all four 1.06 GHz configurations (top +91.1 / +9.3 ps, 137.14 mW; recovered top +27.6 / +9.3 ps, 136.51 mW, 1,041.6 uW against the bound of 1,054), on the 1.15 GHz tile, closed and recovered, and on the 1.15 GHz top (+23.0 / +6.6 ps, 153.18 mW) once the final stage's limit ECO made a second round (run 53, before it, failed sign-off's electrical check on one limit buffer's input at 344.9 ps against 320); the 1.06 GHz recovery bounds and leakage targets passed, and `runs/signoff.csv` holds those runs' figures.
-The whole run of the recovered 1.15 GHz top on this layout was still running when these records were written; `runs/signoff.csv` holds release 1.2's figures for it.
+A recording run of layout 30 (`signoff run ... --record` on each configuration in the working build, runs 48 to 56 in [runs/README.rst](runs/README.rst), excerpts in [runs/layout_30_signoff.txt](runs/layout_30_signoff.txt)) gave SIGNOFF PASS on all four 1.06 GHz configurations (top +91.1 / +9.3 ps, 137.14 mW; recovered top +27.6 / +9.3 ps, 136.51 mW, 1,041.6 uW against the bound of 1,054), on the 1.15 GHz tile, closed and recovered, and on the 1.15 GHz top (+23.0 / +6.6 ps, 153.18 mW) once the final stage's limit ECO made a second round (run 53, before it, failed sign-off's electrical check on one limit buffer's input at 344.9 ps against 320); the 1.06 GHz recovery bounds and leakage targets passed, and `runs/signoff.csv` holds those runs' figures.
+The recovered 1.15 GHz top gave SIGNOFF PASS as well (run 56: +23.1 / +6.6 ps, 151.52 mW, 1,045.4 uW), so all eight configurations of layout 30 are signed off with `--record`; the 1.15 GHz recovery bounds passed. No release run (`--release` from a clean checkout) was made.
 The routed tops of layout 30 are [runs/top_route_layout30.png](runs/top_route_layout30.png) and [runs/top_route_layout30_1150.png](runs/top_route_layout30_1150.png).
 `make abstract-compare` and the comparison with release 1.2's abstracts passed on layout 30's views: both grades have release 1.2's outline and 1,883 pins with their 2,532 shapes.
 
